@@ -1,0 +1,92 @@
+# DPE functional mode (ps, fF)
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Memories characterized at the typical corner only
+set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Hold scan shift off. The same port is held at 1 in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Key load
+set_input_delay {*}$core_clock -max 515 [get_ports -filter "direction == input" key_*]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" key_*]
+set_output_delay {*}$core_clock -max 515 [get_ports -filter "direction == output" key_*]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" key_*]
+
+# Descriptors
+set_input_delay {*}$core_clock -max 425 [get_ports -filter "direction == input" desc_*]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" desc_*]
+set_output_delay {*}$core_clock -max 425 [get_ports -filter "direction == output" desc_*]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" desc_*]
+
+# Payload in and out
+set_input_delay {*}$core_clock -max 375 [get_ports -filter "direction == input" {pay_in_* pay_out_*}]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" {pay_in_* pay_out_*}]
+set_output_delay {*}$core_clock -max 375 [get_ports -filter "direction == output" {pay_in_* pay_out_*}]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" {pay_in_* pay_out_*}]
+
+# Completions
+set_input_delay {*}$core_clock -max 470 [get_ports -filter "direction == input" cpl_*]
+set_input_delay {*}$core_clock -min 0 [get_ports -filter "direction == input" cpl_*]
+set_output_delay {*}$core_clock -max 470 [get_ports -filter "direction == output" cpl_*]
+set_output_delay {*}$core_clock -min 0 [get_ports -filter "direction == output" cpl_*]
+
+# Register ring, 40% of ring_clk
+set_input_delay {*}$ring_clock -max 1600 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
+set_output_delay {*}$ring_clock -max 1600 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
+
+# Scan ports, 40% of the clock of their chain. Chain 7 holds the ring_clk registers.
+set_input_delay {*}$core_clock -max 377.2 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_clock -max 377.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$ring_clock -max 1600 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_clock -max 1600 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
+
+# Asynchronous resets, 40% of clk
+# Both count against clk, although ring_rst_n resets the ring domain. The bound below applies from the
+# external arrival onwards, and 40% of ring_clk would leave it no room.
+set_input_delay {*}$core_clock -max 377.2 [get_ports {rst_n ring_rst_n}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n ring_rst_n}]
+
+# Bound the resets to one core period. They enter through two-flop synchronizers, so the
+# arrival has no fixed relation to either clock and hold is not checked.
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Hold on the asynchronous resets is meaningless behind a synchronizer.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Bound the crossings between clk and ring_clk to one core period. The clocks are asynchronous,
+# and every crossing is a synchronized flag or data held stable while its flag is synchronized.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound, ring to core.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same, ring to core.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,403 @@
+DPE interface specification
+===========================
+
+The DPE encrypts and authenticates assigned-device DMA payload with SM4-GCM for up to 64 trusted device
+interfaces. This document specifies everything that can be seen at its ports and registers. A testbench or a
+reference model must be able to predict every output from this text alone.
+
+All wide buses are valid/ready. A beat moves on a rising ``clk`` edge at which ``valid`` and ``ready`` are both
+high. Once ``valid`` is high it must stay high, with the same data, until the beat moves. The block follows the
+same rule on its outputs. Edges are counted on ``clk`` unless a ring edge is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - use
+   * - ``clk``
+     - 1
+     - in
+     - 
+     - core clock, 943 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     - 
+     - register ring clock, 4 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - ring reset, active low
+   * - ``key_valid``, ``key_ready``, ``key_data``
+     - 1, 1, 136
+     - in, out, in
+     - ``clk``
+     - key load from the security controller
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``
+     - 1, 1, 96
+     - in, out, in
+     - ``clk``
+     - descriptors
+   * - ``pay_in_valid``, ``pay_in_ready``, ``pay_in_data``, ``pay_in_side``
+     - 1, 1, 128, 16
+     - in, out, in, in
+     - ``clk``
+     - payload in
+   * - ``pay_out_valid``, ``pay_out_ready``, ``pay_out_data``, ``pay_out_side``
+     - 1, 1, 128, 16
+     - out, in, out, out
+     - ``clk``
+     - payload out
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - 1, 1, 32
+     - out, in, out
+     - ``clk``
+     - completion and credit records
+   * - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``
+     - 1, 1, 8
+     - in, out, in
+     - ``ring_clk``
+     - register ring requests
+   * - ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data``
+     - 1, 1, 8
+     - out, in, out
+     - ``ring_clk``
+     - register ring responses
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - ``clk``
+     - scan shift; hold ``scan_en`` low in functional use
+
+The five wide interfaces sit on the north edge in the order key load, descriptor, payload in, payload out,
+completion, west to east. That order stands for the DMA fabric's port order and must be confirmed at integration.
+
+Byte and bit order
+------------------
+
+A 128-bit block carries byte 0 in bits [127:120] and byte 15 in bits [7:0], as the GCM and SM4 standards write
+their blocks. A partial block of *n* bytes uses bytes 0 to *n*-1. Output bytes beyond the byte count are zero, and
+input bytes beyond it are ignored.
+
+Key load
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [127:0]
+     - key (byte 0 in [127:120])
+   * - [133:128]
+     - slot
+   * - [135:134]
+     - command: 0 load, 1 erase, 2 and 3 reserved (accepted and ignored)
+
+A load clears the slot's valid bit, waits until every request that the block holds has left, writes the round keys
+and the hash subkey H = E(K, 0), increments the slot's key generation and sets the valid bit. An erase does the same
+with zero key material and leaves the valid bit clear. Descriptors accepted from 4 edges after the key word was
+accepted are checked against the cleared valid bit; for descriptors accepted earlier the order is free. The slot is
+valid again for descriptors accepted after ``key_ready`` rises again. ``key_ready`` is low while a command is in
+progress, and during reset, the register-file sweep and memory BIST.
+
+Descriptors
+-----------
+
+A descriptor is one header beat, followed by one IV beat when it opens a stream.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - interface
+   * - [13:6]
+     - stream (0 to 255)
+   * - [19:14]
+     - key slot
+   * - [20]
+     - direction: 0 encrypt, 1 decrypt
+   * - [21]
+     - first of stream
+   * - [22]
+     - last of stream
+   * - [30:23]
+     - request tag, returned in the completion record
+   * - [42:31]
+     - AAD length in bytes (0 to 4095), first-of-stream requests only
+   * - [52:43]
+     - data length in 16-byte blocks (0 to 1023); a partial last block counts as one
+   * - [95:53]
+     - reserved, zero
+
+The IV beat carries the 96-bit IV in [95:0], byte 0 of the IV in [95:88]. The stream's counter block J0 is
+IV || 0x00000001, and data block *k* of the stream (counting from 0 over all its requests) is encrypted with
+IV || (2 + *k*). Each stream is one GCM message: its AAD, its data split over its requests in order, and one tag
+at the end of its last-of-stream request.
+
+``desc_ready`` stays high for descriptors on consecutive edges, whatever their interfaces, as long as the request
+queue has room (16 requests between the descriptor port and the payload). Every descriptor, admitted or rejected,
+gets exactly one completion record, in the order the descriptors were accepted.
+
+Admission checks
+~~~~~~~~~~~~~~~~
+
+A descriptor is checked in this order, and the first failing check gives its status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - check
+   * - 1
+     - the interface is in run
+   * - 6
+     - well formed: reserved bits zero, and AAD only on a first-of-stream request
+   * - 2
+     - the descriptor's slot equals the interface's bound slot
+   * - 3
+     - the slot holds a valid key
+   * - 4
+     - tag quota: outstanding tags of the interface below its tag limit
+   * - 5
+     - bandwidth: the interface's bucket holds at least the request's cost
+
+A descriptor that passes is charged: its interface's issued tag count rises by one and its bucket falls by the
+cost. A rejected one is charged nothing. The cost is the number of payload beats, ceil(AAD bytes / 16) + data
+blocks, in blocks.
+
+The bucket holds tokens in units of 1/256 block. Between two descriptors of an interface it gains *rate* tokens per
+edge, up to the burst. For a descriptor accepted at edge *n*, the bucket is the value left by the previous
+descriptor of that interface (accepted at edge *m*) plus (*n* - *m*) * *rate*, capped at burst * 256. A quota write
+fills the bucket to the burst.
+
+Outstanding tags are the issued count minus the returned count of the interface. A tag is returned when its request
+leaves the block (see completion). A descriptor accepted at edge *n* counts every tag returned at edge *n* - 1 or
+earlier, and no tag returned at edge *n* or later.
+
+Stream checks
+~~~~~~~~~~~~~
+
+A descriptor that passes admission is then checked against its stream. Each stream records, when it is opened,
+its owner interface, the owner's run epoch, the slot, the slot's key generation and the AAD length.
+
+- A first-of-stream request opens the stream unless another interface owns it and that owner is still in the epoch
+  in which it opened it. It then fails with status 7 and changes nothing.
+- A request that is not first-of-stream fails with status 7 if the stream is not open or belongs to another
+  interface; the stream is left alone. It also fails with status 7 if the stream is marked broken, if its slot
+  differs from the stream's, or if the slot's key generation has changed since the stream was opened, and then the
+  stream is marked broken.
+- A request of the owner that failed admission (statuses 2 to 6) marks the owner's open stream broken.
+- A request whose interface has left run since it was admitted completes with status 8 (aborted).
+- A broken stream rejects every request until the owner's next first-of-stream request.
+- The stream closes after its last-of-stream request.
+
+Payload
+-------
+
+Each admitted request takes, in admission order, its AAD beats, its data beats, and on a last-of-stream decrypt
+request one more beat with the expected tag. A rejected request's beats are still sent by the fabric and are
+consumed and dropped. The fabric must send every beat of every accepted descriptor, in order. When it has no more
+data for a request it sends a cancel beat in its place, which ends the request.
+
+.. list-table:: ``pay_in_side``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [4:0]
+     - byte count of the last data beat of a last-of-stream request, 1 to 16 (0 also means 16); ignored on other beats
+   * - [5]
+     - cancel: the request ends here; this beat's data are ignored
+   * - [15:6]
+     - reserved, zero
+
+Output beats follow the input beats one for one, except that a rejected request produces none, and a last-of-stream
+encrypt request ends with one extra beat, the tag. AAD passes through unchanged. Data beats leave encrypted (or
+decrypted) as keystream XOR input. On a last-of-stream decrypt request the expected-tag beat is replaced by the
+computed tag, with the check result.
+
+.. list-table:: ``pay_out_side``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - AAD beat
+   * - [1]
+     - last beat of the request
+   * - [2]
+     - tag beat
+   * - [7:3]
+     - valid bytes, 1 to 16
+   * - [8]
+     - tag mismatch (decrypt tag beat only)
+   * - [9]
+     - abort: the request ended early; set on its last beat
+   * - [15:10]
+     - interface
+
+The payload rate is one beat per two ``clk`` cycles at most, the rate of the keystream pipeline.
+
+Aborts and cancels
+~~~~~~~~~~~~~~~~~~
+
+If the interface leaves run while a request of it is in the block, the request completes with status 8. If none of
+its beats has left yet, it produces no output and its input beats are dropped. If some have left, each remaining
+input beat still produces an output beat with zero data, and the last one carries the abort flag. A cancel beat
+ends its request with status 9: if beats had left, the cancel beat produces one last output beat with zero data and
+the abort flag, and otherwise there is no output. A cancelled or aborted request breaks its stream.
+
+Completion
+----------
+
+.. list-table:: ``cpl_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - interface
+   * - [13:6]
+     - request tag
+   * - [17:14]
+     - status
+   * - [18]
+     - a tag credit is returned with this record
+   * - [26:19]
+     - stream
+   * - [31:27]
+     - zero
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - code
+     - meaning
+   * - 0
+     - done
+   * - 1 to 6
+     - rejected at admission (see admission checks)
+   * - 7
+     - rejected by the stream checks
+   * - 8
+     - aborted: the interface left run
+   * - 9
+     - cancelled by the fabric
+   * - 10
+     - decrypt tag mismatch
+
+A request that was charged a tag returns it when the request leaves the block: at the edge at which its last
+output beat is accepted, or, for a charged request that produces no output, at the edge at which its last input
+beat is consumed. Credits of a request whose interface has left run since it was charged are discarded. The record
+is sent after that edge, and its bit 18 says whether a credit was returned. Records of one interface come in
+admission order, and so do its credits.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk``. A request frame is a command byte (0x00 read, 0x01 write), an address byte and, for
+a write, four data bytes, least significant first. The response is a status byte (0x00 done, 0x01 error, 0x02 no
+such register) followed, for a read, by four data bytes, least significant first. A command byte with other bits set
+gives status 0x01 after a frame of the length that bit 0 selects. The slave takes one frame at a time.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x44504531
+   * - 0x01
+     - STATUS
+     - RO
+     - [0] sweep running, [1] BIST running, [2] key loader busy, [3] block idle (no request held), [4] an
+       interface is in run
+   * - 0x02
+     - BIST
+     - RW
+     - write: [9:0] macro select, [31] start. Read: [9:0] fail, [16] done, [17] running
+   * - 0x10, 0x11
+     - SLOT_VALID0, SLOT_VALID1
+     - RO
+     - valid bits of slots 0 to 31 and 32 to 63
+   * - 0x12
+     - SLOT_SELECT
+     - RW
+     - [5:0] slot for SLOT_GENERATION
+   * - 0x13
+     - SLOT_GENERATION
+     - RO
+     - [7:0] key generation of the selected slot
+   * - 0x40 + *i*
+     - IF_STATE
+     - RW
+     - [1:0] state, [13:8] bound slot, [16] draining (RO), [31:24] run epoch (RO)
+   * - 0x80 + *i*
+     - IF_QUOTA
+     - WO
+     - [7:0] rate (tokens per edge), [23:8] burst (blocks)
+   * - 0xC0 + *i*
+     - IF_TAGS
+     - WO
+     - [7:0] tag limit
+
+Write-only registers read as zero. A write to a read-only register, or a write that a rule below refuses, returns
+status 0x01 and changes nothing. Any other address returns 0x02.
+
+Interface states
+~~~~~~~~~~~~~~~~
+
+States are 0 unlocked, 1 locked, 2 run and 3 error. The allowed writes are unlocked to locked (the write's slot
+field becomes the bound slot), locked to run, locked to unlocked, run to unlocked, run to error, locked to error and
+error to unlocked. Writing the current state is allowed and changes nothing. Locked to run is refused while the
+interface is draining. Leaving run increments the run epoch, clears the interface's issued and returned tag counts,
+and sets draining until every request held by the block at that time has left. A state write takes effect before
+its ring response is sent, so every descriptor accepted after the response sees it.
+
+IF_QUOTA and IF_TAGS writes are refused while the interface is in run. After reset and after BIST every interface
+is unlocked, bound to slot 0, with rate 0, burst 0 and tag limit 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+A start is accepted only when no interface is in run, the block holds no request, the key loader is idle and no
+sweep is running; otherwise the write returns 0x01. A start clears every slot's valid bit and closes every stream.
+While BIST runs, ``desc_ready``, ``key_ready`` and ``pay_in_ready`` are low. The macros are numbered 0 to 9: the
+four round-key banks, the hash-subkey memory, the counter memory, the partial-tag memory, the length memory and the
+two register files. After BIST the register files are swept as after reset.
+
+Resets
+------
+
+Both resets are asynchronous to assert and are synchronized in their own domain, so each acts two of its own edges
+after it changes. ``rst_n`` must stay low for at least 16 ``clk`` edges, and ``ring_rst_n`` for at least 4
+``ring_clk`` edges, with both clocks running. A shorter reset is not supported.
+
+A core reset clears every request, the interface states, slots, streams and the quota pipeline. After ``rst_n``
+rises the register files are swept for 64 cycles, and ``desc_ready``, ``key_ready`` and ``pay_in_ready`` stay low
+until 80 ``clk`` edges after the rise. A ring access in flight when the core reset arrives ends with status 0x01.
+``ring_in_ready`` is low while either reset is active and until both have been released and crossed.
+
+A ring reset clears the ring slave and drops a ring access in flight without a response. It leaves the core
+domain's own state running: traffic goes on, and the registers keep their values.
+
+No port accepts a transfer while the logic behind it is in reset.

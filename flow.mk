@@ -1,0 +1,73 @@
+# Physical design flow, synthesis to global placement
+
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_THREADS ?= 8
+FLOW_RTL ?=
+FLOW_RTL_LIST = $(or $(FLOW_RTL),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/dpe/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/dpe/base
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ORFS runs with the project's config; DONT_USE_CELLS goes on the command line because the platform overwrites it
+FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) DPE_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_RTL),DPE_RTL_FILES='$(FLOW_RTL)')
+FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD)/times.txt \
+	--value 'threads=$(FLOW_THREADS) dont_use=$(FLOW_DONT_USE)' \
+	--input flow/config.mk --input flow.mk --input scripts/flow_stage.py
+FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks ci-flow
+
+flow-synth:
+	mkdir -p $(FLOW_BUILD)
+	$(FLOW_STAGE) --name synth --output $(FLOW_RESULTS)/1_synth.odb \
+		$(addprefix --input ,$(FLOW_RTL_LIST)) --input constraints/dpe_func.sdc \
+		--input flow/synth_canonicalize.tcl --input flow/icg_map.v \
+		-- $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+flow-floorplan: flow-synth
+	$(FLOW_STAGE) --name floorplan --output $(FLOW_RESULTS)/2_1_floorplan.odb \
+		--after $(FLOW_RESULTS)/1_synth.odb.inputs \
+		--input flow/pins.tcl --input flow/scan_replace.tcl --input flow/scan_common.tcl \
+		-- $(FLOW_ORFS) do-2_1_floorplan
+
+flow-macros: flow-floorplan
+	$(FLOW_STAGE) --name macros --output $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
+		--after $(FLOW_RESULTS)/2_1_floorplan.odb.inputs --input flow/macros.tcl \
+		-- $(FLOW_ORFS) do-2_2_floorplan_macro
+
+flow-tapcell: flow-macros
+	$(FLOW_STAGE) --name tapcell --output $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb \
+		--after $(FLOW_RESULTS)/2_2_floorplan_macro.odb.inputs \
+		-- $(FLOW_ORFS) do-2_3_floorplan_tapcell
+
+flow-pdn: flow-tapcell
+	$(FLOW_STAGE) --name pdn --output $(FLOW_RESULTS)/2_floorplan.odb \
+		--after $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb.inputs --input flow/pdn.tcl \
+		-- $(FLOW_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+flow-place: flow-pdn
+	$(FLOW_STAGE) --name place --output $(FLOW_RESULTS)/3_3_place_gp.odb \
+		--after $(FLOW_RESULTS)/2_floorplan.odb.inputs \
+		--input flow/scan_stitch.tcl --input flow/scan_common.tcl \
+		-- $(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Timing of both modes at SS, utilization and a picture of the placed layout
+FLOW_ENV = env FLOW_HOME=$(FLOW_HOME) DPE_ROOT=$(CURDIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	FLOW_THREADS=$(FLOW_THREADS)
+
+flow-report: flow-place
+	$(FLOW_STAGE) --name report --output $(FLOW_REPORTS)/place_summary.txt \
+		--after $(FLOW_RESULTS)/3_3_place_gp.odb.inputs --input constraints/dpe_shift.sdc \
+		--input flow/report_place.tcl --input flow/load_ss.tcl --input flow/save_image.tcl \
+		--input scripts/flow_report.sh -- $(FLOW_ENV) sh scripts/flow_report.sh
+
+# Constraints, memories and supplies of the placed database, then the floorplan and scan rules
+flow-checks: flow-report
+	$(FLOW_ENV) DPE_MODE=func $(FLOW_OPENROAD) flow/ci_checks.tcl
+	$(FLOW_ENV) DPE_MODE=shift $(FLOW_OPENROAD) flow/ci_checks.tcl
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+		--odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk --flow flow.mk
+
+ci-flow: flow-checks

@@ -1,0 +1,100 @@
+# Placed database checks for CI
+
+set mode $::env(DPE_MODE)
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL: $message"
+  incr failures
+}
+
+# Stop on any object query in the SDC that finds nothing
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::unchecked_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::unchecked_COMMAND {*}$args]
+    if {![llength $found]} { error "COMMAND $args matches nothing" }
+    return $found
+  }]
+}
+
+source $::env(DPE_ROOT)/flow/load_ss.tcl
+puts "checks: reading constraints/dpe_$mode.sdc"
+if {[catch { read_sdc $::env(DPE_ROOT)/constraints/dpe_$mode.sdc } message]} {
+  fail "dpe_$mode.sdc: $message"
+}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command {}
+  rename ::unchecked_$command ::$command
+}
+estimate_parasitics -placement
+
+# Every endpoint constrained, every register clocked
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -unclocked -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [string trim [sta::redirect_string_end]]
+if {$setup_report ne ""} {
+  fail "check_setup in $mode:\n$setup_report"
+} else {
+  puts "checks: check_setup clean in $mode"
+}
+
+if {$mode eq "func"} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+
+  # Memories: placed and fixed, inside the core, on the site and row grid, R0 or MY, no overlap
+  set site_width [[lindex [$block getRows] 0] getSite]
+  set site_width [$site_width getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed ([$inst getPlacementStatus])" }
+    if {[$inst getOrient] ni {R0 MY}} { fail "$name has orientation [$inst getOrient]" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "$name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      fail "$name at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) is off the site and row grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  puts "checks: [expr {[llength $boxes] / 2}] memories checked"
+
+  # Supplies: every supply pin on a net of its kind, then the grid itself
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        incr loose
+        if {$loose <= 10} { fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net" }
+      }
+    }
+  }
+  if {$loose > 10} { fail "[expr {$loose - 10}] more unconnected supply pins" }
+  foreach net {VDD VSS} {
+    if {[catch { check_power_grid -net $net } message] || !$message} {
+      fail "check_power_grid -net $net: $message"
+    } else {
+      puts "checks: $net grid connected"
+    }
+  }
+}
+
+if {$failures} {
+  puts "checks: $failures failures in $mode"
+  exit 1
+}
+puts "checks: $mode passed"

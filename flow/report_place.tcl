@@ -1,0 +1,42 @@
+# Placement timing and utilization
+
+set mode $::env(DPE_MODE)
+source $::env(DPE_ROOT)/flow/load_ss.tcl
+read_sdc $::env(DPE_ROOT)/constraints/dpe_$mode.sdc
+estimate_parasitics -placement
+
+# Slack of each clock at SS
+puts "mode $mode, corner SS, after global placement"
+foreach clock {clk ring_clk} {
+  set paths [find_timing_paths -group_path_count 1 -path_delay max -to [get_clocks $clock]]
+  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+  puts "  $clock worst setup slack: $slack ps"
+}
+puts "  WNS: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
+puts "  TNS: [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ps"
+report_checks -path_delay max -group_path_count 3 -format end
+
+# Cells and area
+set block [ord::get_db_block]
+set cell_area 0
+set macro_area 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^TAPCELL} [$master getName]]} continue
+  incr cells
+  if {[regexp {_SL$} [$master getName]]} { incr slvt }
+  set cell_area [expr {$cell_area + $area}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "  cells %d, cell area %.1f um2, memories %.1f um2, core %.1f um2" $cells $cell_area $macro_area $core_area]
+puts [format "  utilization %.1f%% of the core, %.1f%% of the area left by the memories, SLVT %.1f%% of cells" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}] \
+  [expr {100.0 * $slvt / $cells}]]

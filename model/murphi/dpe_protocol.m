@@ -1,0 +1,468 @@
+-- DPE admission and completion protocol
+
+const
+  IFACES: 2;
+  STREAMS: 2;
+  SLOTS: 2;
+  QUEUE_DEPTH: 3;
+  MAX_BLOCKS: 2;
+  MAX_LIMIT: 2;
+  COUNT_MOD: 4;
+  MESSAGE_IDS: 4;
+
+  -- Design choices the interface specification leaves open. Setting either
+  -- to false gives the literal reading, and the checker then finds a trace.
+  BREAK_OWN_MESSAGE_ONLY: true;
+  RECHECK_BROKEN_AT_PAYLOAD: true;
+
+  ST_DONE: 0;
+  ST_NOT_RUN: 1;
+  ST_WRONG_SLOT: 2;
+  ST_NO_KEY: 3;
+  ST_TAG_QUOTA: 4;
+  ST_BANDWIDTH: 5;
+  ST_MALFORMED: 6;
+  ST_STREAM: 7;
+  ST_ABORTED: 8;
+  ST_CANCELLED: 9;
+
+type
+  IfaceId: 0..IFACES-1;
+  StreamId: 0..STREAMS-1;
+  SlotId: 0..SLOTS-1;
+  QueueIndex: 0..QUEUE_DEPTH-1;
+  QueueCount: 0..QUEUE_DEPTH;
+  BlockCount: 0..MAX_BLOCKS;
+  BeatCount: 0..MAX_BLOCKS+2;
+  TagCount: 0..MAX_LIMIT;
+  Counter: 0..COUNT_MOD-1;
+  MessageId: 0..MESSAGE_IDS-1;
+  Epoch: 0..1;
+  Status: 0..9;
+  IfaceState: enum { IF_UNLOCKED, IF_LOCKED, IF_RUN, IF_ERROR };
+
+  Request: record
+    iface: IfaceId;
+    stream: StreamId;
+    slot: SlotId;
+    decrypt: boolean;
+    first: boolean;
+    last: boolean;
+    aad: 0..1;
+    blocks: BlockCount;
+    beats: BeatCount;
+    status: Status;
+    live: boolean;            -- admitted and still producing output
+    charged: boolean;
+    epoch: Epoch;
+    message: MessageId;       -- ghost: GCM message the request belongs to
+    base: Counter;            -- counter of its first data block
+    consumed: BeatCount;
+    produced: BeatCount;
+    key_wait: boolean;        -- ghost: held when the key loader cleared its slot
+    drain: array [IfaceId] of boolean;
+  end;
+
+  Interface: record
+    state: IfaceState;
+    slot: SlotId;
+    epoch: Epoch;
+    limit: TagCount;
+    issued: TagCount;
+    returned: TagCount;
+  end;
+
+  -- admission side of a stream
+  StreamCheck: record
+    open: boolean;
+    owner: IfaceId;
+    epoch: Epoch;
+    slot: SlotId;
+    key_changed: boolean;     -- exact generation compare, no wrap
+    broken: boolean;
+    stale: boolean;           -- ghost: owner left run since the open
+    message: MessageId;
+    next: Counter;
+  end;
+
+  -- payload side of a stream: counter and hash context in use
+  StreamCrypt: record
+    message: MessageId;
+    blocks_out: Counter;
+    broken: boolean;
+  end;
+
+var
+  interfaces: array [IfaceId] of Interface;
+  slot_valid: array [SlotId] of boolean;
+  checks: array [StreamId] of StreamCheck;
+  crypt: array [StreamId] of StreamCrypt;
+  queue: array [QueueIndex] of Request;
+  queue_count: QueueCount;
+  loader_busy: boolean;
+  loader_slot: SlotId;
+  loader_erase: boolean;
+  loader_cleared: boolean;
+
+function draining(i: IfaceId): boolean;
+begin
+  for q: QueueIndex do
+    if q < queue_count & queue[q].drain[i] then return true; end;
+  end;
+  return false;
+end;
+
+function key_waiting(): boolean;
+begin
+  for q: QueueIndex do
+    if q < queue_count & queue[q].key_wait then return true; end;
+  end;
+  return false;
+end;
+
+function outstanding(i: IfaceId): TagCount;
+var n: TagCount;
+begin
+  n := 0;
+  for q: QueueIndex do
+    if q < queue_count & queue[q].iface = i & queue[q].charged
+       & queue[q].epoch = interfaces[i].epoch then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+procedure close_stream(s: StreamId);
+var message: MessageId;
+begin
+  message := checks[s].message;
+  undefine checks[s];
+  checks[s].open := false;
+  checks[s].message := message;
+end;
+
+procedure leave_run(i: IfaceId);
+begin
+  interfaces[i].epoch := 1 - interfaces[i].epoch;
+  interfaces[i].issued := 0;
+  interfaces[i].returned := 0;
+  for q: QueueIndex do
+    if q < queue_count then queue[q].drain[i] := true; end;
+  end;
+  for s: StreamId do
+    if checks[s].open & checks[s].owner = i then checks[s].stale := true; end;
+  end;
+end;
+
+-- Cancel and abort break the stream of the request on both sides.
+procedure break_stream(r: Request);
+begin
+  alias check: checks[r.stream] do
+    if check.open then
+      if !BREAK_OWN_MESSAGE_ONLY
+         | (check.owner = r.iface & check.message = r.message) then
+        assert check.owner = r.iface | check.stale
+          "ownership: a request broke another interface's live stream";
+        check.broken := true;
+      end;
+    end;
+  end;
+  if !isundefined(crypt[r.stream].message) & crypt[r.stream].message = r.message then
+    crypt[r.stream].broken := true;
+  end;
+end;
+
+-- Remove the head request and return its credit.
+procedure retire_head();
+begin
+  alias r: queue[0]; i: interfaces[queue[0].iface] do
+    if r.charged & r.epoch = i.epoch then
+      assert i.returned < i.issued "credit returned without an outstanding tag";
+      i.returned := i.returned + 1;
+    end;
+  end;
+  for q: QueueIndex do
+    if q + 1 < queue_count then queue[q] := queue[q + 1]; end;
+  end;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+startstate "reset"
+begin
+  for i: IfaceId do
+    interfaces[i].state := IF_UNLOCKED;
+    interfaces[i].slot := 0;
+    interfaces[i].epoch := 0;
+    interfaces[i].limit := 1;
+    interfaces[i].issued := 0;
+    interfaces[i].returned := 0;
+  end;
+  for k: SlotId do slot_valid[k] := false; end;
+  for s: StreamId do
+    undefine checks[s];
+    checks[s].open := false;
+    checks[s].message := 0;
+    undefine crypt[s];
+  end;
+  undefine queue;
+  queue_count := 0;
+  loader_busy := false;
+  undefine loader_slot;
+  undefine loader_erase;
+  undefine loader_cleared;
+end;
+
+-- Register ring: IF_STATE writes
+ruleset i: IfaceId; target: IfaceState; k: SlotId do
+  rule "write IF_STATE"
+    target != interfaces[i].state
+    & (target = IF_LOCKED | k = 0)
+    & ((interfaces[i].state = IF_UNLOCKED & target = IF_LOCKED)
+       | (interfaces[i].state = IF_LOCKED & target = IF_RUN & !draining(i))
+       | (interfaces[i].state = IF_LOCKED & target = IF_UNLOCKED)
+       | (interfaces[i].state = IF_RUN & target = IF_UNLOCKED)
+       | (interfaces[i].state = IF_RUN & target = IF_ERROR)
+       | (interfaces[i].state = IF_LOCKED & target = IF_ERROR)
+       | (interfaces[i].state = IF_ERROR & target = IF_UNLOCKED))
+  ==>
+  begin
+    if interfaces[i].state = IF_UNLOCKED then interfaces[i].slot := k; end;
+    if interfaces[i].state = IF_RUN then leave_run(i); end;
+    interfaces[i].state := target;
+  end;
+end;
+
+-- Register ring: IF_TAGS writes
+ruleset i: IfaceId; limit: 1..MAX_LIMIT do
+  rule "write IF_TAGS"
+    interfaces[i].state != IF_RUN & interfaces[i].limit != limit
+  ==>
+  begin
+    interfaces[i].limit := limit;
+  end;
+end;
+
+-- Key port
+ruleset k: SlotId; erase: boolean do
+  rule "accept key command"
+    !loader_busy
+  ==>
+  begin
+    loader_busy := true;
+    loader_slot := k;
+    loader_erase := erase;
+    loader_cleared := false;
+  end;
+end;
+
+rule "clear slot valid"
+  loader_busy & !loader_cleared
+==>
+begin
+  slot_valid[loader_slot] := false;
+  loader_cleared := true;
+  for q: QueueIndex do
+    if q < queue_count then queue[q].key_wait := true; end;
+  end;
+end;
+
+rule "write key"
+  loader_busy & loader_cleared & !key_waiting()
+==>
+begin
+  for q: QueueIndex do
+    if q < queue_count then
+      assert !(queue[q].live & queue[q].slot = loader_slot)
+        "key written while a request of the slot is held";
+    end;
+  end;
+  for s: StreamId do
+    if checks[s].open & checks[s].slot = loader_slot then
+      checks[s].key_changed := true;
+    end;
+  end;
+  slot_valid[loader_slot] := !loader_erase;
+  loader_busy := false;
+  undefine loader_slot;
+  undefine loader_erase;
+  undefine loader_cleared;
+end;
+
+-- Descriptor port: admission and stream checks
+ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
+        last: boolean; aad: 0..1; blocks: BlockCount; bucket_short: boolean do
+  rule "accept descriptor"
+    queue_count < QUEUE_DEPTH
+    & aad + blocks + (last & decrypt ? 1 : 0) > 0
+  ==>
+  var r: Request; status: Status; admitted: boolean;
+  begin
+    undefine r;
+    r.iface := i;
+    r.stream := s;
+    r.slot := k;
+    r.decrypt := decrypt;
+    r.first := first;
+    r.last := last;
+    r.aad := aad;
+    r.blocks := blocks;
+    r.beats := aad + blocks + (last & decrypt ? 1 : 0);
+    r.epoch := interfaces[i].epoch;
+    r.consumed := 0;
+    r.produced := 0;
+    r.key_wait := false;
+    for j: IfaceId do r.drain[j] := false; end;
+    r.charged := false;
+    r.live := false;
+    admitted := false;
+
+    -- Check admission in order
+    if interfaces[i].state != IF_RUN then
+      status := ST_NOT_RUN;
+    elsif aad > 0 & !first then
+      status := ST_MALFORMED;
+    elsif k != interfaces[i].slot then
+      status := ST_WRONG_SLOT;
+    elsif !slot_valid[k] then
+      status := ST_NO_KEY;
+    elsif interfaces[i].issued - interfaces[i].returned >= interfaces[i].limit then
+      status := ST_TAG_QUOTA;
+    elsif bucket_short then
+      status := ST_BANDWIDTH;
+    else
+      status := ST_DONE;
+      r.charged := true;
+      interfaces[i].issued := interfaces[i].issued + 1;
+    end;
+
+    -- Break the owner's stream on a failed admission
+    if status >= ST_WRONG_SLOT & checks[s].open & checks[s].owner = i then
+      checks[s].broken := true;
+    end;
+
+    -- Check the stream
+    if r.charged then
+      alias check: checks[s] do
+        if first then
+          if check.open & check.owner != i & check.epoch = interfaces[check.owner].epoch then
+            status := ST_STREAM;
+          else
+            assert !(check.open & check.owner != i & !check.stale)
+              "ownership: a live stream was taken by another interface";
+            check.open := true;
+            check.owner := i;
+            check.epoch := interfaces[i].epoch;
+            check.slot := k;
+            check.key_changed := false;
+            check.broken := false;
+            check.stale := false;
+            check.message := (check.message + 1) % MESSAGE_IDS;
+            check.next := blocks % COUNT_MOD;
+            r.base := 0;
+            r.message := check.message;
+            admitted := true;
+          end;
+        elsif !check.open | check.owner != i then
+          status := ST_STREAM;
+        elsif check.broken | check.slot != k | check.key_changed then
+          status := ST_STREAM;
+          check.broken := true;
+        else
+          r.base := check.next;
+          r.message := check.message;
+          check.next := (check.next + blocks) % COUNT_MOD;
+          admitted := true;
+        end;
+        if admitted & last then close_stream(s); end;
+      end;
+    end;
+
+    r.status := status;
+    r.live := admitted;
+    queue[queue_count] := r;
+    queue_count := queue_count + 1;
+  end;
+end;
+
+-- Payload in and out: one input beat of the head request
+ruleset cancel: boolean do
+  rule "payload beat"
+    queue_count > 0
+  ==>
+  var data_index: BlockCount;
+  begin
+    alias r: queue[0] do
+      if r.live & interfaces[r.iface].epoch != r.epoch then
+        -- Abort: remaining beats give zero data once output has started
+        r.status := ST_ABORTED;
+        r.live := false;
+        break_stream(r);
+        if r.produced > 0 then r.produced := r.produced + 1; end;
+        r.consumed := r.consumed + 1;
+
+      elsif r.live & cancel then
+        r.status := ST_CANCELLED;
+        r.live := false;
+        break_stream(r);
+        if r.produced > 0 then r.produced := r.produced + 1; end;
+        r.consumed := r.beats;
+
+      elsif r.live then
+        -- Load or check the stream context on the first beat
+        if r.consumed = 0 then
+          if r.first then
+            crypt[r.stream].message := r.message;
+            crypt[r.stream].blocks_out := 0;
+            crypt[r.stream].broken := false;
+          else
+            assert !isundefined(crypt[r.stream].message) & crypt[r.stream].message = r.message
+              "data order: request processed in another message's context";
+            if RECHECK_BROKEN_AT_PAYLOAD & crypt[r.stream].broken then
+              r.status := ST_STREAM;
+              r.live := false;
+            end;
+          end;
+        end;
+
+        if r.live then
+          if r.consumed >= r.aad & r.consumed < r.aad + r.blocks then
+            data_index := r.consumed - r.aad;
+            assert (r.base + data_index) % COUNT_MOD = crypt[r.stream].blocks_out
+              "data order: counter does not follow the blocks that left";
+            crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
+          end;
+          r.produced := r.produced + 1;
+          r.consumed := r.consumed + 1;
+          if r.last & r.consumed = r.beats then
+            assert crypt[r.stream].message = r.message
+                   & crypt[r.stream].blocks_out = (r.base + r.blocks) % COUNT_MOD
+              "data order: tag does not cover exactly the blocks that left";
+          end;
+        else
+          r.consumed := r.consumed + 1;
+        end;
+
+      else
+        r.consumed := r.consumed + 1;
+      end;
+
+      if r.consumed = r.beats then retire_head(); end;
+    end;
+  end;
+end;
+
+-- Credit conservation
+invariant "outstanding tags match charged requests"
+  forall i: IfaceId do
+    interfaces[i].returned <= interfaces[i].issued
+    & interfaces[i].issued - interfaces[i].returned = outstanding(i)
+    & interfaces[i].issued - interfaces[i].returned <= interfaces[i].limit
+  end;
+
+invariant "idle fields stay undefined"
+  forall q: QueueIndex do q >= queue_count -> isundefined(queue[q].iface) end;
+
+liveness "every held request can leave"
+  queue_count = 0 & !loader_busy;

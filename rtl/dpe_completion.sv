@@ -1,0 +1,115 @@
+// Completion records and credit return
+module dpe_completion #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        reserve,
+  output logic        cpl_room,
+  input  logic        retire_valid,
+  input  logic [31:0] retire_record,
+  input  logic        retire_credit,
+  input  logic [7:0]  retire_epoch,
+
+  output logic        cpl_valid,
+  input  logic        cpl_ready,
+  output logic [31:0] cpl_data,
+
+  output logic        credit_valid,
+  output logic [5:0]  credit_iface,
+  output logic [7:0]  credit_epoch,
+  output logic [15:0] retire_seq
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // Credit path: one register at the staging end, one on the way to admission
+  logic       near_valid;
+  logic [5:0] near_iface;
+  logic [7:0] near_epoch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near_valid <= 1'b0;
+      credit_valid <= 1'b0;
+    end else begin
+      near_valid <= retire_valid && retire_credit;
+      credit_valid <= near_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    near_iface <= retire_record[5:0];
+    near_epoch <= retire_epoch;
+    credit_iface <= near_iface;
+    credit_epoch <= near_epoch;
+  end
+
+  // Retired requests in order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_seq <= '0;
+    end else if (retire_valid) begin
+      retire_seq <= retire_seq + 1'b1;
+    end
+  end
+
+  // Slots are reserved when a request starts, so a record never waits
+  logic [COUNT_BITS-1:0] reserved;
+  logic                  cpl_accept;
+
+  assign cpl_accept = cpl_valid && cpl_ready;
+  assign cpl_room = (reserved < COUNT_BITS'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(cpl_accept);
+    end
+  end
+
+  // Record FIFO behind the output register
+  logic        fifo_pop;
+  logic        fifo_empty;
+  logic        fifo_full_unused;
+  logic [31:0] fifo_head;
+  logic        fifo_push;
+  logic [COUNT_BITS-1:0] fifo_count_unused;
+
+  assign fifo_push = retire_valid && (cpl_valid && !cpl_accept || !fifo_empty);
+  assign fifo_pop = !fifo_empty && (!cpl_valid || cpl_accept);
+
+  dpe_fifo #(
+    .WIDTH (32),
+    .DEPTH (DEPTH)
+  ) u_record_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (fifo_push),
+    .push_data (retire_record),
+    .pop       (fifo_pop),
+    .head      (fifo_head),
+    .empty     (fifo_empty),
+    .full      (fifo_full_unused),
+    .count     (fifo_count_unused)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_valid <= 1'b0;
+    end else if (!cpl_valid || cpl_accept) begin
+      cpl_valid <= !fifo_empty || retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!cpl_valid || cpl_accept) begin
+      cpl_data <= fifo_empty ? retire_record : fifo_head;
+    end
+  end
+
+endmodule

@@ -1,0 +1,416 @@
+// Stream checks and counter-block issue
+module dpe_counter #(
+  parameter int REQUEST_BITS = 66,
+  parameter int STAGE_BITS = 110,
+  parameter int STAGE_DEPTH = 4,
+  parameter int KEYSTREAM_DEPTH = 20,
+  parameter int TASK_DEPTH = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic                    bist_clear,
+
+  input  logic                    request_empty,
+  input  logic [REQUEST_BITS-1:0] request_head,
+  output logic                    request_pop,
+  input  logic                    iv_empty,
+  input  logic [95:0]             iv_head,
+  output logic                    iv_pop,
+
+  input  logic [511:0]            slot_generation_flat,
+  input  logic [511:0]            if_epoch_flat,
+
+  output logic                    ctr_ce,
+  output logic                    ctr_we,
+  output logic [7:0]              ctr_addr,
+  output logic [127:0]            ctr_wdata,
+  input  logic [127:0]            ctr_rdata,
+  output logic                    len_ce,
+  output logic                    len_we,
+  output logic [7:0]              len_addr,
+  output logic [63:0]             len_wdata,
+  input  logic [63:0]             len_rdata,
+
+  output logic                    ks_valid,
+  input  logic                    ks_ready,
+  output logic [127:0]            ks_block,
+  output logic [5:0]              ks_slot,
+  input  logic                    ks_consumed,
+  input  logic                    pause_issue,
+
+  input  logic                    stage_pop,
+  output logic                    stage_empty,
+  output logic [STAGE_BITS-1:0]   stage_head,
+
+  output logic                    busy
+);
+
+  // Request record fields
+  typedef struct packed {
+    logic [7:0]  epoch;
+    logic        charged;
+    logic [3:0]  status;
+    logic [9:0]  data_blocks;
+    logic [11:0] aad_bytes;
+    logic [7:0]  tag;
+    logic        last;
+    logic        first;
+    logic        decrypt;
+    logic [5:0]  slot;
+    logic [7:0]  stream;
+    logic [5:0]  iface;
+  } request_t;
+
+  // Stream context as held in the two memories
+  typedef struct packed {
+    logic [95:0] iv;
+    logic [31:0] ctr;
+    logic [11:0] aad_bytes;
+    logic        broken;
+    logic [7:0]  generation;
+    logic [5:0]  slot;
+    logic [7:0]  epoch;
+    logic [5:0]  owner;
+  } context_t;
+
+  logic [7:0] slot_generation [64];
+  logic [7:0] if_epoch [64];
+
+  for (genvar i = 0; i < 64; i++) begin : g_unflat
+    assign slot_generation[i] = slot_generation_flat[8*i +: 8];
+    assign if_epoch[i] = if_epoch_flat[8*i +: 8];
+  end
+
+  // Stream open flags
+  logic [255:0] stream_open;
+
+  // Lookup stage: one request every second cycle
+  logic     lookup_valid;
+  logic     memory_valid;
+  logic     check_valid;
+  request_t lookup_request;
+  request_t memory_request;
+  request_t check_request;
+  logic [95:0] lookup_iv;
+  logic [95:0] memory_iv;
+  logic [95:0] check_iv;
+  logic     lookup_open;
+  logic     memory_open;
+  logic     check_open;
+
+  logic [2:0] stage_count;
+  logic [2:0] task_count;
+  logic [2:0] occupants;
+  logic       phase;
+  logic       start_lookup;
+  request_t   head_request;
+
+  // Start lookups on one phase only, so reads and write-backs never meet on the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  assign head_request = request_t'(request_head);
+  assign occupants = 3'(lookup_valid) + 3'(memory_valid) + 3'(check_valid);
+  assign start_lookup = phase
+                     && !request_empty
+                     && (!head_request.first || !iv_empty)
+                     && ((stage_count + occupants) < 3'(STAGE_DEPTH))
+                     && ((task_count + occupants) < 3'(TASK_DEPTH));
+
+  assign request_pop = start_lookup;
+  assign iv_pop = start_lookup && head_request.first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+      memory_valid <= 1'b0;
+      check_valid <= 1'b0;
+    end else begin
+      lookup_valid <= start_lookup;
+      memory_valid <= lookup_valid;
+      check_valid <= memory_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_lookup) begin
+      lookup_request <= head_request;
+      lookup_iv <= iv_head;
+      lookup_open <= stream_open[head_request.stream];
+    end
+    memory_request <= lookup_request;
+    memory_iv <= lookup_iv;
+    memory_open <= lookup_open;
+    check_request <= memory_request;
+    check_iv <= memory_iv;
+    check_open <= memory_open;
+  end
+
+  // Register the memory outputs
+  context_t memory_context;
+  context_t check_read;
+
+  assign memory_context.iv = ctr_rdata[127:32];
+  assign memory_context.ctr = ctr_rdata[31:0];
+  assign memory_context.aad_bytes = len_rdata[40:29];
+  assign memory_context.broken = len_rdata[28];
+  assign memory_context.generation = len_rdata[27:20];
+  assign memory_context.slot = len_rdata[19:14];
+  assign memory_context.epoch = len_rdata[13:6];
+  assign memory_context.owner = len_rdata[5:0];
+
+  always_ff @(posedge clk) begin
+    if (memory_valid) begin
+      check_read <= memory_context;
+    end
+  end
+
+  // Write-back register, also the bypass for the next request of the stream
+  logic       write_valid;
+  logic [7:0] write_stream;
+  context_t   write_context;
+  logic       write_open;
+
+  // Check stage
+  logic       bypass;
+  context_t   current;
+  logic       current_open;
+  context_t   next_context;
+  logic       next_open;
+  logic       update;
+  logic [3:0] check_status;
+  logic [7:0] owner_epoch;
+  logic [7:0] generation_now;
+  logic [7:0] epoch_now;
+  logic       issue_task;
+
+  assign bypass = write_valid && (write_stream == check_request.stream);
+  assign current = bypass ? write_context : check_read;
+  assign current_open = bypass ? write_open : check_open;
+  assign owner_epoch = if_epoch[current.owner];
+  assign generation_now = slot_generation[check_request.slot];
+  assign epoch_now = if_epoch[check_request.iface];
+
+  always_comb begin
+    next_context = current;
+    next_open = current_open;
+    update = 1'b0;
+    check_status = check_request.status;
+    issue_task = 1'b0;
+
+    if (check_request.status != 4'd0) begin
+      // Break the owner's stream after a rejection at admission
+      if (current_open && (current.owner == check_request.iface) && !check_request.first) begin
+        next_context.broken = 1'b1;
+        update = 1'b1;
+      end
+    end else if (check_request.epoch != epoch_now) begin
+      check_status = 4'd8;
+    end else if (check_request.first) begin
+      if (current_open && (current.owner != check_request.iface) && (owner_epoch == current.epoch)) begin
+        check_status = 4'd7;
+      end else begin
+        next_context.iv = check_iv;
+        next_context.ctr = 32'd2 + 32'(check_request.data_blocks);
+        next_context.aad_bytes = check_request.aad_bytes;
+        next_context.broken = 1'b0;
+        next_context.generation = generation_now;
+        next_context.slot = check_request.slot;
+        next_context.epoch = check_request.epoch;
+        next_context.owner = check_request.iface;
+        next_open = !check_request.last;
+        update = 1'b1;
+        issue_task = 1'b1;
+      end
+    end else if (!current_open || (current.owner != check_request.iface)) begin
+      check_status = 4'd7;
+    end else if (current.broken
+              || (current.slot != check_request.slot)
+              || (current.generation != generation_now)
+              || (current.epoch != check_request.epoch)) begin
+      check_status = 4'd7;
+      next_context.broken = 1'b1;
+      update = 1'b1;
+    end else begin
+      next_context.ctr = current.ctr + 32'(check_request.data_blocks);
+      next_open = !check_request.last;
+      update = 1'b1;
+      issue_task = 1'b1;
+    end
+  end
+
+  // Counter block issue task
+  logic [31:0] task_start;
+
+  assign task_start = check_request.first ? 32'd2 : current.ctr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else if (bist_clear) begin
+      write_valid <= 1'b0;
+    end else if (check_valid && update) begin
+      write_valid <= 1'b1;
+    end
+  end
+
+  logic write_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= check_valid && update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid && update) begin
+      write_stream <= check_request.stream;
+      write_context <= next_context;
+      write_open <= next_open;
+    end
+  end
+
+  // Open flags follow the check stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_open <= '0;
+    end else if (bist_clear) begin
+      stream_open <= '0;
+    end else if (check_valid && update) begin
+      stream_open[check_request.stream] <= next_open;
+    end
+  end
+
+  // Memory port: write the previous result, read for the next request
+  assign ctr_ce = write_pending || (lookup_valid && lookup_open);
+  assign ctr_we = write_pending;
+  assign ctr_addr = write_pending ? write_stream : lookup_request.stream;
+  assign ctr_wdata = {write_context.iv, write_context.ctr};
+  assign len_ce = ctr_ce;
+  assign len_we = write_pending;
+  assign len_addr = ctr_addr;
+  assign len_wdata = {23'h0, write_context.aad_bytes, write_context.broken, write_context.generation,
+                      write_context.slot, write_context.epoch, write_context.owner};
+
+  // Record for the staging unit
+  logic [STAGE_BITS-1:0] stage_push_data;
+  logic [31:0]           stream_blocks;
+  request_t              staged_request;
+  logic                  stage_full_unused;
+
+  always_comb begin
+    staged_request = check_request;
+    staged_request.status = check_status;
+  end
+
+  assign stream_blocks = next_context.ctr - 32'd2;
+  assign stage_push_data = {stream_blocks, next_context.aad_bytes, staged_request};
+
+  logic [$clog2(STAGE_DEPTH+1)-1:0] stage_fill;
+
+  dpe_fifo #(
+    .WIDTH (STAGE_BITS),
+    .DEPTH (STAGE_DEPTH)
+  ) u_stage_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (check_valid),
+    .push_data (stage_push_data),
+    .pop       (stage_pop),
+    .head      (stage_head),
+    .empty     (stage_empty),
+    .full      (stage_full_unused),
+    .count     (stage_fill)
+  );
+
+  assign stage_count = 3'(stage_fill);
+
+  // Issue tasks: IV, first counter, block count and the J0 block
+  typedef struct packed {
+    logic [95:0] iv;
+    logic [31:0] start;
+    logic [9:0]  blocks;
+    logic        j0;
+    logic [5:0]  slot;
+  } task_t;
+
+  task_t task_word;
+  task_t task_push_data;
+  logic  task_valid;
+  logic  task_empty;
+  logic  task_full_unused;
+  logic  task_done;
+  logic [9:0] issued_blocks;
+  logic [$clog2(TASK_DEPTH+1)-1:0] task_fill;
+
+  always_comb begin
+    task_push_data.iv = next_context.iv;
+    task_push_data.start = task_start;
+    task_push_data.blocks = check_request.data_blocks;
+    task_push_data.j0 = check_request.last;
+    task_push_data.slot = check_request.slot;
+  end
+
+  dpe_fifo #(
+    .WIDTH ($bits(task_t)),
+    .DEPTH (TASK_DEPTH)
+  ) u_task_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (check_valid && issue_task),
+    .push_data (task_push_data),
+    .pop       (task_done),
+    .head      (task_word),
+    .empty     (task_empty),
+    .full      (task_full_unused),
+    .count     (task_fill)
+  );
+
+  assign task_valid = !task_empty;
+  assign task_count = 3'(task_fill);
+
+  // Keystream credit: blocks issued and not yet consumed
+  logic [5:0] outstanding;
+  logic       credit_ok;
+  logic       issue;
+  logic       issuing_j0;
+
+  assign credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH));
+  assign issuing_j0 = (issued_blocks == task_word.blocks);
+  assign ks_valid = task_valid && credit_ok && !pause_issue && (!issuing_j0 || task_word.j0);
+  assign ks_block = {task_word.iv, issuing_j0 ? 32'd1 : (task_word.start + 32'(issued_blocks))};
+  assign ks_slot = task_word.slot;
+  assign issue = ks_valid && ks_ready;
+  assign task_done = task_valid && ((issuing_j0 && (!task_word.j0 || issue)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_blocks <= '0;
+      outstanding <= '0;
+    end else begin
+      if (task_done) begin
+        issued_blocks <= '0;
+      end else if (issue) begin
+        issued_blocks <= issued_blocks + 1'b1;
+      end
+      if (issue && !ks_consumed) begin
+        outstanding <= outstanding + 1'b1;
+      end else if (!issue && ks_consumed) begin
+        outstanding <= outstanding - 1'b1;
+      end
+    end
+  end
+
+  assign busy = lookup_valid || memory_valid || check_valid || task_valid || write_pending;
+
+endmodule

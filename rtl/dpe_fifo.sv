@@ -1,0 +1,69 @@
+// Flop FIFO
+module dpe_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head,
+  output logic                  empty,
+  output logic                  full,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]        slot_words [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [DEPTH-1:0]        slot_clock;
+
+  // Write each slot on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    dpe_icg u_icg (
+      .clk         (clk),
+      .enable      (push && (write_pointer == POINTER_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[i])
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge slot_clock[i]) begin
+      word <= push_data;
+    end
+
+    assign slot_words[i] = word;
+  end
+
+  assign head = slot_words[read_pointer];
+  assign empty = (count == '0);
+  assign full = (count == COUNT_BITS'(DEPTH));
+
+  // Advance pointers and count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+endmodule

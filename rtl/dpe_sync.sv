@@ -1,0 +1,25 @@
+// Two-flop synchronizer
+
+module dpe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  // Keep the first stage private to the second to give it a full cycle to settle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta <= '0;
+      q <= '0;
+    end else begin
+      meta <= d;
+      q <= meta;
+    end
+  end
+
+endmodule

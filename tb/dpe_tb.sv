@@ -1,0 +1,1881 @@
+`timescale 1ns/1ps
+// DPE top-level testbench
+
+module dpe_tb;
+  import dpe_tb_pkg::*;
+
+  // Ports
+  logic         clk = 1'b0, rst_n = 1'b0, ring_clk = 1'b0, ring_rst_n = 1'b0;
+  logic         key_valid = 1'b0, key_ready;
+  logic [135:0] key_data = '0;
+  logic         desc_valid = 1'b0, desc_ready;
+  logic [95:0]  desc_data = '0;
+  logic         pay_in_valid = 1'b0, pay_in_ready;
+  logic [127:0] pay_in_data = '0;
+  logic [15:0]  pay_in_side = '0;
+  logic         pay_out_valid, pay_out_ready = 1'b0;
+  logic [127:0] pay_out_data;
+  logic [15:0]  pay_out_side;
+  logic         cpl_valid, cpl_ready = 1'b0;
+  logic [31:0]  cpl_data;
+  logic         ring_in_valid = 1'b0, ring_in_ready;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_out_valid, ring_out_ready = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  dpe dut (.*);
+
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+  localparam int ID_VALUE = 32'h44504531;
+  localparam string DEFAULT_CASES =
+    "gcm_encrypt,gcm_decrypt,gcm_decrypt_bad_tag,stream_three,interleave,bandwidth_stream,wrong_slot,not_run,aad_not_first";
+
+  // Clocks
+  real period_ns = 0.943;
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk = 1'b1;
+      #(period_ns - high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever #2.0 ring_clk = ~ring_clk;
+  end
+
+  // Run control
+  string test_name = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  string first_error = "";
+  longint edge_count = 0;
+  longint ring_edge_count = 0;
+
+  function automatic void finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    $finish;
+  endfunction
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors == 1) first_error = msg;
+    $display("ERROR edge %0d (%0t): %s", edge_count, $time, msg);
+    if (errors >= 20) finish_run();
+  endfunction
+
+  // Requests as planned and as seen at acceptance
+  class req_c;
+    int id;
+    logic [95:0] header, iv_beat;
+    int  iface, stream, slot, tag, aad, blocks;
+    bit  decrypt, first, last, has_iv, malformed;
+    logic [127:0] in_data [$];
+    logic [15:0]  in_side [$];
+    int  cancel_at = -1;
+    bit  planned = 1'b1;
+    int  in_sent = 0;
+    longint accept_edge = -1, iv_edge = -1, last_in_edge = -1;
+    int  run_seen, valid_seen, bound_seen, gen_seen, epoch_seen;
+    int  tag_limit, rate, burst, quota_version;
+    block_t key_seen;
+    int  epochs_seen [64];
+    int  want_status = -1;
+    int  status = -1;
+    bit  credit, done;
+    longint return_edge = NEVER;
+    longint cpl_edge = -1;
+
+    function int in_beats();
+      return (aad + 15) / 16 + blocks + ((last && decrypt) ? 1 : 0);
+    endfunction
+
+    function int cost();
+      return (aad + 15) / 16 + blocks;
+    endfunction
+  endclass
+
+  // Model state per interface
+  class iface_c;
+    int state = 0, slot = 0, epoch = 0;
+    int rate = 0, burst = 0, tag_limit = 0, quota_version = 0;
+    bit pending = 0;
+    int pending_state = 0;
+    longint pending_edge = 0;
+    int leave_epoch [$];
+    longint leave_start [$], leave_end [$];
+    int charged_epoch [$];
+    longint charged_return [$];
+  endclass
+
+  class slot_c;
+    bit valid = 0;
+    int generation = 0;
+    block_t key = '0;
+    bit busy = 0, saw_low = 0;
+    longint command_edge = 0;
+    bit new_valid = 0;
+    block_t new_key = '0;
+  endclass
+
+  class stream_c;
+    bit open = 0, broken = 0, owned = 0;
+    int owner = 0, owner_epoch = 0, slot = 0, generation = 0;
+    bit decrypt = 0;
+    gcm_c gcm;
+  endclass
+
+  iface_c  ifaces [64];
+  slot_c   slots [64];
+  stream_c streams [256];
+  longint  bucket [2][64];
+  longint  bucket_edge [2][64];
+  int      bucket_version [2][64];
+  bit      convention_ok [2] = '{1'b1, 1'b1};
+
+  // Bench traffic state
+  block_t  bench_key [64];
+  gcm_c    shadow [256];
+  int      gen_outstanding [64];
+  int      next_id = 0;
+
+  // Driver and monitor queues
+  req_c    desc_q [$];
+  req_c    req_list [$];
+  req_c    in_q [$];
+  logic [135:0] key_q [$];
+  logic [127:0] out_data_q [$];
+  logic [15:0]  out_side_q [$];
+  longint       out_edge_q [$];
+  logic [31:0]  cpl_q [$];
+  longint       cpl_edge_q [$];
+  req_c    desc_cur = null;
+  bit      desc_iv_phase = 0;
+
+  // Port behaviour knobs
+  int out_ready_mode = 0;          // 0 random, 1 low, 2 high
+  int out_ready_pct = 90;
+  int cpl_ready_pct = 95;
+  int in_gap_pct = 0;
+  int ring_out_ready_pct = 100;
+  bit desc_rate_check = 1'b0;
+
+  // Known-answer mode
+  bit kat_active = 0;
+  logic [127:0] kat_out_data [$];
+  logic [15:0]  kat_out_side [$];
+  logic [31:0]  kat_cpl [$];
+
+  // Counters for progress lines
+  int retired_count = 0, beats_checked = 0;
+  int stat_count [16];
+  int credit_bound_checks = 0, credit_reuse_seen = 0, stream_reject_credit = 0;
+  longint window_start = -1, window_end = -1, window_bytes = 0;
+
+  // Core reset tracking
+  int  core_low_edges = 0, core_after_rise = 0;
+  bit  core_was_reset = 1'b1;
+  int  core_low_ring_edges = 0;
+  int  ring_low_edges = 0, ring_after_rise = 0;
+  bit  ring_was_reset = 1'b1;
+  realtime rst_fall_time = 0, rst_rise_time = 0;
+
+  // ---------------------------------------------------------------------------
+  // Reference model
+
+  function automatic void model_reset();
+    foreach (ifaces[i]) begin
+      int old_epoch = (ifaces[i] == null) ? 0 : ifaces[i].epoch;
+      ifaces[i] = new();
+      ifaces[i].epoch = old_epoch + 1;
+      gen_outstanding[i] = 0;
+    end
+    foreach (slots[i]) slots[i] = new();
+    foreach (streams[i]) streams[i] = new();
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 64; i++) begin
+        bucket[c][i] = 0;
+        bucket_edge[c][i] = 0;
+        bucket_version[c][i] = -1;
+      end
+  endfunction
+
+  // After BIST the interfaces return to their reset values and every stream closes
+  function automatic void model_bist();
+    foreach (ifaces[i]) begin
+      ifaces[i].state = 0;
+      ifaces[i].slot = 0;
+      ifaces[i].rate = 0;
+      ifaces[i].burst = 0;
+      ifaces[i].tag_limit = 0;
+      ifaces[i].quota_version++;
+    end
+    foreach (slots[i]) slots[i].valid = 0;
+    foreach (streams[i]) streams[i].open = 0;
+  endfunction
+
+  // Record what the descriptor sees at its acceptance edge
+  function automatic void snapshot(req_c r);
+    iface_c f = ifaces[r.iface];
+    slot_c  s = slots[r.slot];
+    if (f.pending && ((f.state == 2) != (f.pending_state == 2))) r.run_seen = 2;
+    else r.run_seen = (f.state == 2);
+    r.bound_seen = f.slot;
+    r.epoch_seen = f.epoch;
+    foreach (ifaces[i]) r.epochs_seen[i] = ifaces[i].epoch;
+    r.tag_limit = f.tag_limit;
+    r.rate = f.rate;
+    r.burst = f.burst;
+    r.quota_version = f.quota_version;
+    r.gen_seen = s.generation;
+    r.key_seen = s.key;
+    if (!s.busy) r.valid_seen = s.valid;
+    else if (edge_count <= s.command_edge + 3) r.valid_seen = s.valid ? 2 : 0;
+    else r.valid_seen = 0;
+  endfunction
+
+  function automatic int outstanding(req_c r, longint n);
+    iface_c f = ifaces[r.iface];
+    int count = 0;
+    foreach (f.charged_epoch[k])
+      if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] >= n) count++;
+    return count;
+  endfunction
+
+  function automatic longint bucket_level(req_c r, int c, longint n);
+    longint cap = longint'(r.burst) * 256;
+    longint level;
+    if (bucket_version[c][r.iface] != r.quota_version) return cap;
+    level = bucket[c][r.iface] + (n - bucket_edge[c][r.iface]) * longint'(r.rate);
+    return (level > cap) ? cap : level;
+  endfunction
+
+  // Possible admission results: bit 0 passes, bit k rejects with status k
+  function automatic int admission_mask(req_c r, int c);
+    longint n = c ? r.iv_edge : r.accept_edge;
+    int outcome [6];
+    int code [6] = '{1, 6, 2, 3, 4, 5};
+    int mask = 0;
+    outcome[0] = r.run_seen;
+    outcome[1] = !r.malformed;
+    outcome[2] = (r.slot == r.bound_seen);
+    outcome[3] = r.valid_seen;
+    outcome[4] = (outstanding(r, n) < r.tag_limit);
+    outcome[5] = (bucket_level(r, c, n) >= longint'(r.cost()) * 256);
+    for (int k = 0; k < 6; k++) begin
+      if (outcome[k] == 0) return mask | (1 << code[k]);
+      if (outcome[k] == 2) mask |= (1 << code[k]);
+    end
+    return mask | 1;
+  endfunction
+
+  // Stream checks: 0 passes, 7 rejects, 2 either
+  function automatic int stream_check(req_c r);
+    stream_c s = streams[r.stream];
+    if (r.first) begin
+      if (s.owned && s.owner != r.iface && r.epochs_seen[s.owner] == s.owner_epoch)
+        return s.open ? 7 : 2;
+      return 0;
+    end
+    if (!s.open || s.owner != r.iface) return 7;
+    if (s.broken || s.slot != r.slot || s.generation != r.gen_seen) return 7;
+    return 0;
+  endfunction
+
+  function automatic void stream_reject(req_c r);
+    stream_c s = streams[r.stream];
+    if (!r.first && s.open && s.owner == r.iface) s.broken = 1;
+  endfunction
+
+  function automatic void stream_open(req_c r);
+    stream_c s = streams[r.stream];
+    s.open = 1;
+    s.broken = 0;
+    s.owned = 1;
+    s.owner = r.iface;
+    s.owner_epoch = r.epoch_seen;
+    s.slot = r.slot;
+    s.generation = r.gen_seen;
+    s.decrypt = r.decrypt;
+    s.gcm = new();
+    s.gcm.start(r.key_seen, r.iv_beat);
+  endfunction
+
+  // Expected output beats of a request that passed every check
+  function automatic void expected_beats(req_c r, ref logic [127:0] data [$], ref logic [15:0] side [$],
+                                         output bit mismatch);
+    stream_c s = streams[r.stream];
+    int aad_beats = (r.aad + 15) / 16;
+    int total = r.in_beats();
+    int out_total = total + ((r.last && !r.decrypt) ? 1 : 0);
+    int stop = (r.cancel_at >= 0) ? r.cancel_at : total;
+    logic [15:0] sd;
+    block_t d, result;
+    int n;
+    mismatch = 0;
+    for (int k = 0; k < stop; k++) begin
+      d = r.in_data[k];
+      sd = '0;
+      sd[15:10] = r.iface[5:0];
+      sd[1] = (k == out_total - 1);
+      if (k < aad_beats) begin
+        n = (k == aad_beats - 1) ? r.aad - 16 * k : 16;
+        s.gcm.add_aad(d, n);
+        result = d & byte_mask(n);
+        sd[0] = 1'b1;
+        sd[7:3] = 5'(n);
+      end else if (k < aad_beats + r.blocks) begin
+        n = 16;
+        if (r.last && k == aad_beats + r.blocks - 1) begin
+          n = r.in_side[k][4:0];
+          if (n == 0) n = 16;
+        end
+        result = s.gcm.crypt(d, n, r.decrypt);
+        sd[7:3] = 5'(n);
+      end else begin
+        result = s.gcm.tag();
+        mismatch = (result !== d);
+        sd[2] = 1'b1;
+        sd[7:3] = 5'd16;
+        sd[8] = mismatch;
+      end
+      data.push_back(result);
+      side.push_back(sd);
+    end
+    if (r.cancel_at < 0 && r.last && !r.decrypt) begin
+      sd = '0;
+      sd[15:10] = r.iface[5:0];
+      sd[1] = 1'b1;
+      sd[2] = 1'b1;
+      sd[7:3] = 5'd16;
+      data.push_back(s.gcm.tag());
+      side.push_back(sd);
+    end
+  endfunction
+
+  // Did the interface leave run after the request was accepted, and where
+  function automatic bit left_run(req_c r, output longint start, output longint finish);
+    iface_c f = ifaces[r.iface];
+    start = NEVER;
+    finish = NEVER;
+    foreach (f.leave_epoch[k])
+      if (f.leave_epoch[k] == r.epoch_seen) begin
+        start = f.leave_start[k];
+        finish = f.leave_end[k];
+        return 1;
+      end
+    if (f.pending && f.state == 2 && f.pending_state != 2 && f.epoch == r.epoch_seen) begin
+      start = f.pending_edge;
+      return 1;
+    end
+    return (f.epoch != r.epoch_seen);
+  endfunction
+
+  function automatic void pop_out();
+    void'(out_data_q.pop_front());
+    void'(out_side_q.pop_front());
+    void'(out_edge_q.pop_front());
+  endfunction
+
+  // Retire the oldest request against the oldest completion record
+  function automatic void retire_one();
+    req_c r = req_list.pop_front();
+    logic [31:0] cpl = cpl_q.pop_front();
+    longint cpl_edge = cpl_edge_q.pop_front();
+    int status = cpl[17:14];
+    bit credit = cpl[18];
+    bit admitted = !(status inside {[1:6]});
+    int result_bit = admitted ? 1 : (1 << status);
+    int mask [2];
+    bit left;
+    longint leave_start, leave_end;
+    string who;
+    logic [127:0] exp_data [$];
+    logic [15:0]  exp_side [$];
+    bit mismatch;
+    int check;
+
+    who = $sformatf("request %0d (if %0d stream %0d tag %0d)", r.id, r.iface, r.stream, r.tag);
+    r.status = status;
+    r.credit = credit;
+    r.cpl_edge = cpl_edge;
+    r.done = 1;
+    retired_count++;
+    stat_count[status]++;
+    if (gen_outstanding[r.iface] > 0) gen_outstanding[r.iface]--;
+
+    // Record fields
+    if (cpl[5:0] != r.iface[5:0] || cpl[13:6] != r.tag[7:0] || cpl[26:19] != r.stream[7:0] || cpl[31:27] != 0)
+      fail($sformatf("%s: completion record %h has wrong fields", who, cpl));
+    if (r.want_status >= 0 && status != r.want_status)
+      fail($sformatf("%s: status %0d, test expects %0d", who, status, r.want_status));
+
+    // Admission
+    for (int c = 0; c < 2; c++) mask[c] = convention_ok[c] ? admission_mask(r, c) : 0;
+    if (((mask[0] | mask[1]) & result_bit) == 0)
+      fail($sformatf("%s: status %0d not allowed by the admission rules (mask %h/%h)", who, status, mask[0], mask[1]));
+    else
+      for (int c = 0; c < 2; c++)
+        if ((mask[c] & result_bit) == 0) convention_ok[c] = 0;
+
+    // Credit bound: a credit returned 4 edges before a descriptor must count for it
+    if (status == 4) begin
+      iface_c f = ifaces[r.iface];
+      int relaxed = 0;
+      foreach (f.charged_epoch[k])
+        if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] > r.accept_edge - 4) relaxed++;
+      credit_bound_checks++;
+      if (relaxed < r.tag_limit)
+        fail($sformatf("%s: rejected for tag quota though a credit returned 4 or more edges earlier", who));
+    end else if (admitted && r.tag_limit > 0) begin
+      iface_c f = ifaces[r.iface];
+      int recent = 0;
+      foreach (f.charged_epoch[k])
+        if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] >= r.accept_edge - 4 &&
+            f.charged_return[k] < r.accept_edge) recent++;
+      if (recent > 0 && outstanding(r, r.accept_edge - 4) >= r.tag_limit) credit_reuse_seen++;
+    end
+
+    // Bucket follows the block's result
+    for (int c = 0; c < 2; c++) begin
+      longint n = c ? r.iv_edge : r.accept_edge;
+      longint level = bucket_level(r, c, n);
+      if (admitted) level -= longint'(r.cost()) * 256;
+      bucket[c][r.iface] = level;
+      bucket_edge[c][r.iface] = n;
+      bucket_version[c][r.iface] = r.quota_version;
+    end
+
+    // Prune returned credits that no later descriptor can count
+    begin
+      iface_c f = ifaces[r.iface];
+      for (int k = f.charged_epoch.size() - 1; k >= 0; k--)
+        if (f.charged_epoch[k] != r.epoch_seen || f.charged_return[k] < r.accept_edge) begin
+          f.charged_epoch.delete(k);
+          f.charged_return.delete(k);
+        end
+    end
+
+    if (!admitted) begin
+      if (credit) fail($sformatf("%s: rejected at admission but returns a credit", who));
+      if (status >= 2) begin
+        stream_c s = streams[r.stream];
+        if (s.open && s.owner == r.iface) s.broken = 1;
+      end
+      return;
+    end
+
+    left = left_run(r, leave_start, leave_end);
+    check = stream_check(r);
+
+    if (status == 7) begin
+      if (check == 0) fail($sformatf("%s: status 7 but the stream checks pass", who));
+      if (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge)
+        fail($sformatf("%s: status 7 record before its input was consumed", who));
+      r.return_edge = r.last_in_edge;
+      stream_reject(r);
+      if (credit) stream_reject_credit++;
+    end else begin
+      if (check == 7 && !(left && status == 8))
+        fail($sformatf("%s: status %0d but the stream checks reject it", who, status));
+      if (check == 7 || (check == 2 && status == 8)) begin
+        // Aborted before the stream was taken: no output expected
+      end else begin
+        if (r.first) stream_open(r);
+        expected_beats(r, exp_data, exp_side, mismatch);
+      end
+
+      if (status == 8) begin
+        int k = 0, zeros = 0;
+        bit ended = 0;
+        if (!left) fail($sformatf("%s: status 8 but its interface has not left run", who));
+        while (out_data_q.size() > 0 && !ended) begin
+          if (zeros == 0 && k < exp_data.size() && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
+            r.return_edge = out_edge_q[0];
+            if (exp_side[k][1]) begin
+              fail($sformatf("%s: status 8 after its whole output left", who));
+              ended = 1;
+            end
+            k++;
+            pop_out();
+          end else if (k > 0 || zeros > 0) begin
+            if (out_data_q[0] !== '0 || out_side_q[0][15:10] != r.iface[5:0])
+              fail($sformatf("%s: aborted request gives a beat that is neither correct nor zero", who));
+            if (out_side_q[0][1]) begin
+              ended = 1;
+              if (!out_side_q[0][9]) fail($sformatf("%s: last beat of an aborted request lacks the abort flag", who));
+            end
+            zeros++;
+            r.return_edge = out_edge_q[0];
+            pop_out();
+          end else break;
+        end
+        if ((k > 0 || zeros > 0) && !ended)
+          fail($sformatf("%s: aborted request's record came before its last beat", who));
+        if (ended && k + zeros != r.in_beats() && k + zeros != exp_data.size())
+          fail($sformatf("%s: aborted request gives %0d beats for %0d input beats", who, k + zeros, r.in_beats()));
+        if (k + zeros == 0) r.return_edge = r.last_in_edge;
+        if (credit) fail($sformatf("%s: aborted request returns a credit", who));
+        if (streams[r.stream].open && streams[r.stream].owner == r.iface) streams[r.stream].broken = 1;
+      end else begin
+        int want = 0;
+        if (r.cancel_at >= 0) want = 9;
+        else if (mismatch) want = 10;
+        if (status != want) fail($sformatf("%s: status %0d, model expects %0d", who, status, want));
+        if (r.cancel_at > 0) begin
+          logic [15:0] sd = '0;
+          sd[15:10] = r.iface[5:0];
+          sd[1] = 1'b1;
+          sd[9] = 1'b1;
+          exp_data.push_back('0);
+          exp_side.push_back(sd);
+        end
+        if (out_data_q.size() < exp_data.size())
+          fail($sformatf("%s: record came after %0d of %0d output beats", who, out_data_q.size(), exp_data.size()));
+        foreach (exp_data[k]) begin
+          if (out_data_q.size() == 0) break;
+          if (r.cancel_at > 0 && k == exp_data.size() - 1) begin
+            if (out_data_q[0] !== '0 || out_side_q[0][15:10] != r.iface[5:0] || !out_side_q[0][1] || !out_side_q[0][9])
+              fail($sformatf("%s: cancel beat output %h side %h, expected zero data with abort and last", who,
+                             out_data_q[0], out_side_q[0]));
+          end else if (out_data_q[0] !== exp_data[k] || out_side_q[0] !== exp_side[k])
+            fail($sformatf("%s: beat %0d is %h side %h, expected %h side %h", who, k, out_data_q[0],
+                           out_side_q[0], exp_data[k], exp_side[k]));
+          beats_checked++;
+          r.return_edge = out_edge_q[0];
+          pop_out();
+        end
+        if (exp_data.size() == 0) begin
+          if (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge)
+            fail($sformatf("%s: record before its input was consumed", who));
+          r.return_edge = r.last_in_edge;
+        end
+        if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
+        else if (r.last) streams[r.stream].open = 0;
+      end
+    end
+
+    // Credit bit and the interface's returned credits
+    if (status != 8) begin
+      bit want_credit = !left || r.return_edge < leave_start;
+      bit either = left && r.return_edge >= leave_start && r.return_edge <= leave_end;
+      if (!either && credit != want_credit)
+        fail($sformatf("%s: credit bit %0d, expected %0d", who, credit, want_credit));
+    end
+    ifaces[r.iface].charged_epoch.push_back(r.epoch_seen);
+    ifaces[r.iface].charged_return.push_back((status == 8) ? NEVER : r.return_edge);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock engine: monitors, model hooks and drivers
+
+  function automatic bit core_inputs_blocked();
+    return (!rst_n && core_low_edges >= 3) || (rst_n && core_was_reset && core_after_rise <= 79);
+  endfunction
+
+  function automatic void flush_core();
+    desc_q.delete();
+    req_list.delete();
+    in_q.delete();
+    key_q.delete();
+    out_data_q.delete();
+    out_side_q.delete();
+    out_edge_q.delete();
+    cpl_q.delete();
+    cpl_edge_q.delete();
+    kat_out_data.delete();
+    kat_out_side.delete();
+    kat_cpl.delete();
+    desc_cur = null;
+    desc_iv_phase = 0;
+    model_reset();
+    foreach (shadow[i]) shadow[i] = null;
+  endfunction
+
+  function automatic void queue_payload(req_c r);
+    if (r.planned && r.in_data.size() == 0) r.last_in_edge = edge_count;
+    else in_q.push_back(r);
+  endfunction
+
+  function automatic void accept_header(req_c r);
+    r.accept_edge = edge_count;
+    r.iv_edge = edge_count;
+    snapshot(r);
+    req_list.push_back(r);
+    if (!r.has_iv) queue_payload(r);
+  endfunction
+
+  function automatic void key_accepted(logic [135:0] word);
+    int s = word[133:128];
+    int command = word[135:134];
+    if (command > 1) return;
+    slots[s].busy = 1;
+    slots[s].saw_low = 0;
+    slots[s].command_edge = edge_count;
+    slots[s].new_valid = (command == 0);
+    slots[s].new_key = (command == 0) ? word[127:0] : '0;
+  endfunction
+
+  function automatic void key_progress();
+    foreach (slots[s])
+      if (slots[s].busy) begin
+        if (!key_ready) slots[s].saw_low = 1;
+        else if (slots[s].saw_low) begin
+          slots[s].busy = 0;
+          slots[s].valid = slots[s].new_valid;
+          slots[s].key = slots[s].new_key;
+          slots[s].generation++;
+        end
+      end
+  endfunction
+
+  function automatic int pending_in_queue();
+    int count = 0;
+    foreach (req_list[i]) if (req_list[i].last_in_edge < 0) count++;
+    return count;
+  endfunction
+
+  always @(posedge clk) begin : engine
+    bit desc_fire, key_fire, in_fire, out_fire, cpl_fire;
+    bit in_next;
+    edge_count++;
+    desc_fire = desc_valid && desc_ready;
+    key_fire  = key_valid && key_ready;
+    in_fire   = pay_in_valid && pay_in_ready;
+    out_fire  = pay_out_valid && pay_out_ready;
+    cpl_fire  = cpl_valid && cpl_ready;
+
+    // Reset bookkeeping
+    if (!rst_n) begin
+      core_low_edges++;
+      core_after_rise = 0;
+      core_was_reset = 1;
+    end else if (core_after_rise < 1000000) core_after_rise++;
+    if (rst_n && core_after_rise == 1) core_low_edges = 0;
+
+    if (core_inputs_blocked() && (desc_fire || key_fire || in_fire))
+      fail($sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d)",
+                     desc_fire, key_fire, in_fire));
+    if (!rst_n && core_low_edges >= 3 && (out_fire || cpl_fire))
+      fail("output transfer while the core is in reset");
+    if (!rst_n && core_low_edges == 3) flush_core();
+
+    // Known-answer comparison
+    if (kat_active && out_fire) begin
+      if (kat_out_data.size() == 0) fail($sformatf("case: unexpected output beat %h", pay_out_data));
+      else begin
+        if (pay_out_data !== kat_out_data[0] || pay_out_side !== kat_out_side[0])
+          fail($sformatf("case: output beat %h side %h, file expects %h side %h", pay_out_data, pay_out_side,
+                         kat_out_data[0], kat_out_side[0]));
+        void'(kat_out_data.pop_front());
+        void'(kat_out_side.pop_front());
+      end
+    end
+    if (kat_active && cpl_fire) begin
+      if (kat_cpl.size() == 0) fail($sformatf("case: unexpected completion %h", cpl_data));
+      else begin
+        if (cpl_data !== kat_cpl[0]) fail($sformatf("case: completion %h, file expects %h", cpl_data, kat_cpl[0]));
+        void'(kat_cpl.pop_front());
+      end
+    end
+
+    if (!(!rst_n && core_low_edges >= 3)) begin
+      key_progress();
+      if (key_fire) begin
+        key_accepted(key_data);
+        void'(key_q.pop_front());
+      end
+
+      // Descriptor rate: the queue has room, so the port must take the descriptor
+      if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 200 && pending_in_queue() <= 14)
+        fail($sformatf("desc_ready low with %0d requests waiting for payload", pending_in_queue()));
+
+      if (desc_fire) begin
+        if (desc_cur == null) fail("descriptor accepted with no descriptor offered");
+        else if (!desc_iv_phase) begin
+          accept_header(desc_cur);
+          if (desc_cur.has_iv) desc_iv_phase = 1;
+          else desc_cur = null;
+        end else begin
+          desc_cur.iv_edge = edge_count;
+          queue_payload(desc_cur);
+          desc_iv_phase = 0;
+          desc_cur = null;
+        end
+      end
+
+      if (in_fire) begin
+        if (in_q.size() == 0) fail("payload beat accepted with none offered");
+        else begin
+          req_c r = in_q[0];
+          int k = r.in_sent;
+          int aad_beats = (r.aad + 15) / 16;
+          if (edge_count >= window_start && edge_count < window_end && !r.in_side[k][5]) begin
+            if (k < aad_beats) window_bytes += (k == aad_beats - 1) ? r.aad - 16 * k : 16;
+            else if (k < aad_beats + r.blocks) window_bytes += 16;
+          end
+          r.in_sent++;
+          if (r.in_sent == r.in_data.size() && r.planned) begin
+            r.last_in_edge = edge_count;
+            void'(in_q.pop_front());
+          end
+        end
+      end
+
+      if (out_fire) begin
+        out_data_q.push_back(pay_out_data);
+        out_side_q.push_back(pay_out_side);
+        out_edge_q.push_back(edge_count);
+      end
+      if (cpl_fire) begin
+        cpl_q.push_back(cpl_data);
+        cpl_edge_q.push_back(edge_count);
+      end
+
+      while (cpl_q.size() > 0) begin
+        if (req_list.size() == 0) begin
+          fail($sformatf("completion record %h with no request outstanding", cpl_q[0]));
+          void'(cpl_q.pop_front());
+          void'(cpl_edge_q.pop_front());
+        end else retire_one();
+      end
+    end
+
+    // Descriptor driver
+    if (desc_cur == null && desc_q.size() > 0) desc_cur = desc_q.pop_front();
+    if (desc_cur != null) begin
+      desc_valid <= 1'b1;
+      desc_data <= desc_iv_phase ? desc_cur.iv_beat : desc_cur.header;
+    end else begin
+      desc_valid <= 1'b0;
+      desc_data <= '0;
+    end
+
+    // Key driver
+    key_valid <= (key_q.size() > 0);
+    key_data <= (key_q.size() > 0) ? key_q[0] : '0;
+
+    // Payload driver
+    in_next = 0;
+    if (in_q.size() > 0)
+      if (in_q[0].in_sent < in_q[0].in_data.size())
+        in_next = pay_in_valid && !in_fire ? 1'b1 : ($urandom_range(99) >= in_gap_pct);
+    if (in_next) begin
+      pay_in_valid <= 1'b1;
+      pay_in_data <= in_q[0].in_data[in_q[0].in_sent];
+      pay_in_side <= in_q[0].in_side[in_q[0].in_sent];
+    end else begin
+      pay_in_valid <= 1'b0;
+      pay_in_data <= '0;
+      pay_in_side <= '0;
+    end
+
+    case (out_ready_mode)
+      1: pay_out_ready <= 1'b0;
+      2: pay_out_ready <= 1'b1;
+      default: pay_out_ready <= ($urandom_range(99) < out_ready_pct);
+    endcase
+    cpl_ready <= ($urandom_range(99) < cpl_ready_pct);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring engine
+
+  logic [7:0] ring_tx_q [$];
+  logic [7:0] ring_rx_q [$];
+  realtime    ring_in_times [$];
+  realtime    ring_rx_times [$];
+
+  always @(posedge ring_clk) begin : ring_engine
+    bit in_fire, out_fire, blocked;
+    ring_edge_count++;
+    in_fire = ring_in_valid && ring_in_ready;
+    out_fire = ring_out_valid && ring_out_ready;
+
+    if (!ring_rst_n) begin
+      ring_low_edges++;
+      ring_after_rise = 0;
+      ring_was_reset = 1;
+    end else if (ring_after_rise < 1000000) ring_after_rise++;
+    if (!rst_n) core_low_ring_edges++;
+    else core_low_ring_edges = 0;
+
+    blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2);
+    if ((blocked || core_low_ring_edges >= 3) && in_fire)
+      fail("ring request byte accepted while a reset is active");
+    if (blocked && out_fire) fail("ring response byte sent while the ring is in reset");
+    if (ring_rst_n && ring_after_rise == 3) ring_low_edges = 0;
+
+    if (in_fire) begin
+      if (ring_tx_q.size() > 0) void'(ring_tx_q.pop_front());
+      ring_in_times.push_back($realtime);
+    end
+    if (out_fire) begin
+      ring_rx_q.push_back(ring_out_data);
+      ring_rx_times.push_back($realtime);
+    end
+
+    ring_in_valid <= (ring_tx_q.size() > 0);
+    ring_in_data <= (ring_tx_q.size() > 0) ? ring_tx_q[0] : 8'h00;
+    ring_out_ready <= ($urandom_range(99) < ring_out_ready_pct);
+  end
+
+  // Offer one frame on the ring
+  task automatic ring_start(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    @(negedge ring_clk);
+    if (ring_rx_q.size() > 0) begin
+      fail($sformatf("%0d unexpected ring response bytes", ring_rx_q.size()));
+      ring_rx_q.delete();
+    end
+    ring_in_times.delete();
+    ring_rx_times.delete();
+    ring_tx_q.push_back(command);
+    ring_tx_q.push_back(address);
+    if (command[0]) for (int i = 0; i < 4; i++) ring_tx_q.push_back(data[8 * i +: 8]);
+  endtask
+
+  // Collect the response of the frame in flight
+  task automatic ring_collect(input logic [7:0] command, output logic [7:0] status, output logic [31:0] read_data,
+                              input int limit = 3000);
+    int need = command[0] ? 1 : 5;
+    int waited = 0;
+    while (ring_rx_q.size() < need && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    status = 8'hff;
+    read_data = '0;
+    if (ring_rx_q.size() < need) begin
+      fail($sformatf("ring frame with command %h gets no response", command));
+      ring_tx_q.delete();
+      return;
+    end
+    status = ring_rx_q.pop_front();
+    if (need == 5) for (int i = 0; i < 4; i++) read_data[8 * i +: 8] = ring_rx_q.pop_front();
+  endtask
+
+  task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                            output logic [7:0] status, output logic [31:0] read_data);
+    ring_start(command, address, data);
+    ring_collect(command, status, read_data);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value, input int want_status = 0);
+    logic [7:0] status;
+    ring_frame(8'h00, address, '0, status, value);
+    if (want_status >= 0 && status != want_status)
+      fail($sformatf("read of register %h gives status %h, expected %h", address, status, want_status));
+  endtask
+
+  function automatic bit state_write_allowed(int from, int to);
+    if (from == to) return 1;
+    case ({from[1:0], to[1:0]})
+      4'b00_01, 4'b01_10, 4'b01_00, 4'b10_00, 4'b10_11, 4'b01_11, 4'b11_00: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Write a register and keep the model in step; want_status -1 accepts either done or refused
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value, input int want_status = -2,
+                           output logic [7:0] status);
+    logic [31:0] unused;
+    int i = address[5:0];
+    bit is_state = (address >= 8'h40 && address < 8'h80);
+    bit is_quota = (address >= 8'h80 && address < 8'hc0);
+    bit is_tags = (address >= 8'hc0);
+    if (want_status == -2) begin
+      want_status = 0;
+      if (is_state) begin
+        if (!state_write_allowed(ifaces[i].state, value[1:0])) want_status = 1;
+        else if (ifaces[i].state == 1 && value[1:0] == 2) want_status = -1;
+      end
+      if ((is_quota || is_tags) && ifaces[i].state == 2) want_status = 1;
+      if (address == 8'h00 || address == 8'h01 || address == 8'h10 || address == 8'h11 || address == 8'h13)
+        want_status = 1;
+    end
+    if (is_state) begin
+      ifaces[i].pending = 1;
+      ifaces[i].pending_state = value[1:0];
+      ifaces[i].pending_edge = edge_count;
+    end
+    ring_frame(8'h01, address, value, status, unused);
+    if (want_status >= 0 && status != want_status)
+      fail($sformatf("write of %h to register %h gives status %h, expected %h", value, address, status, want_status));
+    if (is_state) begin
+      ifaces[i].pending = 0;
+      if (status == 0) begin
+        int from = ifaces[i].state;
+        int to = value[1:0];
+        if (from == 0 && to == 1) ifaces[i].slot = value[13:8];
+        if (from == 2 && to != 2) begin
+          ifaces[i].leave_epoch.push_back(ifaces[i].epoch);
+          ifaces[i].leave_start.push_back(ifaces[i].pending_edge);
+          ifaces[i].leave_end.push_back(edge_count);
+          ifaces[i].epoch++;
+        end
+        ifaces[i].state = to;
+      end
+    end
+    if (status == 0 && is_quota) begin
+      ifaces[i].rate = value[7:0];
+      ifaces[i].burst = value[23:8];
+      ifaces[i].quota_version++;
+    end
+    if (status == 0 && is_tags) ifaces[i].tag_limit = value[7:0];
+  endtask
+
+  task automatic wr(input logic [7:0] address, input logic [31:0] value, input int want_status = -2);
+    logic [7:0] status;
+    reg_write(address, value, want_status, status);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test helpers
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic block_t random_block();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic load_key(int slot, block_t key, int command = 0);
+    int waited = 0;
+    @(negedge clk);
+    key_q.push_back({command[1:0], slot[5:0], key});
+    if (command == 0) bench_key[slot] = key;
+    while ((key_q.size() > 0 || slots[slot].busy) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail($sformatf("key command to slot %0d does not complete", slot));
+    while (!key_ready && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic configure(int iface, int slot, int rate, int burst, int tag_limit);
+    wr(8'h80 + iface, {8'h00, burst[15:0], rate[7:0]}, 0);
+    wr(8'hc0 + iface, tag_limit, 0);
+    wr(8'h40 + iface, 32'h1 | (slot << 8), 0);
+    wr(8'h40 + iface, 32'h2, 0);
+  endtask
+
+  // Plan one request and its payload beats
+  function automatic req_c make_request(int iface, int stream, int slot, bit decrypt, bit first, bit last, int aad,
+                                        int blocks, int byte_count = 16, int cancel_at = -1, bit bad_tag = 0,
+                                        int tag = -1);
+    req_c r = new();
+    int aad_beats = (aad + 15) / 16;
+    logic [127:0] d;
+    logic [15:0] sd;
+    int n;
+    r.id = next_id++;
+    r.iface = iface;
+    r.stream = stream;
+    r.slot = slot;
+    r.decrypt = decrypt;
+    r.first = first;
+    r.last = last;
+    r.aad = aad;
+    r.blocks = blocks;
+    r.tag = (tag >= 0) ? tag : $urandom_range(255);
+    r.has_iv = first;
+    r.header = '0;
+    r.header[5:0] = iface[5:0];
+    r.header[13:6] = stream[7:0];
+    r.header[19:14] = slot[5:0];
+    r.header[20] = decrypt;
+    r.header[21] = first;
+    r.header[22] = last;
+    r.header[30:23] = r.tag[7:0];
+    r.header[42:31] = aad[11:0];
+    r.header[52:43] = blocks[9:0];
+    r.malformed = (aad != 0 && !first);
+    r.iv_beat = {$urandom, $urandom, $urandom};
+    if (first || shadow[stream] == null) begin
+      shadow[stream] = new();
+      shadow[stream].start(bench_key[slot], r.iv_beat);
+    end
+    for (int k = 0; k < aad_beats; k++) begin
+      d = random_block();
+      n = (k == aad_beats - 1) ? aad - 16 * k : 16;
+      shadow[stream].add_aad(d, n);
+      sd = '0;
+      sd[4:0] = $urandom_range(31);
+      r.in_data.push_back(d);
+      r.in_side.push_back(sd);
+    end
+    for (int k = 0; k < blocks; k++) begin
+      d = random_block();
+      sd = '0;
+      sd[4:0] = $urandom_range(31);
+      n = 16;
+      if (last && k == blocks - 1) begin
+        n = byte_count;
+        sd[4:0] = (n == 16 && $urandom_range(1)) ? 5'd0 : 5'(n);
+      end
+      void'(shadow[stream].crypt(d, n, decrypt));
+      r.in_data.push_back(d);
+      r.in_side.push_back(sd);
+    end
+    if (last && decrypt) begin
+      sd = '0;
+      sd[4:0] = $urandom_range(31);
+      d = shadow[stream].tag();
+      if (bad_tag) d ^= 128'h1 << $urandom_range(127);
+      r.in_data.push_back(d);
+      r.in_side.push_back(sd);
+    end
+    if (cancel_at >= 0 && cancel_at < r.in_data.size()) begin
+      while (r.in_data.size() > cancel_at) begin
+        void'(r.in_data.pop_back());
+        void'(r.in_side.pop_back());
+      end
+      sd = '0;
+      sd[5] = 1'b1;
+      r.in_data.push_back(random_block());
+      r.in_side.push_back(sd);
+      r.cancel_at = cancel_at;
+    end
+    return r;
+  endfunction
+
+  task automatic send(req_c r, int want_status = -1);
+    r.want_status = want_status;
+    gen_outstanding[r.iface]++;
+    desc_q.push_back(r);
+  endtask
+
+  // Wait until every queued descriptor is accepted
+  task automatic wait_sent(int limit = 20000);
+    int waited = 0;
+    while ((desc_q.size() > 0 || desc_cur != null) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail("descriptors not accepted in time");
+  endtask
+
+  // Wait until every request has its completion
+  task automatic drain(int limit = 40000);
+    int waited = 0;
+    while ((desc_q.size() > 0 || desc_cur != null || req_list.size() > 0 || in_q.size() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic does not drain: %0d requests without completion, %0d awaiting payload",
+                     req_list.size(), in_q.size()));
+    cycles(20);
+    if (out_data_q.size() > 0) fail($sformatf("%0d output beats belong to no request", out_data_q.size()));
+    out_data_q.delete();
+    out_side_q.delete();
+    out_edge_q.delete();
+  endtask
+
+  task automatic wait_done(req_c r, int limit = 20000);
+    int waited = 0;
+    while (!r.done && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!r.done) fail($sformatf("request %0d gets no completion", r.id));
+  endtask
+
+  // Core reset held for exactly the minimum number of edges
+  task automatic core_reset_pulse(int edges = 16);
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    desc_rate_check = 0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise_time = $realtime;
+  endtask
+
+  task automatic ring_reset_pulse(int edges = 4);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_tx_q.delete();
+    repeat (edges) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets asserted at the same instant, each released after its own minimum
+  task automatic both_reset_pulse();
+    @(negedge clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    rst_fall_time = $realtime;
+    desc_rate_check = 0;
+    ring_tx_q.delete();
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        rst_rise_time = $realtime;
+      end
+      begin
+        repeat (4) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rx_q.delete();
+      end
+    join
+  endtask
+
+  task automatic wait_key_ready(int limit = 5000);
+    int waited = 0;
+    while (!key_ready && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!key_ready) fail("key_ready does not rise");
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    ring_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_key_ready();
+    cycles(5);
+  endtask
+
+  // Traffic generator state per interface
+  int tr_stream [64];
+  int tr_left [64];
+  bit tr_decrypt [64];
+  int tr_next_stream [64];
+  int tr_limit [64];
+  int tr_slot [64];
+  int tr_blocks [64][$];
+  bit traffic_cancels = 0;
+
+  function automatic void traffic_reset();
+    foreach (tr_left[i]) begin
+      tr_left[i] = 0;
+      tr_next_stream[i] = 0;
+      tr_blocks[i].delete();
+    end
+  endfunction
+
+  // Next request of an interface's current stream; each interface owns streams 4i to 4i+3
+  function automatic req_c traffic_request(int iface);
+    int blocks, aad, byte_count, cancel_at;
+    bit first = 0, last;
+    if (tr_left[iface] == 0) begin
+      int total, parts, choice;
+      tr_stream[iface] = 4 * iface + tr_next_stream[iface];
+      tr_next_stream[iface] = (tr_next_stream[iface] + 1) % 4;
+      tr_decrypt[iface] = $urandom_range(1);
+      choice = $urandom_range(9);
+      total = (choice < 3) ? 16 : (choice < 6) ? $urandom_range(1, 4) : $urandom_range(1, 24);
+      parts = $urandom_range(1, (total < 3) ? total : 3);
+      tr_blocks[iface].delete();
+      for (int p = 0; p < parts; p++) begin
+        int share = (p == parts - 1) ? total : $urandom_range(1, total - (parts - 1 - p));
+        tr_blocks[iface].push_back(share);
+        total -= share;
+      end
+      tr_left[iface] = parts;
+      first = 1;
+    end
+    blocks = tr_blocks[iface].pop_front();
+    tr_left[iface]--;
+    last = (tr_left[iface] == 0);
+    aad = first ? (($urandom_range(3) == 0) ? 0 : $urandom_range(1, 48)) : 0;
+    byte_count = $urandom_range(1, 16);
+    cancel_at = (traffic_cancels && $urandom_range(99) == 0) ? $urandom_range(blocks) : -1;
+    if (cancel_at >= 0) tr_left[iface] = 0;
+    return make_request(iface, tr_stream[iface], tr_slot[iface], tr_decrypt[iface], first, last, aad, blocks,
+                        byte_count, cancel_at, ($urandom_range(19) == 0));
+  endfunction
+
+  bit traffic_on = 0;
+  int traffic_ifaces [$];
+
+  // Offer descriptors on every cycle while traffic is on
+  initial begin : traffic_source
+    forever begin
+      @(negedge clk);
+      if (traffic_on && rst_n && desc_q.size() < 2) begin
+        int pick [$];
+        foreach (traffic_ifaces[k])
+          if (gen_outstanding[traffic_ifaces[k]] < tr_limit[traffic_ifaces[k]]) pick.push_back(traffic_ifaces[k]);
+        if (pick.size() > 0) send(traffic_request(pick[$urandom_range(pick.size() - 1)]));
+      end
+    end
+  end
+
+  // Load keys and configure a set of interfaces, interface i on slot i
+  task automatic traffic_setup(int count, int tag_limit = 3, int rate = 64, int burst = 512);
+    traffic_ifaces.delete();
+    traffic_reset();
+    for (int i = 0; i < count; i++) begin
+      load_key(i, random_block());
+      configure(i, i, rate, burst, tag_limit);
+      tr_limit[i] = tag_limit;
+      tr_slot[i] = i;
+      traffic_ifaces.push_back(i);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  function automatic void progress(string what);
+    $display("test %s: %s (edge %0d, %0d completions, %0d beats checked)", test_name, what, edge_count,
+             retired_count, beats_checked);
+  endfunction
+
+  task automatic test_workload();
+    longint window = 3000;
+    real gbps;
+    traffic_cancels = 0;
+    for (int i = 0; i < 64; i++) begin
+      bit slow = (i >= 60);
+      load_key(i, random_block());
+      configure(i, i, slow ? 2 : 64, slow ? 8 : 1024, 2);
+      tr_limit[i] = 2;
+      tr_slot[i] = i;
+      traffic_ifaces.push_back(i);
+    end
+    progress("64 interfaces configured and in run");
+    desc_rate_check = 1;
+    out_ready_pct = 90;
+    traffic_on = 1;
+    cycles(1000);
+    window_start = edge_count + 1;
+    window_end = window_start + window;
+    window_bytes = 0;
+    cycles(int'(window));
+    progress($sformatf("%0d payload bytes in over %0d cycles", window_bytes, window));
+    cycles(1000);
+    traffic_on = 0;
+    drain();
+    gbps = real'(window_bytes) * 8.0 / (real'(window) * period_ns);
+    $display("FIGURE payload_gbps %0.2f", gbps);
+    progress($sformatf("statuses: done %0d, bandwidth %0d, mismatch %0d", stat_count[0], stat_count[5], stat_count[10]));
+    if (stat_count[0] < 100) fail("workload completed fewer than 100 requests");
+  endtask
+
+  task automatic test_quota();
+    req_c r [$];
+    req_c b;
+    int returns_during;
+    load_key(1, random_block());
+    load_key(2, random_block());
+    load_key(3, random_block());
+    configure(1, 1, 0, 40, 8);
+    configure(2, 2, 255, 4000, 4);
+    configure(3, 3, 255, 4000, 2);
+    desc_rate_check = 1;
+
+    // Back-to-back descriptors of one stream while another interface's tags return
+    for (int k = 0; k < 4; k++) send(make_request(2, 40 + k, 2, k[0], 1, 1, 0, 3), 0);
+    wait_sent();
+    cycles(6);
+    r.push_back(make_request(1, 10, 1, 0, 1, 0, 20, 2));
+    r.push_back(make_request(1, 10, 1, 0, 0, 0, 0, 3));
+    r.push_back(make_request(1, 10, 1, 0, 0, 0, 0, 1));
+    r.push_back(make_request(1, 10, 1, 0, 0, 1, 0, 2, 9));
+    foreach (r[k]) send(r[k], 0);
+    drain();
+    for (int k = 1; k < 4; k++)
+      if (r[k].accept_edge != r[k - 1].iv_edge + 1)
+        fail($sformatf("back-to-back descriptor %0d accepted at edge %0d, previous at %0d", k, r[k].accept_edge,
+                       r[k - 1].iv_edge));
+    returns_during = 0;
+    progress("back-to-back descriptors of one stream accepted on consecutive edges");
+
+    // Quota reject in mid-stream: bucket 40 blocks at rate 0, 10 used
+    r.delete();
+    r.push_back(make_request(1, 11, 1, 0, 1, 0, 0, 2));
+    r.push_back(make_request(1, 11, 1, 0, 0, 0, 0, 29));
+    r.push_back(make_request(1, 11, 1, 0, 0, 0, 0, 2));
+    r.push_back(make_request(1, 11, 1, 0, 0, 1, 0, 1));
+    r.push_back(make_request(1, 11, 1, 0, 1, 0, 0, 1));
+    r.push_back(make_request(1, 11, 1, 0, 0, 0, 0, 1));
+    send(r[0], 0); send(r[1], 5); send(r[2], 7); send(r[3], 7); send(r[4], 0); send(r[5], 0);
+    drain();
+    progress("bandwidth reject in mid-stream breaks the stream until a new first-of-stream");
+
+    // Slot invalid while a key command waits for a held request
+    out_ready_mode = 1;
+    b = make_request(2, 44, 2, 0, 1, 1, 0, 4);
+    send(b, 0);
+    wait_sent();
+    cycles(20);
+    key_q.push_back({2'd0, 6'd1, random_block()});
+    while (!slots[1].busy || edge_count < slots[1].command_edge + 6) @(negedge clk);
+    send(make_request(1, 11, 1, 0, 0, 0, 0, 1), 3);
+    wait_sent();
+    cycles(10);
+    out_ready_mode = 0;
+    while (slots[1].busy) @(negedge clk);
+    bench_key[1] = slots[1].key;
+    wait_key_ready();
+    send(make_request(1, 11, 1, 0, 0, 0, 0, 1), 7);
+    send(make_request(1, 11, 1, 0, 0, 1, 0, 1), 7);
+    send(make_request(1, 11, 1, 0, 1, 0, 0, 1), 0);
+    send(make_request(1, 11, 1, 0, 0, 0, 0, 1), 0);
+    drain();
+
+    // Key reload in mid-stream
+    load_key(1, random_block());
+    send(make_request(1, 11, 1, 0, 0, 0, 0, 1), 7);
+    send(make_request(1, 11, 1, 0, 0, 0, 0, 1), 7);
+    send(make_request(1, 11, 1, 1, 1, 1, 16, 2, 7), 0);
+    drain();
+    progress("key reload in mid-stream rejects the stream until a new first-of-stream");
+
+    // Interleaved streams, encrypt then decrypt
+    for (int pass = 0; pass < 2; pass++) begin
+      send(make_request(2, 5, 2, pass[0], 1, 0, 24, 4), 0);
+      send(make_request(2, 6, 2, pass[0], 1, 1, 0, 4, 11), 0);
+      send(make_request(2, 5, 2, pass[0], 0, 1, 0, 4, 3), 0);
+      drain();
+    end
+    progress("interleaved streams 5, 6, 5 checked against the model");
+
+    // Credit bound: interface 3 at its tag limit under a descriptor on every cycle
+    send(make_request(3, 50, 3, 0, 1, 0, 0, 1), 0);
+    wait_sent();
+    out_ready_pct = 70;
+    for (int k = 0; k < 600; k++) begin
+      @(negedge clk);
+      if (desc_q.size() < 2) send(make_request(3, 50, 3, 0, 0, 0, 0, 1));
+    end
+    drain();
+    out_ready_pct = 90;
+    progress($sformatf("credit bound: %0d tag-quota rejects checked, %0d credits reused within 4 edges",
+                       credit_bound_checks, credit_reuse_seen));
+    if (credit_bound_checks == 0 || credit_reuse_seen == 0) fail("credit bound not exercised");
+    if (stream_reject_credit == 0) fail("no stream-check reject returned a credit");
+    progress($sformatf("%0d descriptors checked", retired_count));
+  endtask
+
+  task automatic test_abort();
+    req_c ra [$];
+    req_c rb;
+    logic [31:0] value;
+    int epoch;
+    load_key(4, random_block());
+    load_key(5, random_block());
+    configure(4, 4, 255, 4000, 8);
+    configure(5, 5, 255, 4000, 1);
+    desc_rate_check = 1;
+
+    // Cancel beats
+    send(make_request(4, 20, 4, 0, 1, 0, 0, 3, 16, 2), 9);
+    send(make_request(4, 20, 4, 0, 0, 1, 0, 2), 7);
+    send(make_request(4, 21, 4, 1, 1, 1, 16, 2, 16, 0), 9);
+    send(make_request(4, 21, 4, 1, 1, 1, 0, 2, 5, 2), 9);
+    drain();
+    progress("cancel beats checked");
+
+    // Another interface naming a stream it does not own
+    send(make_request(4, 22, 4, 0, 1, 0, 20, 2), 0);
+    wait_sent();
+    rb = make_request(5, 22, 5, 0, 1, 1, 0, 1);
+    send(rb, 7);
+    wait_done(rb);
+    rb = make_request(5, 22, 5, 0, 0, 1, 0, 1);
+    send(rb, 7);
+    wait_done(rb);
+    send(make_request(5, 30, 5, 0, 1, 1, 0, 1), 0);
+    send(make_request(4, 22, 4, 0, 0, 1, 0, 2, 13), 0);
+    drain();
+    progress("foreign descriptors leave the stream intact, charged stream rejects return credits");
+
+    // Leave run with requests held and pay_out_ready low
+    out_ready_mode = 1;
+    ra.push_back(make_request(4, 23, 4, 0, 1, 0, 0, 4));
+    ra.push_back(make_request(4, 23, 4, 0, 0, 0, 0, 4));
+    ra.push_back(make_request(4, 24, 4, 1, 1, 1, 16, 2));
+    foreach (ra[k]) send(ra[k], 8);
+    send(make_request(5, 31, 5, 0, 1, 1, 0, 3), 0);
+    wait_sent();
+    cycles(200);
+    reg_read(8'h44, value);
+    epoch = value[31:24];
+    if (value[1:0] != 2) fail($sformatf("IF_STATE reads %h before leaving run", value));
+    wr(8'h44, 32'h0, 0);
+    reg_read(8'h44, value);
+    if (value[1:0] != 0 || !value[16] || value[31:24] != 8'(epoch + 1))
+      fail($sformatf("IF_STATE reads %h after leaving run, expected unlocked, draining, epoch %0d", value, epoch + 1));
+    send(make_request(4, 25, 4, 0, 1, 1, 0, 1), 1);
+    wr(8'h44, 32'h2, 1);
+    wr(8'h44, 32'h1 | (4 << 8), 0);
+    wr(8'h44, 32'h2, 1);
+    wr(8'h84, {8'h0, 16'd4000, 8'd255}, 0);
+    cycles(20);
+    out_ready_mode = 0;
+    drain();
+    reg_read(8'h44, value);
+    if (value[16]) fail($sformatf("IF_STATE reads %h after the block drained", value));
+    wr(8'h44, 32'h2, 0);
+    progress("aborted requests checked, run refused while draining");
+
+    // Full tag quota after re-entering run
+    out_ready_mode = 1;
+    for (int k = 0; k < 8; k++) send(make_request(4, 100 + k, 4, 0, 1, 1, 0, 1), 0);
+    send(make_request(4, 108, 4, 0, 1, 1, 0, 1), 4);
+    wait_sent();
+    cycles(50);
+    out_ready_mode = 0;
+    drain();
+    send(make_request(4, 23, 4, 0, 0, 1, 0, 1), 7);
+    drain();
+    progress($sformatf("full tag quota used after re-entering run, %0d descriptors checked", retired_count));
+  endtask
+
+  // BIST poll window: readies must stay low while BIST runs
+  bit bist_window = 0;
+  int bist_ready_edges = 0;
+  always @(posedge clk) if (bist_window && (desc_ready || key_ready || pay_in_ready)) bist_ready_edges++;
+
+  task automatic test_bist();
+    logic [31:0] value;
+    logic [7:0] status;
+    int generation, polls;
+    load_key(6, random_block());
+    load_key(7, random_block());
+    configure(6, 6, 255, 4000, 8);
+    for (int k = 0; k < 3; k++) send(make_request(6, 60 + k, 6, k[0], 1, 1, 16, 2), 0);
+    drain();
+
+    // Registers
+    reg_read(8'h00, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %h", value));
+    wr(8'h00, 32'h1234, 1);
+    reg_read(8'h30, value, 2);
+    wr(8'h30, 32'h1, 2);
+    reg_read(8'h86, value);
+    if (value != 0) fail($sformatf("IF_QUOTA reads %h, write-only registers read zero", value));
+    wr(8'h86, 32'h100, 1);
+    reg_read(8'h01, value);
+    if (!value[4]) fail($sformatf("STATUS reads %h with an interface in run", value));
+
+    // Start refused while an interface is in run
+    wr(8'h02, 32'h8000_03ff, 1);
+    wr(8'h46, 32'h0, 0);
+    drain();
+    reg_read(8'h01, value);
+    if (!value[3] || value[4]) fail($sformatf("STATUS reads %h with the block idle and no interface in run", value));
+
+    // BIST on all ten macros
+    desc_rate_check = 0;
+    reg_write(8'h02, 32'h8000_03ff, 0, status);
+    if (status == 0) model_bist();
+    bist_ready_edges = 0;
+    bist_window = 1;
+    ring_start(8'h00, 8'h02, '0);
+    bist_window = 0;
+    ring_collect(8'h00, status, value);
+    if (value[17] && bist_ready_edges > 0)
+      fail($sformatf("desc, key or payload ready high on %0d edges while BIST runs", bist_ready_edges));
+    if (!value[17]) progress("BIST finished before the first poll, ready check not applied");
+    polls = 0;
+    while (!value[16] && polls < 2000) begin
+      reg_read(8'h02, value);
+      polls++;
+    end
+    if (!value[16]) fail("BIST does not finish");
+    if (value[9:0] != 0 || value[17]) fail($sformatf("BIST reads %h at the end", value));
+    progress($sformatf("BIST done after %0d polls, fail bits %h", polls, value[9:0]));
+    wait_key_ready();
+    cycles(10);
+    reg_read(8'h10, value);
+    if (value != 0) fail($sformatf("SLOT_VALID0 reads %h after BIST", value));
+    reg_read(8'h11, value);
+    if (value != 0) fail($sformatf("SLOT_VALID1 reads %h after BIST", value));
+    reg_read(8'h46, value);
+    if (value[1:0] != 0 || value[13:8] != 0) fail($sformatf("IF_STATE reads %h after BIST", value));
+
+    // Slots stay invalid until loaded again
+    configure(6, 6, 255, 4000, 8);
+    desc_rate_check = 1;
+    send(make_request(6, 60, 6, 0, 1, 1, 0, 2), 3);
+    drain();
+    wr(8'h12, 6, 0);
+    reg_read(8'h13, value);
+    generation = value[7:0];
+    load_key(6, random_block());
+    reg_read(8'h13, value);
+    if (value[7:0] != 8'(generation + 1)) fail($sformatf("key generation %0d after load, was %0d", value[7:0], generation));
+    reg_read(8'h10, value);
+    if (!value[6]) fail($sformatf("SLOT_VALID0 reads %h after loading slot 6", value));
+    for (int k = 0; k < 6; k++) send(make_request(6, 60 + (k % 4), 6, k[0], 1, 1, 8 * k, 1 + k, 1 + 2 * k), 0);
+    drain();
+    progress("traffic after BIST and key reload");
+
+    // Erase and reserved commands
+    load_key(6, '0, 1);
+    send(make_request(6, 61, 6, 0, 1, 1, 0, 1), 3);
+    drain();
+    reg_read(8'h13, value);
+    if (value[7:0] != 8'(generation + 2)) fail($sformatf("key generation %0d after erase", value[7:0]));
+    load_key(7, random_block());
+    load_key(7, random_block(), 2);
+    cycles(50);
+    reg_read(8'h10, value);
+    if (value[6] || !value[7]) fail($sformatf("SLOT_VALID0 reads %h after erase of 6 and reserved command on 7", value));
+    progress($sformatf("%0d descriptors checked", retired_count));
+  endtask
+
+  // A descriptor and a ring read offered in the first cycle after a reset ends
+  task automatic first_cycle_access(int iface, int want_status);
+    req_c r;
+    logic [7:0] status;
+    logic [31:0] value;
+    r = make_request(iface, 4 * iface + 3, iface, 0, 1, 1, 0, 1);
+    fork
+      send(r, want_status);
+      begin
+        ring_start(8'h00, 8'h00, '0);
+        ring_collect(8'h00, status, value);
+        if (status != 0 || value != ID_VALUE)
+          fail($sformatf("first ring read after reset gives status %h data %h", status, value));
+      end
+    join
+    wait_done(r);
+    progress($sformatf("first-cycle access after reset: descriptor accepted at edge %0d, status %0d",
+                       r.accept_edge, r.status));
+  endtask
+
+  // Random traffic on a few interfaces, then stop the generator
+  task automatic random_traffic(int count, int length);
+    traffic_setup(count);
+    traffic_cancels = 1;
+    desc_rate_check = 1;
+    traffic_on = 1;
+    cycles(length);
+  endtask
+
+  task automatic quiet_traffic(int count, int length);
+    random_traffic(count, length);
+    traffic_on = 0;
+    drain();
+  endtask
+
+  // Frame length in ring cycles, from the first byte offered to the last response byte
+  task automatic frame_length(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                              output int length);
+    logic [7:0] status;
+    logic [31:0] value;
+    realtime start;
+    ring_start(command, address, data);
+    start = $realtime;
+    ring_collect(command, status, value);
+    length = int'(($realtime - start) / 4.0) + 1;
+  endtask
+
+  // Core reset at every ring cycle of a frame
+  task automatic core_reset_sweep(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    int length;
+    logic [7:0] status;
+    logic [31:0] value;
+    realtime last_in, status_time;
+    int frame_bytes = command[0] ? 6 : 2;
+    frame_length(command, address, data, length);
+    for (int k = 0; k <= length; k++) begin
+      ring_start(command, address, data);
+      repeat (k) @(negedge ring_clk);
+      core_reset_pulse();
+      ring_collect(command, status, value);
+      last_in = (ring_in_times.size() >= frame_bytes) ? ring_in_times[frame_bytes - 1] : 0;
+      status_time = (ring_rx_times.size() > 0) ? ring_rx_times[0] : 0;
+      if (last_in > rst_rise_time) begin
+        if (status != 8'h01)
+          fail($sformatf("frame %h at offset %0d in flight across a core reset gives status %h", command, k, status));
+      end else if (status_time < rst_fall_time) begin
+        if (status != 8'h00) fail($sformatf("frame %h finished before the core reset gives status %h", command, status));
+      end else if (status != 8'h00 && status != 8'h01)
+        fail($sformatf("frame %h at offset %0d gives status %h", command, k, status));
+      if (!command[0] && status == 8'h00 && value != ID_VALUE)
+        fail($sformatf("ID read across a core reset returns %h", value));
+      wait_key_ready();
+    end
+    progress($sformatf("core reset swept over the %0d ring cycles of a frame %h", length + 1, command));
+  endtask
+
+  task automatic ring_reset_now();
+    fork
+      ring_reset_pulse();
+      begin
+        wait (!ring_rst_n);
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rx_q.delete();
+      end
+    join
+  endtask
+
+  // Ring reset at every ring cycle of a frame; the frame is dropped without a response
+  task automatic ring_reset_sweep(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    int length;
+    logic [7:0] status;
+    logic [31:0] value;
+    frame_length(command, address, data, length);
+    for (int k = 0; k <= length; k++) begin
+      wr(8'h12, 32'h2a, 0);
+      ring_start(command, address, data);
+      repeat (k) @(negedge ring_clk);
+      ring_reset_now();
+      ring_start(8'h00, 8'h00, '0);
+      ring_collect(8'h00, status, value);
+      if (status != 0 || value != ID_VALUE)
+        fail($sformatf("read after a ring reset at offset %0d gives status %h data %h", k, status, value));
+      if (command[0] && address == 8'h12) begin
+        reg_read(8'h12, value);
+        if (value[5:0] != 6'h2a && value[5:0] != data[5:0])
+          fail($sformatf("SLOT_SELECT reads %h after a dropped write", value));
+      end
+    end
+    progress($sformatf("ring reset swept over the %0d ring cycles of a frame %h", length + 1, command));
+  endtask
+
+  task automatic test_core_reset();
+    random_traffic(8, 1500 + $urandom_range(500));
+    traffic_on = 0;
+    core_reset_pulse();
+    first_cycle_access(0, 1);
+    wait_key_ready();
+    progress("core reset in mid-traffic");
+    quiet_traffic(6, 1200);
+    core_reset_sweep(8'h00, 8'h00, '0);
+    core_reset_sweep(8'h01, 8'h12, 32'h15);
+    quiet_traffic(4, 800);
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    random_traffic(8, 1000 + $urandom_range(500));
+    ring_reset_now();
+    first_cycle_access(1, -1);
+    progress("ring reset in mid-traffic");
+    reg_read(8'h41, value);
+    if (value[1:0] != 2 || value[13:8] != 1) fail($sformatf("IF_STATE reads %h after a ring reset", value));
+    ring_reset_sweep(8'h00, 8'h41, '0);
+    ring_reset_sweep(8'h01, 8'h12, 32'h15);
+    traffic_on = 0;
+    drain();
+    quiet_traffic(4, 600);
+  endtask
+
+  task automatic test_both_reset();
+    for (int pass = 0; pass < 2; pass++) begin
+      random_traffic(8, 800 + $urandom_range(1200));
+      traffic_on = 0;
+      both_reset_pulse();
+      first_cycle_access(0, 1);
+      wait_key_ready();
+      progress("both resets together in mid-traffic");
+    end
+    quiet_traffic(6, 1000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Known-answer cases
+
+  logic [255:0] case_records [0:4095];
+
+  task automatic sends_idle(int limit = 20000);
+    int waited = 0;
+    bit busy = 1;
+    while (busy && waited < limit) begin
+      busy = (desc_q.size() > 0 || desc_cur != null || key_q.size() > 0);
+      foreach (in_q[k]) if (in_q[k].in_sent < in_q[k].in_data.size()) busy = 1;
+      if (busy) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (busy) fail("case sends do not complete");
+  endtask
+
+  task automatic run_case(string name);
+    string path = {"tests/cases/", name, ".hex"};
+    int fd, records = 0, waited = 0;
+    int outputs = 0, completions = 0;
+    req_c need [$];
+    req_c last_header = null;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    $fclose(fd);
+    foreach (case_records[i]) case_records[i] = '0;
+    $readmemh(path, case_records);
+
+    // Start from a block just out of reset
+    both_reset_pulse();
+    wait_key_ready();
+    cycles(5);
+    kat_active = 1;
+
+    for (int i = 0; i < 4096; i++) begin
+      logic [255:0] rec = case_records[i];
+      logic [7:0] kind = rec[255:248];
+      records++;
+      if (kind == 8'hff) break;
+      case (kind)
+        8'h01: begin
+          int waited_key = 0;
+          @(negedge clk);
+          key_q.push_back(rec[135:0]);
+          while ((key_q.size() > 0 || slots[rec[133:128]].busy || !key_ready) && waited_key < 20000) begin
+            @(negedge clk);
+            waited_key++;
+          end
+          if (waited_key >= 20000) fail("case key command does not complete");
+        end
+        8'h02: configure(rec[5:0], rec[13:8], rec[23:16], rec[39:24], rec[47:40]);
+        8'h03: begin
+          req_c r = new();
+          logic [95:0] h = rec[95:0];
+          r.id = next_id++;
+          r.header = h;
+          r.iface = h[5:0];
+          r.stream = h[13:6];
+          r.slot = h[19:14];
+          r.decrypt = h[20];
+          r.first = h[21];
+          r.last = h[22];
+          r.tag = h[30:23];
+          r.aad = h[42:31];
+          r.blocks = h[52:43];
+          r.has_iv = h[21];
+          r.malformed = (h[95:53] != 0) || (r.aad != 0 && !r.first);
+          r.iv_beat = '0;
+          r.planned = (r.in_beats() == 0);
+          if (!r.planned) need.push_back(r);
+          desc_q.push_back(r);
+          last_header = r;
+        end
+        8'h04: if (last_header != null) last_header.iv_beat = rec[95:0];
+        8'h05: begin
+          if (need.size() == 0) fail($sformatf("case record %0d: payload beat with no descriptor", i));
+          else begin
+            req_c r = need[0];
+            r.in_data.push_back(rec[127:0]);
+            r.in_side.push_back(rec[143:128]);
+            if (rec[133]) r.cancel_at = r.in_data.size() - 1;
+            if (rec[133] || r.in_data.size() == r.in_beats()) begin
+              r.planned = 1;
+              void'(need.pop_front());
+            end
+          end
+        end
+        8'h06: begin
+          kat_out_data.push_back(rec[127:0]);
+          kat_out_side.push_back(rec[143:128]);
+          outputs++;
+        end
+        8'h07: begin
+          kat_cpl.push_back(rec[31:0]);
+          completions++;
+        end
+        8'h08: begin
+          sends_idle();
+          cycles(rec[31:0]);
+        end
+        default: fail($sformatf("case %s record %0d has unknown type %h", name, i, kind));
+      endcase
+    end
+    if (case_records[records - 1][255:248] != 8'hff) fail($sformatf("case %s has no end record", name));
+    if (need.size() > 0) fail($sformatf("case %s leaves %0d descriptors without all their payload", name, need.size()));
+    while ((kat_out_data.size() > 0 || kat_cpl.size() > 0) && waited < 40000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (kat_out_data.size() > 0 || kat_cpl.size() > 0)
+      fail($sformatf("case %s: %0d output beats and %0d completions never came", name, kat_out_data.size(),
+                     kat_cpl.size()));
+    drain();
+    kat_active = 0;
+    progress($sformatf("case %s: %0d records, %0d output beats and %0d completions match", name, records, outputs,
+                       completions));
+  endtask
+
+  task automatic test_kat();
+    string list = "";
+    string names [$];
+    string item = "";
+    if (!$value$plusargs("cases=%s", list)) list = DEFAULT_CASES;
+    foreach (list[i]) begin
+      if (list[i] == ",") begin
+        if (item.len() > 0) names.push_back(item);
+        item = "";
+      end else item = {item, list[i]};
+    end
+    if (item.len() > 0) names.push_back(item);
+    if (names.size() == 0) fail("no known-answer cases named");
+    foreach (names[k]) run_case(names[k]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+
+  initial begin : watchdog
+    longint limit_ns = 400000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0ns);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model_reset();
+    if (model_selftest() != 0) begin
+      fail("SM4-GCM model fails its known answers");
+      finish_run();
+    end
+    $display("test %s: model self-test passed (SM4 example, SM4-GCM example)", test_name);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "kat": test_kat();
+      "quota": test_quota();
+      "abort": test_abort();
+      "bist": test_bist();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_reset": test_both_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    traffic_on = 0;
+    drain();
+    if (req_list.size() > 0 || in_q.size() > 0 || kat_out_data.size() > 0 || kat_cpl.size() > 0)
+      fail("requests or expected outputs left at the end");
+    $display("FIGURE cycles %0d", edge_count);
+    progress($sformatf("finished with %0d errors", errors));
+    finish_run();
+  end
+
+endmodule
