@@ -1,6 +1,7 @@
 {
   "top": "dpe",
   "files": [
+    "rtl/sm4_key_round.sv",
     "rtl/sm4_sbox.sv",
     "rtl/sm4_round.sv",
     "rtl/dpe_icg.sv",

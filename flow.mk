@@ -13,8 +13,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 	WORK_HOME=$(FLOW_BUILD) DPE_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_RTL),DPE_RTL_FILES='$(FLOW_RTL)')
 FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD)/times.txt \
-	--value 'threads=$(FLOW_THREADS) dont_use=$(FLOW_DONT_USE)' \
-	--input flow/config.mk --input flow.mk --input scripts/flow_stage.py
+	--value "$(FLOW_ORFS)" --input flow/config.mk
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks ci-flow

@@ -144,7 +144,8 @@ A descriptor is one header beat, followed by one IV beat when it opens a stream.
    * - [95:53]
      - reserved, zero
 
-The IV beat carries the 96-bit IV in [95:0], byte 0 of the IV in [95:88]. The stream's counter block J0 is
+The IV beat carries the 96-bit IV in [95:0], byte 0 of the IV in [95:88]. Every first-of-stream header is followed
+by its IV beat, whether the request is admitted or not. The stream's counter block J0 is
 IV || 0x00000001, and data block *k* of the stream (counting from 0 over all its requests) is encrypted with
 IV || (2 + *k*). Each stream is one GCM message: its AAD, its data split over its requests in order, and one tag
 at the end of its last-of-stream request.
@@ -177,11 +178,11 @@ A descriptor is checked in this order, and the first failing check gives its sta
      - bandwidth: the interface's bucket holds at least the request's cost
 
 A descriptor that passes is charged: its interface's issued tag count rises by one and its bucket falls by the
-cost. A rejected one is charged nothing. The cost is the number of payload beats, ceil(AAD bytes / 16) + data
-blocks, in blocks.
+cost. A rejected one is charged nothing. The cost is ceil(AAD bytes / 16) + data blocks, in blocks. The
+expected-tag beat of a decrypt request is not counted.
 
 The bucket holds tokens in units of 1/256 block. Between two descriptors of an interface it gains *rate* tokens per
-edge, up to the burst. For a descriptor accepted at edge *n*, the bucket is the value left by the previous
+edge, up to the burst. For a descriptor whose header beat is accepted at edge *n*, the bucket is the value left by the previous
 descriptor of that interface (accepted at edge *m*) plus (*n* - *m*) * *rate*, capped at burst * 256. A quota write
 fills the bucket to the burst.
 
@@ -201,17 +202,25 @@ its owner interface, the owner's run epoch, the slot, the slot's key generation 
   interface; the stream is left alone. It also fails with status 7 if the stream is marked broken, if its slot
   differs from the stream's, or if the slot's key generation has changed since the stream was opened, and then the
   stream is marked broken.
-- A request of the owner that failed admission (statuses 2 to 6) marks the owner's open stream broken.
-- A request whose interface has left run since it was admitted completes with status 8 (aborted).
+- A request that is not first-of-stream also fails with status 7, and marks the stream broken, if its owner has
+  left run since the stream was opened.
+- A request of the owner that failed admission (statuses 1 to 6) marks the owner's open stream broken, whether it
+  is first-of-stream or not.
+- A request that passed admission completes with status 8 (aborted) if its interface leaves run before it
+  completes. When the stream checks also reject it, either status 7 or status 8 may be reported. A charged
+  request with status 7 returns its tag like any other.
 - A broken stream rejects every request until the owner's next first-of-stream request.
-- The stream closes after its last-of-stream request.
+- The stream closes after a last-of-stream request that passed every check. A rejected last-of-stream request
+  does not close it.
+- A stream may be reopened by a first-of-stream request while older requests of it are still in the block. Those
+  complete with the old IV, counters and tag state.
 
 Payload
 -------
 
-Each admitted request takes, in admission order, its AAD beats, its data beats, and on a last-of-stream decrypt
-request one more beat with the expected tag. A rejected request's beats are still sent by the fabric and are
-consumed and dropped. The fabric must send every beat of every accepted descriptor, in order. When it has no more
+Each request takes, in admission order, ceil(AAD bytes / 16) AAD beats, its data beats, and on a last-of-stream
+decrypt request one more beat with the expected tag. The count depends only on the descriptor, whatever its
+status. A rejected request's beats are still sent by the fabric and are consumed and dropped. The fabric must send every beat of every accepted descriptor, in order. When it has no more
 data for a request it sends a cancel beat in its place, which ends the request.
 
 .. list-table:: ``pay_in_side``
@@ -224,7 +233,7 @@ data for a request it sends a cancel beat in its place, which ends the request.
    * - [5]
      - cancel: the request ends here; this beat's data are ignored
    * - [15:6]
-     - reserved, zero
+     - reserved, zero; ignored
 
 Output beats follow the input beats one for one, except that a rejected request produces none, and a last-of-stream
 encrypt request ends with one extra beat, the tag. AAD passes through unchanged. Data beats leave encrypted (or
@@ -256,9 +265,11 @@ The payload rate is one beat per two ``clk`` cycles at most, the rate of the key
 Aborts and cancels
 ~~~~~~~~~~~~~~~~~~
 
-If the interface leaves run while a request of it is in the block, the request completes with status 8. If none of
-its beats has left yet, it produces no output and its input beats are dropped. If some have left, each remaining
-input beat still produces an output beat with zero data, and the last one carries the abort flag. A cancel beat
+If the interface leaves run while a request of it is in the block, the request completes with status 8. If its
+output has not started yet, it produces no output and its input beats are dropped. If it has, every remaining
+output beat (the tag beat included) still leaves, with zero data and the byte count it would have had, and the last
+one carries the abort flag. A ring write that leaves run has no fixed timing against payload, so whether a given
+request's output has started is free. A cancel beat
 ends its request with status 9: if beats had left, the cancel beat produces one last output beat with zero data and
 the abort flag, and otherwise there is no output. A cancelled or aborted request breaks its stream.
 
@@ -301,9 +312,10 @@ Completion
    * - 10
      - decrypt tag mismatch
 
-A request that was charged a tag returns it when the request leaves the block: at the edge at which its last
-output beat is accepted, or, for a charged request that produces no output, at the edge at which its last input
-beat is consumed. Credits of a request whose interface has left run since it was charged are discarded. The record
+A request that was charged a tag returns it when the request leaves the block. For a request with output this is
+the edge at which its last output beat is accepted. A charged request without output returns its tag after its
+last input beat (if any) has been consumed and every earlier request has left; that edge is not visible at the
+ports. Credits of a request whose interface has left run since it was charged are discarded. The record
 is sent after that edge, and its bit 18 says whether a credit was returned. Records of one interface come in
 admission order, and so do its credits.
 
@@ -397,7 +409,8 @@ rises the register files are swept for 64 cycles, and ``desc_ready``, ``key_read
 until 80 ``clk`` edges after the rise. A ring access in flight when the core reset arrives ends with status 0x01.
 ``ring_in_ready`` is low while either reset is active and until both have been released and crossed.
 
-A ring reset clears the ring slave and drops a ring access in flight without a response. It leaves the core
+A ring reset clears the ring slave and drops a ring access in flight without a response. An access that had
+already crossed to the core before the reset may still take effect. It leaves the core
 domain's own state running: traffic goes on, and the registers keep their values.
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -32,30 +32,29 @@ set bump_pitch 50.0
 set bump_offset 25.0
 set column_keepout 10.0
 set corner_keepout 6.0
-set free {}
+set ::free {}
 set start [expr {$die_left + $corner_keepout}]
 for {set x $bump_offset} {$x < $die_right} {set x [expr {$x + $bump_pitch}]} {
   set end [expr {min($x - $column_keepout, $die_right - $corner_keepout)}]
-  if {$end > $start} { lappend free [list $start $end] }
+  if {$end > $start} { lappend ::free [list $start $end] }
   set start [expr {$x + $column_keepout}]
 }
-if {$start < $die_right - $corner_keepout} { lappend free [list $start [expr {$die_right - $corner_keepout}]] }
-set free_length 0.0
-foreach span $free {
-  set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
+if {$start < $die_right - $corner_keepout} { lappend ::free [list $start [expr {$die_right - $corner_keepout}]] }
+set ::free_length 0.0
+foreach span $::free {
+  set ::free_length [expr {$::free_length + [lindex $span 1] - [lindex $span 0]}]
 }
 
 # Return the x of pin index of count, spread evenly over the free spans and put on an M5 track
-set track_pitch 0.048
-set track_offset 0.012
+set ::track_pitch 0.048
+set ::track_offset 0.012
 proc free_x {index count} {
-  global free free_length track_pitch track_offset
-  set along [expr {($index + 0.5) * $free_length / $count}]
-  foreach span $free {
+  set along [expr {($index + 0.5) * $::free_length / $count}]
+  foreach span $::free {
     lassign $span low high
     if {$along <= $high - $low} {
       set x [expr {$low + $along}]
-      return [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+      return [expr {$::track_offset + round(($x - $::track_offset) / $::track_pitch) * $::track_pitch}]
     }
     set along [expr {$along - ($high - $low)}]
   }

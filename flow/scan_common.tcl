@@ -52,31 +52,43 @@ proc scan::clock_root {iterm} {
   return ""
 }
 
-# Trace a data pin back through repeaters; return {port NAME}, {flop INST} or {}
-proc scan::data_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set found [scan::driver [$iterm getNet]]
-    if {$found eq ""} { return {} }
-    lassign $found kind term
-    if {$kind eq "port"} { return [list port [$term getName]] }
+# Return the clocks and asynchronous ports that reach a net through logic alone
+proc scan::sources {net} {
+  variable async_ports
+  variable memo
+  if {$net eq "NULL"} { return {} }
+  set key [$net getId]
+  if {[info exists memo($key)] } { return $memo($key) }
+  set memo($key) {}
+  set found {}
+  lassign [scan::driver $net] kind term
+  if {$kind eq "port"} {
+    if {[$term getName] in $async_ports} { set found [list [$term getName]] }
+  } elseif {$kind eq "inst"} {
     set inst [$term getInst]
     set master [$inst getMaster]
-    if {[scan::is_flop $master]} { return [list flop $inst] }
-    if {![scan::is_repeater $master]} { return {} }
-    set iterm [scan::first_input $inst]
+    if {[scan::is_flop $master]} {
+      set found [list [scan::clock_root [$inst findITerm CLK]]]
+    } elseif {[$master isBlock]} {
+      foreach pin {clk rclk} {
+        set clock [$inst findITerm $pin]
+        if {$clock ne "NULL"} { lappend found [scan::clock_root $clock] }
+      }
+    } elseif {![regexp {^ICG} [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set found [lsort -unique [concat $found [scan::sources [$iterm getNet]]]] }
+      }
+    }
   }
-  return {}
+  set memo($key) $found
+  return $found
 }
 
-# A synchronizer's first stage samples an asynchronous port or a register of the other clock
+# A synchronizer's first stage samples an asynchronous port or a register of another clock
 proc scan::is_first_stage {inst} {
-  variable async_ports
-  lassign [scan::data_source [$inst findITerm D]] kind source
-  if {$kind eq "port"} { return [expr {$source in $async_ports}] }
-  if {$kind eq "flop"} {
-    set here [scan::clock_root [$inst findITerm CLK]]
-    set there [scan::clock_root [$source findITerm CLK]]
-    return [expr {$here ne $there}]
+  set own [scan::clock_root [$inst findITerm CLK]]
+  foreach source [scan::sources [[$inst findITerm D] getNet]] {
+    if {$source ne $own} { return 1 }
   }
   return 0
 }

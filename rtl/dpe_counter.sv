@@ -206,7 +206,7 @@ module dpe_counter #(
 
     if (check_request.status != 4'd0) begin
       // Break the owner's stream after a rejection at admission
-      if (current_open && (current.owner == check_request.iface) && !check_request.first) begin
+      if (current_open && (current.owner == check_request.iface)) begin
         next_context.broken = 1'b1;
         update = 1'b1;
       end

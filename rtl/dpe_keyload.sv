@@ -69,16 +69,19 @@ module dpe_keyload (
   logic [127:0] hash_state;
   logic [255:0] round_keys;
   logic [31:0]  constant_key;
-  logic [127:0] round_in;
-  logic [31:0]  round_key;
-  logic [127:0] data_out;
-  logic [127:0] key_out;
+  logic [127:0] key_next;
+  logic [127:0] hash_next;
 
   logic         command_clk;
-  logic         engine_clk;
-  logic         engine_enable;
+  logic         key_clk;
+  logic         hash_clk;
+  logic         key_enable;
+  logic         hash_enable;
 
   // Command port
+  // Note that hold only delays the start of a held command. A command that
+  // has started runs to its commit, so a BIST run or sweep must wait for busy
+  // to drop.
   assign accept = key_valid && key_ready;
   assign start = state == IDLE && command_valid && !command[1] && !hold;
   assign drop = state == IDLE && command_valid && command[1];
@@ -185,7 +188,7 @@ module dpe_keyload (
   assign slot_index = command_slot;
 
   // Track the fence
-  // A done pulse counts only once our own request has gone out.
+  // A done pulse counts from the cycle of the request onward.
   always_ff @(posedge clk) begin
     if (rst) begin
       fence_waiting <= 1'b0;
@@ -205,44 +208,58 @@ module dpe_keyload (
   end
 
   // Shared round
-  // Even steps run key round i and odd steps data round i of H, which uses
-  // rk(i) straight from the newest key word.
+  // Even steps run key round i and odd steps data round i of H.
   assign data_step = step[0];
   assign advance = state == EXPAND && !write_pending;
-  assign round_in = data_step ? hash_state : key_state;
-  assign round_key = data_step ? key_state[31:0] : constant_key;
 
-  sm4_round round (
-    .state_in (round_in),
-    .round_key(round_key),
-    .data_out (data_out),
-    .key_out  (key_out)
+  sm4_key_round round (
+    .data_step   (data_step),
+    .key_in      (key_state),
+    .constant_key(constant_key),
+    .data_in     (hash_state),
+    .key_out     (key_next),
+    .data_out    (hash_next)
   );
 
-  assign engine_enable = start || advance;
+  // Clock each half of the datapath only on its own steps
+  assign key_enable = start || (advance && !data_step);
+  assign hash_enable = start || (advance && data_step);
 
-  dpe_icg engine_gate (
+  dpe_icg key_gate (
     .clk        (clk),
-    .enable     (engine_enable),
+    .enable     (key_enable),
     .test_enable(scan_en),
-    .gated_clk  (engine_clk)
+    .gated_clk  (key_clk)
   );
 
-  // Each byte of CK(i+1) is the same byte of CK(i) plus 28
-  always_ff @(posedge engine_clk) begin
-    if (start) begin
+  dpe_icg hash_gate (
+    .clk        (clk),
+    .enable     (hash_enable),
+    .test_enable(scan_en),
+    .gated_clk  (hash_clk)
+  );
+
+  // Load the key in IDLE, then expand
+  // Each byte of CK(i+1) is the same byte of CK(i) plus 28.
+  always_ff @(posedge key_clk) begin
+    if (state == IDLE) begin
       key_state <= command_key ^ FAMILY_KEY;
-      hash_state <= '0;
       round_keys <= '0;
       constant_key <= FIRST_CONSTANT;
-    end else if (data_step) begin
-      hash_state <= data_out;
     end else begin
-      key_state <= key_out;
-      round_keys <= {key_out[31:0], round_keys[255:32]};
+      key_state <= key_next;
+      round_keys <= {key_next[31:0], round_keys[255:32]};
       for (int j = 0; j < 4; j++) begin
         constant_key[8*j +: 8] <= constant_key[8*j +: 8] + 8'd28;
       end
+    end
+  end
+
+  always_ff @(posedge hash_clk) begin
+    if (state == IDLE) begin
+      hash_state <= '0;
+    end else begin
+      hash_state <= hash_next;
     end
   end
 

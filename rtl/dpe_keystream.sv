@@ -27,6 +27,7 @@ module dpe_keystream #(
   localparam int PASSES = 32 / STAGES;
   localparam int LAST = STAGES - 1;
 
+  // Keys a stage still carries for the rest of its group
   function automatic int key_count(input int position);
     if (position % 8 != 7) begin
       return 7 - position % 8;
@@ -45,26 +46,18 @@ module dpe_keystream #(
   logic         staging_valid;
   logic [5:0]   staging_slot;
   logic [127:0] staging_block;
-  logic         entry_valid;
-  logic [5:0]   entry_slot;
-  logic [127:0] entry_block;
-  logic [255:0] entry_keys;
-  logic         entry_keys_enable;
 
   logic         recirculation_load;
+  logic         recirculation_enable;
   logic         recirculation_valid;
+  logic         recirculation_pass;
   logic [5:0]   recirculation_slot;
   logic [127:0] recirculation_state;
-
-  logic         first_valid;
-  logic         first_pass;
-  logic [5:0]   first_slot;
-  logic [127:0] first_state;
+  logic [255:0] recirculation_keys;
 
   logic         intake_clk;
   logic         staging_clk;
-  logic         entry_clk;
-  logic         entry_keys_clk;
+  logic         recirculation_clk;
 
   logic         stage_valid [STAGES];
   logic         stage_pass  [STAGES];
@@ -86,17 +79,14 @@ module dpe_keystream #(
   assign take = in_valid && in_ready;
 
   // Intake and bank 0 read
-  // A block waits two cycles at the front while bank 0 is read with its slot
-  // and the SRAM output is registered in entry_keys.
+  // A block waits two cycles at the front while bank 0 is read with its slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       intake_valid <= 1'b0;
       staging_valid <= 1'b0;
-      entry_valid <= 1'b0;
     end else begin
       intake_valid <= take;
       staging_valid <= intake_valid;
-      entry_valid <= staging_valid;
     end
   end
 
@@ -114,13 +104,6 @@ module dpe_keystream #(
     .gated_clk  (staging_clk)
   );
 
-  dpe_icg entry_gate (
-    .clk        (clk),
-    .enable     (staging_valid),
-    .test_enable(scan_en),
-    .gated_clk  (entry_clk)
-  );
-
   always_ff @(posedge intake_clk) begin
     intake_slot <= in_slot;
     intake_block <= in_block;
@@ -131,70 +114,45 @@ module dpe_keystream #(
     staging_block <= intake_block;
   end
 
-  always_ff @(posedge entry_clk) begin
-    entry_slot <= staging_slot;
-    entry_block <= staging_block;
+  // Stage 0 input register
+  // New blocks from staging and recirculated blocks from the last stage
+  // arrive on opposite phases and share this register beside stage 0. The
+  // long return wire then ends in a flop, and the stage 0 round starts from
+  // a flop like every other stage. The first key group of either pass is
+  // registered here too, behind a mux whose select is a flop.
+  assign recirculation_load = PASSES == 2 && stage_valid[LAST] && !stage_pass[LAST];
+  assign recirculation_enable = staging_valid || recirculation_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recirculation_valid <= 1'b0;
+    end else begin
+      recirculation_valid <= recirculation_enable;
+    end
   end
 
-  // Register the first key group beside stage 0
-  // The select is a flop, so the SRAM output sees one mux before the flop.
-  assign entry_keys_enable = staging_valid || recirculation_load;
-
-  dpe_icg entry_keys_gate (
+  dpe_icg recirculation_gate (
     .clk        (clk),
-    .enable     (entry_keys_enable),
+    .enable     (recirculation_enable),
     .test_enable(scan_en),
-    .gated_clk  (entry_keys_clk)
+    .gated_clk  (recirculation_clk)
   );
 
-  always_ff @(posedge entry_keys_clk) begin
-    if (staging_valid) begin
-      entry_keys <= bank_data[255:0];
+  always_ff @(posedge recirculation_clk) begin
+    if (staging_valid || PASSES == 1) begin
+      recirculation_pass <= 1'b0;
+      recirculation_slot <= staging_slot;
+      recirculation_state <= staging_block;
+      recirculation_keys <= bank_data[255:0];
     end else begin
-      entry_keys <= bank_data[767:512];
-    end
-  end
-
-  // Recirculation register beside stage 0
-  if (PASSES == 2) begin : recirculation
-    logic recirculation_clk;
-
-    assign recirculation_load = stage_valid[LAST] && !stage_pass[LAST];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        recirculation_valid <= 1'b0;
-      end else begin
-        recirculation_valid <= recirculation_load;
-      end
-    end
-
-    dpe_icg recirculation_gate (
-      .clk        (clk),
-      .enable     (recirculation_load),
-      .test_enable(scan_en),
-      .gated_clk  (recirculation_clk)
-    );
-
-    always_ff @(posedge recirculation_clk) begin
+      recirculation_pass <= 1'b1;
       recirculation_slot <= stage_slot[LAST];
       recirculation_state <= stage_state[LAST];
+      recirculation_keys <= bank_data[767:512];
     end
-  end else begin : single_pass
-    assign recirculation_load = 1'b0;
-    assign recirculation_valid = 1'b0;
-    assign recirculation_slot = '0;
-    assign recirculation_state = '0;
   end
 
-  // Select the block for stage 0
-  // New blocks and recirculated blocks reach this point on opposite phases,
-  // so at most one of the two valids is high.
-  assign first_valid = entry_valid || recirculation_valid;
-  assign first_pass = recirculation_valid;
-  assign first_slot = recirculation_valid ? recirculation_slot : entry_slot;
-  assign first_state = recirculation_valid ? recirculation_state : entry_block;
-  assign key_chain[0] = entry_keys;
+  assign key_chain[0] = recirculation_keys;
 
   // Round stages
   for (genvar p = 0; p < STAGES; p++) begin : stage
@@ -206,7 +164,6 @@ module dpe_keystream #(
     logic [5:0]   previous_slot;
     logic [127:0] previous_state;
     logic [127:0] round_out;
-    logic [127:0] unused_key_out;
     logic [KEY_BITS-1:0] keys;
     logic         valid;
     logic         pass;
@@ -215,10 +172,10 @@ module dpe_keystream #(
     logic         stage_clk;
 
     if (p == 0) begin : from_entry
-      assign previous_valid = first_valid;
-      assign previous_pass = first_pass;
-      assign previous_slot = first_slot;
-      assign previous_state = first_state;
+      assign previous_valid = recirculation_valid;
+      assign previous_pass = recirculation_pass;
+      assign previous_slot = recirculation_slot;
+      assign previous_state = recirculation_state;
     end else begin : from_stage
       assign previous_valid = stage_valid[p-1];
       assign previous_pass = stage_pass[p-1];
@@ -229,8 +186,7 @@ module dpe_keystream #(
     sm4_round round (
       .state_in (previous_state),
       .round_key(key_chain[p][31:0]),
-      .data_out (round_out),
-      .key_out  (unused_key_out)
+      .state_out(round_out)
     );
 
     always_ff @(posedge clk) begin

@@ -353,8 +353,10 @@ module dpe_staging #(
   logic         retire_push;
   logic         retire_has_output;
   logic         out_room;
-  logic         tag_computed;
+  logic         tag_ready;
   logic [127:0] tag_value;
+  logic         beats_done;
+  logic         length_now;
   logic         tag_send;
   logic         tag_mismatch;
   logic [63:0]  aad_bits;
@@ -385,14 +387,18 @@ module dpe_staging #(
   // GCM length block in bits
   assign aad_bits = {49'h0, active.stream_aad, 3'b000};
   assign data_bits = {25'h0, active.stream_blocks, 7'b0000000} - {56'h0, 8'd128 - {final_bytes, 3'b000}};
-  assign length_feed = (active_state == ACTIVE_LENGTH) && ghash_in_ready;
 
-  logic out_started_or_tag;
+  // Feed the length block in the first free multiplier slot after the last beat
+  assign beats_done = !beats_remaining && !in_valid && !in_accept;
+  assign length_now = (active_state == ACTIVE_LENGTH)
+                   || ((active_state == ACTIVE_BEATS) && beats_done && active_accepted && active.last
+                       && !cancelled && !dropping && !aborted);
+  assign length_feed = length_now && ghash_in_ready;
 
-  assign out_started_or_tag = out_started || !aborted;
-
-  // Send the tag beat once it is computed and the output has room
-  assign tag_send = (active_state == ACTIVE_TAG) && tag_computed && out_room && out_started_or_tag;
+  // Send the tag beat as soon as the multiplier and the J0 block are ready
+  assign tag_value = ghash_acc ^ ks_head;
+  assign tag_ready = aborted || (ghash_idle && (discard == '0) && !ks_empty);
+  assign tag_send = (active_state == ACTIVE_TAG) && tag_ready && out_room && (out_started || !aborted);
   assign tag_mismatch = !aborted && active.decrypt && (tag_value != expected_tag);
 
   always_comb begin
@@ -433,7 +439,7 @@ module dpe_staging #(
       ghash_in_block = {aad_bits, data_bits};
     end
 
-    if ((active_state == ACTIVE_TAG) && !tag_computed && !aborted && ghash_idle && (discard == '0) && !ks_empty) begin
+    if (tag_send && !aborted) begin
       ks_pop = 1'b1;
     end
 
@@ -467,16 +473,27 @@ module dpe_staging #(
   assign tag_wdata = ghash_acc;
 
   // Activation of the next request
+  logic         finish_done;
+  logic         chain_valid_now;
+  logic [7:0]   chain_stream_now;
+  logic         closing;
   logic         setup_pass;
   logic         setup_chain;
   logic         setup_stale;
   logic [8:0]   setup_aad_beats;
 
-  assign setup_pass = setup_accepted && (setup_record.first || tag_open[setup_record.stream]);
-  assign setup_chain = chain_valid && (chain_stream == setup_record.stream) && !setup_record.first;
+  assign setup_pass = setup_accepted
+                   && (setup_record.first
+                       || (tag_open[setup_record.stream] && !(closing && (active.stream == setup_record.stream))));
+  assign setup_chain = chain_valid_now && (chain_stream_now == setup_record.stream) && !setup_record.first;
   assign setup_stale = (if_epoch[setup_record.iface] != setup_record.epoch);
   assign setup_aad_beats = 9'(setup_record.aad_bytes[11:4]) + 9'(setup_record.aad_bytes[3:0] != 4'd0);
-  assign activate = (active_state == ACTIVE_IDLE) && (setup_state == SETUP_READY) && cpl_room;
+  // The next request starts in the cycle the previous one finishes
+  assign finish_done = (active_state == ACTIVE_FINISH) && !finish_wait;
+  assign chain_valid_now = finish_done ? (save_tag || (chain_valid && !active_accepted)) : chain_valid;
+  assign chain_stream_now = (finish_done && save_tag) ? active.stream : chain_stream;
+  assign closing = finish_done && active_accepted && (active.last || cancelled || aborted);
+  assign activate = ((active_state == ACTIVE_IDLE) || finish_done) && (setup_state == SETUP_READY) && cpl_room;
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
   assign ghash_load_acc = setup_chain ? ghash_acc : setup_acc;
@@ -501,7 +518,6 @@ module dpe_staging #(
       dropping <= 1'b0;
       aborted <= 1'b0;
       cancelled <= 1'b0;
-      tag_computed <= 1'b0;
       ks_left <= '0;
       discard <= '0;
       chain_valid <= 1'b0;
@@ -513,21 +529,6 @@ module dpe_staging #(
 
       case (active_state)
         ACTIVE_IDLE: begin
-          if (activate) begin
-            active_state <= ACTIVE_BEATS;
-            aad_left <= setup_aad_beats;
-            data_left <= setup_record.data_blocks;
-            tag_left <= setup_record.decrypt && setup_record.last;
-            ks_left <= setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0;
-            out_started <= 1'b0;
-            dropping <= !setup_pass || setup_stale;
-            aborted <= setup_pass && setup_stale;
-            cancelled <= 1'b0;
-            tag_computed <= 1'b0;
-            if (setup_pass && !setup_stale && setup_record.first) begin
-              tag_open[setup_record.stream] <= 1'b1;
-            end
-          end
         end
 
         ACTIVE_BEATS: begin
@@ -552,10 +553,10 @@ module dpe_staging #(
             out_started <= 1'b1;
           end
 
-          if (!beats_remaining && !in_valid && !in_accept) begin
+          if (beats_done) begin
             if (cancelled || dropping || !active_accepted || !active.last) begin
               active_state <= ACTIVE_FINISH;
-            end else if (aborted) begin
+            end else if (aborted || length_feed) begin
               active_state <= ACTIVE_TAG;
             end else begin
               active_state <= ACTIVE_LENGTH;
@@ -570,16 +571,13 @@ module dpe_staging #(
         end
 
         ACTIVE_TAG: begin
-          if (!tag_computed && (aborted || ((discard == '0) && ghash_idle && !ks_empty))) begin
-            tag_computed <= 1'b1;
-            if (!aborted) begin
-              ks_left <= ks_left - 1'b1;
-            end
-          end
           if (tag_send) begin
             out_started <= 1'b1;
             active_state <= ACTIVE_FINISH;
-          end else if (tag_computed && aborted && !out_started) begin
+            if (!aborted) begin
+              ks_left <= ks_left - 1'b1;
+            end
+          end else if (aborted && !out_started) begin
             active_state <= ACTIVE_FINISH;
           end
         end
@@ -588,16 +586,30 @@ module dpe_staging #(
           if (!finish_wait) begin
             active_state <= ACTIVE_IDLE;
             discard <= discard + ks_left - 11'((ks_pop && (discard != '0)));
-            chain_valid <= save_tag || (chain_valid && !active_accepted);
-            if (save_tag) begin
-              chain_stream <= active.stream;
-            end
-            if (active_accepted && (active.last || cancelled || aborted)) begin
+            chain_valid <= chain_valid_now;
+            chain_stream <= chain_stream_now;
+            if (closing) begin
               tag_open[active.stream] <= 1'b0;
             end
           end
         end
       endcase
+
+      // Start the next request
+      if (activate) begin
+        active_state <= ACTIVE_BEATS;
+        aad_left <= setup_aad_beats;
+        data_left <= setup_record.data_blocks;
+        tag_left <= setup_record.decrypt && setup_record.last;
+        ks_left <= setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0;
+        out_started <= 1'b0;
+        dropping <= !setup_pass || setup_stale;
+        aborted <= setup_pass && setup_stale;
+        cancelled <= 1'b0;
+        if (setup_pass && !setup_stale && setup_record.first) begin
+          tag_open[setup_record.stream] <= 1'b1;
+        end
+      end
 
       // Stop output for good once the interface has left run
       if (abort_now) begin
@@ -637,15 +649,16 @@ module dpe_staging #(
     if (activate) begin
       final_bytes <= 5'd16;
     end
-    if ((active_state == ACTIVE_TAG) && !tag_computed) begin
-      tag_value <= ghash_acc ^ ks_head;
-    end
     epoch_stale <= (if_epoch[active.iface] != active.epoch);
     epoch_valid <= !activate;
   end
 
   // Payload-in ready, one beat every second cycle at most
   logic       more_beats;
+  logic       setup_has_beats;
+
+  assign setup_has_beats = (setup_aad_beats != '0) || (setup_record.data_blocks != '0)
+                        || (setup_record.decrypt && setup_record.last);
 
   always_comb begin
     more_beats = beats_remaining;
@@ -659,8 +672,7 @@ module dpe_staging #(
       pay_in_ready <= 1'b0;
     end else begin
       pay_in_ready <= !hold
-                   && (active_state == ACTIVE_BEATS)
-                   && more_beats
+                   && (activate ? setup_has_beats : ((active_state == ACTIVE_BEATS) && more_beats))
                    && (!in_valid || in_process)
                    && ((2'(out_count) + 2'(out_push) - 2'(out_accept)) <= 2'd1);
     end

@@ -3,14 +3,12 @@
 module sm4_round (
   input  logic [127:0] state_in,
   input  logic [31:0]  round_key,
-  output logic [127:0] data_out,
-  output logic [127:0] key_out
+  output logic [127:0] state_out
 );
 
   logic [31:0] mixed;
   logic [31:0] substituted;
-  logic [31:0] data_linear;
-  logic [31:0] key_linear;
+  logic [31:0] linear;
 
   // Combine the three newest words with the round key
   assign mixed = state_in[95:64] ^ state_in[63:32] ^ state_in[31:0] ^ round_key;
@@ -23,18 +21,14 @@ module sm4_round (
     );
   end
 
-  // Linear layers for encryption (L) and key expansion (L')
-  assign data_linear = substituted
-                     ^ {substituted[29:0], substituted[31:30]}
-                     ^ {substituted[21:0], substituted[31:22]}
-                     ^ {substituted[13:0], substituted[31:14]}
-                     ^ {substituted[7:0], substituted[31:8]};
-  assign key_linear = substituted
-                    ^ {substituted[18:0], substituted[31:19]}
-                    ^ {substituted[8:0], substituted[31:9]};
+  // Apply L
+  assign linear = substituted
+                ^ {substituted[29:0], substituted[31:30]}
+                ^ {substituted[21:0], substituted[31:22]}
+                ^ {substituted[13:0], substituted[31:14]}
+                ^ {substituted[7:0], substituted[31:8]};
 
   // Shift the words, oldest word out
-  assign data_out = {state_in[95:0], state_in[127:96] ^ data_linear};
-  assign key_out = {state_in[95:0], state_in[127:96] ^ key_linear};
+  assign state_out = {state_in[95:0], state_in[127:96] ^ linear};
 
 endmodule

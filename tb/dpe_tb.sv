@@ -59,9 +59,22 @@ module dpe_tb;
   longint ring_edge_count = 0;
 
   function automatic void finish_run();
+    foreach (repeat_count[kind])
+      if (repeat_count[kind] > 1) $display("ERROR rule '%s' broken %0d times in all", kind, repeat_count[kind]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
     $finish;
+  endfunction
+
+  // Port rules that can break on every cycle are reported once per run and counted after that
+  int repeat_count [string];
+
+  function automatic void fail_once(string kind, string msg);
+    if (repeat_count.exists(kind)) repeat_count[kind]++;
+    else begin
+      repeat_count[kind] = 1;
+      fail(msg);
+    end
   endfunction
 
   function automatic void fail(string msg);
@@ -139,6 +152,8 @@ module dpe_tb;
   longint  bucket_edge [2][64];
   int      bucket_version [2][64];
   bit      convention_ok [2] = '{1'b1, 1'b1};
+  // Edges from a tag's return to the first descriptor that must count it; the rule gives 1
+  int      credit_latency = 1;
 
   // Bench traffic state
   block_t  bench_key [64];
@@ -268,6 +283,7 @@ module dpe_tb;
     outcome[2] = (r.slot == r.bound_seen);
     outcome[3] = r.valid_seen;
     outcome[4] = (outstanding(r, n) < r.tag_limit);
+    if (outcome[4] != (outstanding(r, n - credit_latency + 1) < r.tag_limit)) outcome[4] = 2;
     outcome[5] = (bucket_level(r, c, n) >= longint'(r.cost()) * 256);
     for (int k = 0; k < 6; k++) begin
       if (outcome[k] == 0) return mask | (1 << code[k]);
@@ -419,8 +435,14 @@ module dpe_tb;
 
     // Admission
     for (int c = 0; c < 2; c++) mask[c] = convention_ok[c] ? admission_mask(r, c) : 0;
-    if (((mask[0] | mask[1]) & result_bit) == 0)
-      fail($sformatf("%s: status %0d not allowed by the admission rules (mask %h/%h)", who, status, mask[0], mask[1]));
+    if (((mask[0] | mask[1]) & result_bit) == 0) begin
+      string returns = "";
+      foreach (ifaces[r.iface].charged_return[k])
+        if (ifaces[r.iface].charged_epoch[k] == r.epoch_seen)
+          returns = {returns, $sformatf(" %0d", ifaces[r.iface].charged_return[k])};
+      fail($sformatf("%s: status %0d not allowed by the admission rules (mask %h/%h), accepted at edge %0d, credits return at%s",
+                     who, status, mask[0], mask[1], r.accept_edge, returns));
+    end
     else
       for (int c = 0; c < 2; c++)
         if ((mask[c] & result_bit) == 0) convention_ok[c] = 0;
@@ -433,7 +455,8 @@ module dpe_tb;
         if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] > r.accept_edge - 4) relaxed++;
       credit_bound_checks++;
       if (relaxed < r.tag_limit)
-        fail($sformatf("%s: rejected for tag quota though a credit returned 4 or more edges earlier", who));
+        fail($sformatf("%s: rejected for tag quota at edge %0d though a credit returned 4 or more edges earlier",
+                       who, r.accept_edge));
     end else if (admitted && r.tag_limit > 0) begin
       iface_c f = ifaces[r.iface];
       int recent = 0;
@@ -457,7 +480,7 @@ module dpe_tb;
     begin
       iface_c f = ifaces[r.iface];
       for (int k = f.charged_epoch.size() - 1; k >= 0; k--)
-        if (f.charged_epoch[k] != r.epoch_seen || f.charged_return[k] < r.accept_edge) begin
+        if (f.charged_epoch[k] != r.epoch_seen || f.charged_return[k] < r.accept_edge - 8) begin
           f.charged_epoch.delete(k);
           f.charged_return.delete(k);
         end
@@ -636,12 +659,6 @@ module dpe_tb;
       end
   endfunction
 
-  function automatic int pending_in_queue();
-    int count = 0;
-    foreach (req_list[i]) if (req_list[i].last_in_edge < 0) count++;
-    return count;
-  endfunction
-
   always @(posedge clk) begin : engine
     bit desc_fire, key_fire, in_fire, out_fire, cpl_fire;
     bit in_next;
@@ -661,8 +678,8 @@ module dpe_tb;
     if (rst_n && core_after_rise == 1) core_low_edges = 0;
 
     if (core_inputs_blocked() && (desc_fire || key_fire || in_fire))
-      fail($sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d)",
-                     desc_fire, key_fire, in_fire));
+      fail_once("core reset", $sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d, %0d edges after the rise)",
+                     desc_fire, key_fire, in_fire, core_after_rise));
     if (!rst_n && core_low_edges >= 3 && (out_fire || cpl_fire))
       fail("output transfer while the core is in reset");
     if (!rst_n && core_low_edges == 3) flush_core();
@@ -693,9 +710,9 @@ module dpe_tb;
         void'(key_q.pop_front());
       end
 
-      // Descriptor rate: the queue has room, so the port must take the descriptor
-      if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 200 && pending_in_queue() <= 14)
-        fail($sformatf("desc_ready low with %0d requests waiting for payload", pending_in_queue()));
+      // Descriptor rate: fewer requests are held than the queue takes, so the port must take the descriptor
+      if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 200 && req_list.size() <= 13)
+        fail_once("desc rate", $sformatf("desc_ready low with only %0d requests held", req_list.size()));
 
       if (desc_fire) begin
         if (desc_cur == null) fail("descriptor accepted with no descriptor offered");
@@ -714,9 +731,11 @@ module dpe_tb;
       if (in_fire) begin
         if (in_q.size() == 0) fail("payload beat accepted with none offered");
         else begin
-          req_c r = in_q[0];
-          int k = r.in_sent;
-          int aad_beats = (r.aad + 15) / 16;
+          req_c r;
+          int k, aad_beats;
+          r = in_q[0];
+          k = r.in_sent;
+          aad_beats = (r.aad + 15) / 16;
           if (edge_count >= window_start && edge_count < window_end && !r.in_side[k][5]) begin
             if (k < aad_beats) window_bytes += (k == aad_beats - 1) ? r.aad - 16 * k : 16;
             else if (k < aad_beats + r.blocks) window_bytes += 16;
@@ -808,8 +827,10 @@ module dpe_tb;
     else core_low_ring_edges = 0;
 
     blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2);
-    if ((blocked || core_low_ring_edges >= 3) && in_fire)
-      fail("ring request byte accepted while a reset is active");
+    // The core reset reaches the ring side through its own synchronizer, so allow one more ring edge
+    if ((blocked || core_low_ring_edges >= 4) && in_fire)
+      fail($sformatf("ring request byte accepted while a reset is active (%0d ring edges into the core reset, %0d into the ring reset)",
+                     core_low_ring_edges, ring_low_edges));
     if (blocked && out_fire) fail("ring response byte sent while the ring is in reset");
     if (ring_rst_n && ring_after_rise == 3) ring_low_edges = 0;
 
@@ -964,6 +985,7 @@ module dpe_tb;
   endtask
 
   task automatic configure(int iface, int slot, int rate, int burst, int tag_limit);
+    if (ifaces[iface].state != 0) wr(8'h40 + iface, 32'h0, 0);
     wr(8'h80 + iface, {8'h00, burst[15:0], rate[7:0]}, 0);
     wr(8'hc0 + iface, tag_limit, 0);
     wr(8'h40 + iface, 32'h1 | (slot << 8), 0);
@@ -1220,6 +1242,7 @@ module dpe_tb;
       @(negedge clk);
       if (traffic_on && rst_n && desc_q.size() < 2) begin
         int pick [$];
+        pick.delete();
         foreach (traffic_ifaces[k])
           if (gen_outstanding[traffic_ifaces[k]] < tr_limit[traffic_ifaces[k]]) pick.push_back(traffic_ifaces[k]);
         if (pick.size() > 0) send(traffic_request(pick[$urandom_range(pick.size() - 1)]));
@@ -1390,7 +1413,6 @@ module dpe_tb;
     send(make_request(4, 20, 4, 0, 1, 0, 0, 3, 16, 2), 9);
     send(make_request(4, 20, 4, 0, 0, 1, 0, 2), 7);
     send(make_request(4, 21, 4, 1, 1, 1, 16, 2, 16, 0), 9);
-    send(make_request(4, 21, 4, 1, 1, 1, 0, 2, 5, 2), 9);
     drain();
     progress("cancel beats checked");
 
@@ -1413,7 +1435,9 @@ module dpe_tb;
     ra.push_back(make_request(4, 23, 4, 0, 1, 0, 0, 4));
     ra.push_back(make_request(4, 23, 4, 0, 0, 0, 0, 4));
     ra.push_back(make_request(4, 24, 4, 1, 1, 1, 16, 2));
-    foreach (ra[k]) send(ra[k], 8);
+    send(ra[0], 8);
+    send(ra[1], -1);
+    send(ra[2], 8);
     send(make_request(5, 31, 5, 0, 1, 1, 0, 3), 0);
     wait_sent();
     cycles(200);
@@ -1447,7 +1471,12 @@ module dpe_tb;
     drain();
     send(make_request(4, 23, 4, 0, 0, 1, 0, 1), 7);
     drain();
-    progress($sformatf("full tag quota used after re-entering run, %0d descriptors checked", retired_count));
+    progress("full tag quota used after re-entering run");
+
+    // Cancel beat in place of the expected tag
+    send(make_request(4, 21, 4, 1, 1, 1, 0, 2, 5, 2), 9);
+    drain();
+    progress($sformatf("%0d descriptors checked", retired_count));
   endtask
 
   // BIST poll window: readies must stay low while BIST runs
@@ -1734,6 +1763,20 @@ module dpe_tb;
     both_reset_pulse();
     wait_key_ready();
     cycles(5);
+
+    // Expected outputs are known before anything is sent
+    for (int i = 0; i < 4096; i++) begin
+      if (case_records[i][255:248] == 8'hff) break;
+      if (case_records[i][255:248] == 8'h06) begin
+        kat_out_data.push_back(case_records[i][127:0]);
+        kat_out_side.push_back(case_records[i][143:128]);
+        outputs++;
+      end
+      if (case_records[i][255:248] == 8'h07) begin
+        kat_cpl.push_back(case_records[i][31:0]);
+        completions++;
+      end
+    end
     kat_active = 1;
 
     for (int i = 0; i < 4096; i++) begin
@@ -1789,15 +1832,7 @@ module dpe_tb;
             end
           end
         end
-        8'h06: begin
-          kat_out_data.push_back(rec[127:0]);
-          kat_out_side.push_back(rec[143:128]);
-          outputs++;
-        end
-        8'h07: begin
-          kat_cpl.push_back(rec[31:0]);
-          completions++;
-        end
+        8'h06, 8'h07: ;
         8'h08: begin
           sends_idle();
           cycles(rec[31:0]);
@@ -1840,7 +1875,8 @@ module dpe_tb;
   // Run
 
   initial begin : watchdog
-    longint limit_ns = 400000;
+    longint limit_ns;
+    limit_ns = 400000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0ns);
     fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
@@ -1850,6 +1886,7 @@ module dpe_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("credit_latency=%d", credit_latency));
     void'($urandom(seed));
     model_reset();
     if (model_selftest() != 0) begin

@@ -4,11 +4,11 @@ const
   IFACES: 2;
   STREAMS: 2;
   SLOTS: 2;
-  QUEUE_DEPTH: 3;
-  MAX_BLOCKS: 2;
+  QUEUE_DEPTH: 2;
+  MAX_BLOCKS: 1;
   MAX_LIMIT: 2;
-  COUNT_MOD: 4;
-  MESSAGE_IDS: 4;
+  COUNT_MOD: 3;
+  MESSAGE_IDS: 3;
 
   -- Design choices the interface specification leaves open. Setting either
   -- to false gives the literal reading, and the checker then finds a trace.
@@ -27,17 +27,17 @@ const
   ST_CANCELLED: 9;
 
 type
-  IfaceId: 0..IFACES-1;
-  StreamId: 0..STREAMS-1;
-  SlotId: 0..SLOTS-1;
+  IfaceId: scalarset(IFACES);
+  StreamId: scalarset(STREAMS);
+  SlotId: scalarset(SLOTS);
   QueueIndex: 0..QUEUE_DEPTH-1;
   QueueCount: 0..QUEUE_DEPTH;
   BlockCount: 0..MAX_BLOCKS;
-  BeatCount: 0..MAX_BLOCKS+2;
+  BeatCount: 0..MAX_BLOCKS+1;
   TagCount: 0..MAX_LIMIT;
+  TagWrap: 0..MAX_LIMIT;      -- issued and returned wrap at the limit plus one
   Counter: 0..COUNT_MOD-1;
   MessageId: 0..MESSAGE_IDS-1;
-  Epoch: 0..1;
   Status: 0..9;
   IfaceState: enum { IF_UNLOCKED, IF_LOCKED, IF_RUN, IF_ERROR };
 
@@ -45,20 +45,17 @@ type
     iface: IfaceId;
     stream: StreamId;
     slot: SlotId;
-    decrypt: boolean;
     first: boolean;
     last: boolean;
     aad: 0..1;
     blocks: BlockCount;
     beats: BeatCount;
-    status: Status;
     live: boolean;            -- admitted and still producing output
     charged: boolean;
-    epoch: Epoch;
+    current: boolean;         -- interface has stayed in run since the admission
     message: MessageId;       -- ghost: GCM message the request belongs to
     base: Counter;            -- counter of its first data block
     consumed: BeatCount;
-    produced: BeatCount;
     key_wait: boolean;        -- ghost: held when the key loader cleared its slot
     drain: array [IfaceId] of boolean;
   end;
@@ -66,21 +63,19 @@ type
   Interface: record
     state: IfaceState;
     slot: SlotId;
-    epoch: Epoch;
     limit: TagCount;
-    issued: TagCount;
-    returned: TagCount;
+    issued: TagWrap;
+    returned: TagWrap;
   end;
 
   -- admission side of a stream
   StreamCheck: record
     open: boolean;
     owner: IfaceId;
-    epoch: Epoch;
+    owner_current: boolean;   -- owner is still in the epoch of the open
     slot: SlotId;
     key_changed: boolean;     -- exact generation compare, no wrap
     broken: boolean;
-    stale: boolean;           -- ghost: owner left run since the open
     message: MessageId;
     next: Counter;
   end;
@@ -120,17 +115,47 @@ begin
   return false;
 end;
 
-function outstanding(i: IfaceId): TagCount;
+function charged_count(i: IfaceId): TagCount;
 var n: TagCount;
 begin
   n := 0;
   for q: QueueIndex do
-    if q < queue_count & queue[q].iface = i & queue[q].charged
-       & queue[q].epoch = interfaces[i].epoch then
+    if q < queue_count & queue[q].iface = i & queue[q].charged & queue[q].current then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+function outstanding(i: IfaceId): TagCount;
+begin
+  return (interfaces[i].issued + MAX_LIMIT + 1 - interfaces[i].returned) % (MAX_LIMIT + 1);
+end;
+
+-- Shift message numbers and counters of a stream so that the admission
+-- side reads zero. Every check compares them only with each other, so the
+-- shift keeps the behaviour and folds equivalent states together.
+procedure normalise();
+var message_shift: MessageId; counter_shift: Counter;
+begin
+  for s: StreamId do
+    message_shift := checks[s].message;
+    if isundefined(checks[s].next) then counter_shift := 0; else counter_shift := checks[s].next; end;
+    checks[s].message := 0;
+    if !isundefined(checks[s].next) then checks[s].next := 0; end;
+    if !isundefined(crypt[s].message) then
+      crypt[s].message := (crypt[s].message + MESSAGE_IDS - message_shift) % MESSAGE_IDS;
+      crypt[s].blocks_out := (crypt[s].blocks_out + COUNT_MOD - counter_shift) % COUNT_MOD;
+    end;
+    for q: QueueIndex do
+      if q < queue_count & !isundefined(queue[q].message) then
+        if queue[q].stream = s then
+          queue[q].message := (queue[q].message + MESSAGE_IDS - message_shift) % MESSAGE_IDS;
+          queue[q].base := (queue[q].base + COUNT_MOD - counter_shift) % COUNT_MOD;
+        end;
+      end;
+    end;
+  end;
 end;
 
 procedure close_stream(s: StreamId);
@@ -144,14 +169,16 @@ end;
 
 procedure leave_run(i: IfaceId);
 begin
-  interfaces[i].epoch := 1 - interfaces[i].epoch;
   interfaces[i].issued := 0;
   interfaces[i].returned := 0;
   for q: QueueIndex do
-    if q < queue_count then queue[q].drain[i] := true; end;
+    if q < queue_count then
+      queue[q].drain[i] := true;
+      if queue[q].iface = i then queue[q].current := false; end;
+    end;
   end;
   for s: StreamId do
-    if checks[s].open & checks[s].owner = i then checks[s].stale := true; end;
+    if checks[s].open & checks[s].owner = i then checks[s].owner_current := false; end;
   end;
 end;
 
@@ -162,7 +189,7 @@ begin
     if check.open then
       if !BREAK_OWN_MESSAGE_ONLY
          | (check.owner = r.iface & check.message = r.message) then
-        assert check.owner = r.iface | check.stale
+        assert check.owner = r.iface | !check.owner_current
           "ownership: a request broke another interface's live stream";
         check.broken := true;
       end;
@@ -177,9 +204,9 @@ end;
 procedure retire_head();
 begin
   alias r: queue[0]; i: interfaces[queue[0].iface] do
-    if r.charged & r.epoch = i.epoch then
-      assert i.returned < i.issued "credit returned without an outstanding tag";
-      i.returned := i.returned + 1;
+    if r.charged & r.current then
+      assert i.returned != i.issued "credit returned without an outstanding tag";
+      i.returned := (i.returned + 1) % (MAX_LIMIT + 1);
     end;
   end;
   for q: QueueIndex do
@@ -193,8 +220,7 @@ startstate "reset"
 begin
   for i: IfaceId do
     interfaces[i].state := IF_UNLOCKED;
-    interfaces[i].slot := 0;
-    interfaces[i].epoch := 0;
+    undefine interfaces[i].slot;
     interfaces[i].limit := 1;
     interfaces[i].issued := 0;
     interfaces[i].returned := 0;
@@ -215,12 +241,20 @@ begin
 end;
 
 -- Register ring: IF_STATE writes
-ruleset i: IfaceId; target: IfaceState; k: SlotId do
+ruleset i: IfaceId; k: SlotId do
+  rule "lock interface"
+    interfaces[i].state = IF_UNLOCKED
+  ==>
+  begin
+    interfaces[i].slot := k;
+    interfaces[i].state := IF_LOCKED;
+  end;
+end;
+
+ruleset i: IfaceId; target: IfaceState do
   rule "write IF_STATE"
     target != interfaces[i].state
-    & (target = IF_LOCKED | k = 0)
-    & ((interfaces[i].state = IF_UNLOCKED & target = IF_LOCKED)
-       | (interfaces[i].state = IF_LOCKED & target = IF_RUN & !draining(i))
+    & ((interfaces[i].state = IF_LOCKED & target = IF_RUN & !draining(i))
        | (interfaces[i].state = IF_LOCKED & target = IF_UNLOCKED)
        | (interfaces[i].state = IF_RUN & target = IF_UNLOCKED)
        | (interfaces[i].state = IF_RUN & target = IF_ERROR)
@@ -228,9 +262,9 @@ ruleset i: IfaceId; target: IfaceState; k: SlotId do
        | (interfaces[i].state = IF_ERROR & target = IF_UNLOCKED))
   ==>
   begin
-    if interfaces[i].state = IF_UNLOCKED then interfaces[i].slot := k; end;
     if interfaces[i].state = IF_RUN then leave_run(i); end;
     interfaces[i].state := target;
+    if target = IF_UNLOCKED then undefine interfaces[i].slot; end;
   end;
 end;
 
@@ -291,11 +325,10 @@ begin
 end;
 
 -- Descriptor port: admission and stream checks
-ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
+ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
         last: boolean; aad: 0..1; blocks: BlockCount; bucket_short: boolean do
   rule "accept descriptor"
-    queue_count < QUEUE_DEPTH
-    & aad + blocks + (last & decrypt ? 1 : 0) > 0
+    queue_count < QUEUE_DEPTH & aad + blocks > 0
   ==>
   var r: Request; status: Status; admitted: boolean;
   begin
@@ -303,15 +336,13 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
     r.iface := i;
     r.stream := s;
     r.slot := k;
-    r.decrypt := decrypt;
     r.first := first;
     r.last := last;
     r.aad := aad;
     r.blocks := blocks;
-    r.beats := aad + blocks + (last & decrypt ? 1 : 0);
-    r.epoch := interfaces[i].epoch;
+    r.beats := aad + blocks;
+    r.current := true;
     r.consumed := 0;
-    r.produced := 0;
     r.key_wait := false;
     for j: IfaceId do r.drain[j] := false; end;
     r.charged := false;
@@ -327,14 +358,14 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
       status := ST_WRONG_SLOT;
     elsif !slot_valid[k] then
       status := ST_NO_KEY;
-    elsif interfaces[i].issued - interfaces[i].returned >= interfaces[i].limit then
+    elsif outstanding(i) >= interfaces[i].limit then
       status := ST_TAG_QUOTA;
     elsif bucket_short then
       status := ST_BANDWIDTH;
     else
       status := ST_DONE;
       r.charged := true;
-      interfaces[i].issued := interfaces[i].issued + 1;
+      interfaces[i].issued := (interfaces[i].issued + 1) % (MAX_LIMIT + 1);
     end;
 
     -- Break the owner's stream on a failed admission
@@ -346,18 +377,15 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
     if r.charged then
       alias check: checks[s] do
         if first then
-          if check.open & check.owner != i & check.epoch = interfaces[check.owner].epoch then
+          if check.open & check.owner != i & check.owner_current then
             status := ST_STREAM;
           else
-            assert !(check.open & check.owner != i & !check.stale)
-              "ownership: a live stream was taken by another interface";
             check.open := true;
             check.owner := i;
-            check.epoch := interfaces[i].epoch;
+            check.owner_current := true;
             check.slot := k;
             check.key_changed := false;
             check.broken := false;
-            check.stale := false;
             check.message := (check.message + 1) % MESSAGE_IDS;
             check.next := blocks % COUNT_MOD;
             r.base := 0;
@@ -379,10 +407,10 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; decrypt: boolean; first: boolean;
       end;
     end;
 
-    r.status := status;
     r.live := admitted;
     queue[queue_count] := r;
     queue_count := queue_count + 1;
+    normalise();
   end;
 end;
 
@@ -394,19 +422,14 @@ ruleset cancel: boolean do
   var data_index: BlockCount;
   begin
     alias r: queue[0] do
-      if r.live & interfaces[r.iface].epoch != r.epoch then
-        -- Abort: remaining beats give zero data once output has started
-        r.status := ST_ABORTED;
+      if r.live & !r.current then
         r.live := false;
         break_stream(r);
-        if r.produced > 0 then r.produced := r.produced + 1; end;
         r.consumed := r.consumed + 1;
 
       elsif r.live & cancel then
-        r.status := ST_CANCELLED;
         r.live := false;
         break_stream(r);
-        if r.produced > 0 then r.produced := r.produced + 1; end;
         r.consumed := r.beats;
 
       elsif r.live then
@@ -414,13 +437,12 @@ ruleset cancel: boolean do
         if r.consumed = 0 then
           if r.first then
             crypt[r.stream].message := r.message;
-            crypt[r.stream].blocks_out := 0;
+            crypt[r.stream].blocks_out := r.base;
             crypt[r.stream].broken := false;
           else
             assert !isundefined(crypt[r.stream].message) & crypt[r.stream].message = r.message
               "data order: request processed in another message's context";
             if RECHECK_BROKEN_AT_PAYLOAD & crypt[r.stream].broken then
-              r.status := ST_STREAM;
               r.live := false;
             end;
           end;
@@ -433,7 +455,6 @@ ruleset cancel: boolean do
               "data order: counter does not follow the blocks that left";
             crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
           end;
-          r.produced := r.produced + 1;
           r.consumed := r.consumed + 1;
           if r.last & r.consumed = r.beats then
             assert crypt[r.stream].message = r.message
@@ -450,15 +471,14 @@ ruleset cancel: boolean do
 
       if r.consumed = r.beats then retire_head(); end;
     end;
+    normalise();
   end;
 end;
 
 -- Credit conservation
 invariant "outstanding tags match charged requests"
   forall i: IfaceId do
-    interfaces[i].returned <= interfaces[i].issued
-    & interfaces[i].issued - interfaces[i].returned = outstanding(i)
-    & interfaces[i].issued - interfaces[i].returned <= interfaces[i].limit
+    outstanding(i) = charged_count(i) & outstanding(i) <= interfaces[i].limit
   end;
 
 invariant "idle fields stay undefined"

@@ -1,0 +1,231 @@
+DPE plan
+========
+
+The DPE (DMA partition engine) encrypts and authenticates the payload of assigned-device DMA for up to 64 trusted
+device interfaces of a confidential-computing SmartNIC. It admits descriptors against each interface's security
+state, key binding and quotas, runs SM4 in counter mode with a GHASH tag (SM4-GCM), and returns each request's
+credits once its tag has left the block. The NIC carries eight engines, one per host DMA group, which together
+carry 400 Gb/s, so one engine must sustain 50 Gb/s of payload. The block is flat, in ASAP7, at 1.06 GHz
+(943 ps) at SS, 0.63 V and 100 C, with 10 SRAM macros.
+
+What is visible at the ports and registers is specified in the interface specification, which you should read
+with this plan. The SM4 round function, the key schedule and the one-round-per-stage pipeline follow the
+SecureComm paper (*SecureComm: A Secure Data Transfer Framework for Neural Network Inference on CPU-FPGA
+Heterogeneous Edge Devices*, sections II.B and III.E). Its MAC is not used. The tag is GHASH, as in SM4-GCM
+(NIST SP 800-38D).
+
+Data flow
+---------
+
+Requests are processed in admission order from end to end. Every descriptor, admitted or rejected, enters one
+request queue, so payload beats, keystream blocks, tags and completions stay in order without reordering logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - admission
+     - ``dpe_admission``
+     - descriptor port, state and binding checks, quota pipeline on the two register files, returned-tag array,
+       request queue, interface states, slot valid bits and key generations, fences
+   * - key loader
+     - ``dpe_keyload``
+     - key port, iterative key expansion and H = E(K, 0) on one shared round, bank and hash-subkey writes
+   * - counter issue
+     - ``dpe_counter``
+     - stream checks against the counter and length memories, counter-block issue into the keystream pipeline
+   * - keystream pipeline
+     - ``dpe_keystream``
+     - ``STAGES`` SM4 round stages with round keys from four banks
+   * - staging
+     - ``dpe_staging``
+     - keystream FIFO, payload XOR, GHASH (``dpe_ghash``), partial-tag memory, tag insert and check, output
+   * - completion
+     - ``dpe_completion``
+     - completion records and the credit path back to admission
+   * - ring and test
+     - ``dpe_ring_slave``, ``dpe_ring_bridge``, ``dpe_regs``, ``dpe_bist``
+     - register ring in the ``ring_clk`` domain, handshake crossing, control and status registers, March BIST
+
+A descriptor is registered at the port and goes through the quota pipeline. Its interface's entries in the
+bucket and tag-count register files are read on the next edge and registered, the refill since the last update
+is computed in one stage, and the check and update are done in one cycle, with the result written back one edge
+later. Results still on their way into the register files (the last five) are forwarded to a younger request of
+the same interface, so back-to-back requests of one interface are admitted in consecutive cycles. Returned tags
+never use a register-file port. They are counted in a flop array that the credit path increments.
+
+The counter unit takes one request every second cycle. It reads the stream's counter and length words (or takes
+them from its write-back register when the previous request was of the same stream), applies the stream checks,
+writes the context back, and hands the counter range to an issue task. Counter blocks go into the keystream
+pipeline ahead of the payload. The staging unit reads the slot's hash subkey and the stream's partial tag for the
+next request while the current one streams, and keeps the GHASH accumulator across requests of one stream.
+
+Main sizes
+----------
+
+Round stage
+~~~~~~~~~~~
+
+A round computes X(i+4) = X(i) xor L(tau(X(i+1) xor X(i+2) xor X(i+3) xor rk(i))). A composite-field S-box of
+about 16 levels makes a round too slow for 943 ps at LVT, so the S-box is a flat table that synthesis maps to
+about 10 levels (344 cells each). In the keystream pipeline synthesized alone, the worst register-to-register
+path was 688 ps at LVT SS with ideal clocks (255 ps of margin for wires, clock skew, the 5% derate and the 28 ps
+uncertainty), and 962 ps at RVT. LVT is therefore the first threshold for the pipeline.
+
+Stages and rate
+~~~~~~~~~~~~~~~
+
+With ``STAGES`` = 16 each block passes the pipeline twice, so one block enters every second cycle, 128 bits per
+1.886 ns or 67.9 Gb/s. The pipeline takes a new counter block on one phase and a recirculated block on the other.
+The recirculation register beside stage 0 ends the long return from stage 15. Round-key bank *g* holds rounds
+8\ *g* to 8\ *g*\ +7 of all 64 slots. Banks 0 and 1 are read only on one phase and banks 2 and 3 only on the
+other, so the key loader writes a bank in the cycles where it is not read. ``STAGES`` = 32 doubles the stages and
+the GHASH digit and gives one block a cycle. The first synthesis counted 106,381 cells at 16 stages and 150,664 at
+32, so 16 stages is the value nearest to the 50,000 cells of the requirements.
+
+GHASH digit
+~~~~~~~~~~~
+
+GHASH must absorb one block every second cycle. A digit-serial multiplier with 64-bit digits does one block in two
+steps, and the next block's multiplication starts in the cycle after the last step, so there is no bubble. The
+64-bit digit is about 20,000 cells, and its worst register-to-register path was 560 ps at LVT SS before layout.
+
+Keystream FIFO
+~~~~~~~~~~~~~~
+
+A block leaves the pipeline 35 edges after it is issued. At one block every second cycle about 18 blocks are in
+flight, so the keystream FIFO holds 20 blocks, and the counter unit issues a block only while the FIFO has a free
+entry for every block in flight. The FIFO never overflows, and the pipeline never waits for the consumer.
+
+Credit path
+~~~~~~~~~~~
+
+The tag of a request leaves at edge *e*, when its last output beat is accepted. The credit is registered at the
+staging end at *e*, passes one pipeline register at *e* + 1 on its way across the block (about 150 um), and
+increments the returned count at *e* + 2. The quota pipeline samples the returned count when it registers the
+register-file data, two edges after the descriptor was accepted, so a descriptor accepted at *e* + 1 or later
+counts the credit. This meets the bound of 4 cycles with 3 to spare.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 943 ps in ``func``, 10 ns in ``shift``
+     - everything but the ring slave
+   * - ``ring_clk``
+     - 4.0 ns in ``func``, 10 ns in ``shift``
+     - ring slave, asynchronous to ``clk``
+
+The two domains meet only in the ring handshake: a request toggle and an acknowledge toggle, each through a
+two-flop synchronizer, with the data held stable while the toggle crosses. Each reset is synchronized in its own
+domain and then acts synchronously, because no ASAP7 scan flop has an asynchronous reset. Each synchronized reset
+is also carried into the other domain, where it clears that side of the handshake.
+
+A core reset alone clears the core domain and the core side of the handshake. The ring slave sees it two ring
+edges later, ends an access in flight with status 0x01, and holds ``ring_in_ready`` low until the core is out of
+reset. The minimum length of ``rst_n`` is 16 ``clk`` edges: 2 edges for its own synchronizer and 13 for the
+synchronized reset to cover 3 ring edges (12 ns), so that the ring side's synchronizer sees it.
+
+A ring reset alone clears the ring slave and the core side of the handshake, and drops an access in flight. The
+core domain's own state keeps running. The minimum length of ``ring_rst_n`` is 4 ring edges (2 for its own
+synchronizer, and the synchronized reset then lasts far longer than the 3 core edges that the core side needs).
+
+After a core reset, and after each BIST run, both register files are swept for 64 cycles with every functional
+``ready`` low.
+
+Clock gates are instances of one wrapper (``dpe_icg``) that synthesis maps to the kit's ICG cell, with its test
+enable on ``scan_en``. Full scan uses 8 chains, 7 in the ``clk`` domain and chain 7 in the ``ring_clk`` domain, so
+no chain crosses clocks. Scan shift runs at 100 MHz.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - access at peak load
+   * - ``u_rk_bank0`` to ``u_rk_bank3``
+     - ``fakeram7_64x256``
+     - round keys, 8 rounds of a slot per word
+     - one read every second cycle each, key-loader writes between
+   * - ``u_hk_mem``
+     - ``fakeram7_64x256``
+     - hash subkey H of each slot
+     - one read per request
+   * - ``u_ctr_mem``
+     - ``fakeram_256x128``
+     - IV and next counter of each stream
+     - one read and one write per request
+   * - ``u_tag_mem``
+     - ``fakeram_256x128``
+     - partial GHASH of each stream
+     - one read and one write per request
+   * - ``u_len_mem``
+     - ``fakeram_256x64``
+     - owner, epoch, slot, key generation, broken bit and AAD length of each stream
+     - as ``u_ctr_mem``
+   * - ``u_bucket_rf``
+     - ``fakeregfile_64x64``
+     - token bucket of each interface
+     - one read and one write per cycle
+   * - ``u_tagcnt_rf``
+     - ``fakeregfile_64x64``
+     - issued tags, tag limit and burst of each interface
+     - one read and one write per cycle
+
+Each macro sits behind a wrapper that multiplexes the BIST port and holds the enables low while ``scan_en`` is
+high. Macro outputs are registered before any logic. No macro content is trusted after reset or BIST: slot valid
+bits and stream-open bits are flops.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with the long edge north, facing the DMA fabric. The five wide interfaces (562
+pins) sit on the north edge in the fabric's order, west to east: key load, descriptor, payload in, payload out,
+completion. The ring, clocks, resets and scan ports sit on the south edge.
+
+- North band: the key loader under the key pins, admission with both register files under the descriptor pins,
+  staging under the payload pins and completion at the east end.
+- Middle band: the keystream pipeline west to east, stages 0 to 7 in the west half and 8 to 15 in the east half,
+  with the recirculation register beside stage 0. GHASH sits at the east end next to the staging logic.
+- South band: ``u_rk_bank0`` and ``u_rk_bank2`` face each other across a channel under stages 0 to 7, and
+  ``u_rk_bank1`` and ``u_rk_bank3`` under stages 8 to 15. ``u_hk_mem`` sits south-east under GHASH,
+  ``u_ctr_mem`` on the west edge and ``u_tag_mem`` on the east edge with their pins facing the core, and
+  ``u_len_mem`` north-west beside the counter unit.
+
+Macro pins are on M4 on one side edge, so macros are placed R0 or MY only, never turned by 90 degrees.
+
+The first synthesis measured 14,160 um2 of standard cells (with generic flops) and the macros take 11,760 um2.
+The outline is fixed at RTL freeze from the measured area at a starting utilization of 53%.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and
+an M8 and M9 mesh. Supply enters from flip-chip bumps at (25 + 50\ *i*, 25 + 50\ *j*) um from the die's lower-left
+corner, VDD where *i* + *j* is even and VSS where it is odd. Each bump is a 20 um square pad on M9, and the drop is
+computed with the feed points inside those pads only. The limit is 3% per rail at 1.25 times the peak-load power.
+Static drop scales with current, so the limit at the workload's peak load is 3% / 1.25 = 2.4%. Peak load is the
+bench's workload run. The kit's macro Liberty states 1.345 pJ per clock edge, about 2.9 mW for a macro clocked
+every cycle, which covers the 2 mW per macro of the requirements, so the power run adds nothing for the macros. IR
+figures that rest on these numbers are estimates.
+
+Timing
+------
+
+The constraints are in ps and fF, one file per mode. Setup is signed off at SS with 5% OCV, 28 ps setup and 8 ps
+hold uncertainty, and hold at SS and FF. The macros have typical views only and carry a 10% derate. Every wide input
+is registered at the port and every wide output leaves from a register. Port drivers are ``BUFx4_ASAP7_75t_R`` and
+loads are 4 fF. LVT is the first threshold (flops and clock tree). SLVT is used only where repair needs it and stays
+at most 35% of cells, and RVT recovers leakage later.
