@@ -599,9 +599,13 @@ module dpe_admission #(
   end
 
   // Returned tags, cleared when the interface leaves run
-  logic clear_now;
+  logic       clear_now;
+  logic       credit_current;
+  logic [7:0] returned_next;
 
   assign clear_now = c_stage.valid && (c_stage.kind == KIND_CLEAR);
+  assign credit_current = credit_valid && (credit_epoch == if_epoch[credit_iface]);
+  assign returned_next = returned[credit_iface] + 1'b1;
 
   for (genvar i = 0; i < 64; i++) begin : g_returned
     always_ff @(posedge clk) begin
@@ -609,15 +613,19 @@ module dpe_admission #(
         returned[i] <= '0;
       end else if (clear_now && (c_stage.iface == 6'(i))) begin
         returned[i] <= '0;
-      end else if (credit_valid && (credit_iface == 6'(i)) && (credit_epoch == if_epoch[i])) begin
-        returned[i] <= returned[i] + 1'b1;
+      end else if (credit_current && (credit_iface == 6'(i))) begin
+        returned[i] <= returned_next;
       end
     end
   end
 
   // Interface states, bindings and run epochs
-  logic leave_run;
+  logic       leave_run;
+  logic [7:0] epoch_next;
+  logic [7:0] generation_next;
 
+  assign epoch_next = if_epoch[if_write_index] + 1'b1;
+  assign generation_next = slot_generation[slot_index] + 1'b1;
   assign leave_run = if_write && (if_state[if_write_index] == STATE_RUN) && (if_write_state != STATE_RUN);
 
   for (genvar i = 0; i < 64; i++) begin : g_interface
@@ -635,7 +643,7 @@ module dpe_admission #(
           if_slot[i] <= if_write_slot;
         end
         if ((if_state[i] == STATE_RUN) && (if_write_state != STATE_RUN)) begin
-          if_epoch[i] <= if_epoch[i] + 1'b1;
+          if_epoch[i] <= epoch_next;
         end
       end
     end
@@ -653,7 +661,7 @@ module dpe_admission #(
         slot_valid[i] <= 1'b0;
       end else if (slot_commit && (slot_index == 6'(i))) begin
         slot_valid[i] <= commit_valid;
-        slot_generation[i] <= slot_generation[i] + 1'b1;
+        slot_generation[i] <= generation_next;
       end
     end
   end

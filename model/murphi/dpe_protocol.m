@@ -132,12 +132,17 @@ begin
   return (interfaces[i].issued + MAX_LIMIT + 1 - interfaces[i].returned) % (MAX_LIMIT + 1);
 end;
 
--- Shift message numbers and counters of a stream so that the admission
--- side reads zero. Every check compares them only with each other, so the
--- shift keeps the behaviour and folds equivalent states together.
+-- Shift tag counts, message numbers and counters so that the returned
+-- count and the admission side of each stream read zero. Every check
+-- compares them only with each other, so the shift keeps the behaviour
+-- and folds equivalent states together.
 procedure normalise();
 var message_shift: MessageId; counter_shift: Counter;
 begin
+  for i: IfaceId do
+    interfaces[i].issued := outstanding(i);
+    interfaces[i].returned := 0;
+  end;
   for s: StreamId do
     message_shift := checks[s].message;
     if isundefined(checks[s].next) then counter_shift := 0; else counter_shift := checks[s].next; end;
@@ -208,6 +213,9 @@ begin
       assert i.returned != i.issued "credit returned without an outstanding tag";
       i.returned := (i.returned + 1) % (MAX_LIMIT + 1);
     end;
+
+    -- Drop the context of a finished message
+    if r.live & r.last then undefine crypt[r.stream]; end;
   end;
   for q: QueueIndex do
     if q + 1 < queue_count then queue[q] := queue[q + 1]; end;
