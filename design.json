@@ -57,6 +57,7 @@
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeregfile_64x64.sv",
+      "tb/dpe_tb_pkg.sv",
       "tb/dpe_tb.sv"
     ],
     "inc": [],
@@ -66,7 +67,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=kat"
+      "+test=workload +seed=1",
+      "+test=kat",
+      "+test=quota",
+      "+test=abort",
+      "+test=bist",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=3",
+      "+test=both_reset +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,7 +43,7 @@ flow-tapcell: flow-macros
 
 flow-pdn: flow-tapcell
 	$(FLOW_STAGE) --name pdn --output $(FLOW_RESULTS)/2_floorplan.odb \
-		--after $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb.inputs --input flow/pdn.tcl \
+		--after $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb.inputs --input flow/pdn.tcl --input flow/bumps.tcl \
 		-- $(FLOW_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 flow-place: flow-pdn

@@ -150,9 +150,12 @@ IV || 0x00000001, and data block *k* of the stream (counting from 0 over all its
 IV || (2 + *k*). Each stream is one GCM message: its AAD, its data split over its requests in order, and one tag
 at the end of its last-of-stream request.
 
-``desc_ready`` stays high for descriptors on consecutive edges, whatever their interfaces, as long as the request
-queue has room (16 requests between the descriptor port and the payload). Every descriptor, admitted or rejected,
-gets exactly one completion record, in the order the descriptors were accepted.
+``desc_ready`` never drops because two descriptors of one interface follow each other, so back-to-back descriptors
+are accepted on consecutive edges. It is high whenever the block holds fewer than 8 descriptors without a completion
+record, except during reset, the register-file sweep and BIST, and except for at most two cycles while a ring write
+to IF_STATE, IF_QUOTA or IF_TAGS waits for its turn in the quota pipeline. With more descriptors held it may drop.
+Every descriptor, admitted or rejected, gets exactly one completion record, in the order the descriptors were
+accepted.
 
 Admission checks
 ~~~~~~~~~~~~~~~~
@@ -196,8 +199,8 @@ Stream checks
 A descriptor that passes admission is then checked against its stream. Each stream records, when it is opened,
 its owner interface, the owner's run epoch, the slot, the slot's key generation and the AAD length.
 
-- A first-of-stream request opens the stream unless another interface owns it and that owner is still in the epoch
-  in which it opened it. It then fails with status 7 and changes nothing.
+- A first-of-stream request opens the stream unless another interface has it open and is still in the epoch in
+  which it opened it. It then fails with status 7 and changes nothing. A closed stream has no owner.
 - A request that is not first-of-stream fails with status 7 if the stream is not open or belongs to another
   interface; the stream is left alone. It also fails with status 7 if the stream is marked broken, if its slot
   differs from the stream's, or if the slot's key generation has changed since the stream was opened, and then the
@@ -313,9 +316,10 @@ Completion
      - decrypt tag mismatch
 
 A request that was charged a tag returns it when the request leaves the block. For a request with output this is
-the edge at which its last output beat is accepted. A charged request without output returns its tag after its
-last input beat (if any) has been consumed and every earlier request has left; that edge is not visible at the
-ports. Credits of a request whose interface has left run since it was charged are discarded. The record
+the edge at which its last output beat is accepted. A charged request without output returns its tag once its last
+input beat has been consumed and every earlier request has left. Its tag is counted by descriptors accepted 3 or
+more edges after that beat, provided every earlier request had left by then. A request with no input beats at all
+returns its tag at an edge that is not visible at the ports. Credits of a request whose interface has left run since it was charged are discarded. The record
 is sent after that edge, and its bit 18 says whether a credit was returned. Records of one interface come in
 admission order, and so do its credits.
 
@@ -342,7 +346,7 @@ gives status 0x01 after a frame of the length that bit 0 selects. The slave take
      - STATUS
      - RO
      - [0] sweep running, [1] BIST running, [2] key loader busy, [3] block idle (no request held), [4] an
-       interface is in run
+       interface is in state 2 (run)
    * - 0x02
      - BIST
      - RW
@@ -358,7 +362,7 @@ gives status 0x01 after a frame of the length that bit 0 selects. The slave take
    * - 0x13
      - SLOT_GENERATION
      - RO
-     - [7:0] key generation of the selected slot
+     - [7:0] key generation of the selected slot: 0 after reset, incremented by every load and erase, kept by BIST
    * - 0x40 + *i*
      - IF_STATE
      - RW
@@ -405,9 +409,11 @@ after it changes. ``rst_n`` must stay low for at least 16 ``clk`` edges, and ``r
 ``ring_clk`` edges, with both clocks running. A shorter reset is not supported.
 
 A core reset clears every request, the interface states, slots, streams and the quota pipeline. After ``rst_n``
-rises the register files are swept for 64 cycles, and ``desc_ready``, ``key_ready`` and ``pay_in_ready`` stay low
-until 80 ``clk`` edges after the rise. A ring access in flight when the core reset arrives ends with status 0x01.
-``ring_in_ready`` is low while either reset is active and until both have been released and crossed.
+rises the register files are swept for 64 cycles. ``desc_ready``, ``key_ready`` and ``pay_in_ready`` stay low for
+at least 64 ``clk`` edges after the rise, and ``desc_ready`` and ``key_ready`` are high again by 80 edges after it
+unless another rule holds them low. A ring access in flight when the core reset arrives ends with status 0x01.
+``ring_in_ready`` falls within 3 ring edges after the core reset takes effect (2 ``clk`` edges after ``rst_n``
+falls), is low while either reset is active, and rises again within 6 ring edges after both have been released.
 
 A ring reset clears the ring slave and drops a ring access in flight without a response. An access that had
 already crossed to the core before the reset may still take effect. It leaves the core

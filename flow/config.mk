@@ -44,6 +44,7 @@ export FOOTPRINT_TCL = $(DPE_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(DPE_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(DPE_ROOT)/flow/macros.tcl
 export PDN_TCL = $(DPE_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(DPE_ROOT)/flow/bumps.tcl
 export MAX_ROUTING_LAYER = M7
 export MIN_ROUTING_LAYER = M2
 

@@ -176,6 +176,10 @@ module dpe_staging #(
     end
   end
 
+  logic [8:0]   setup_aad_beats;
+
+  assign setup_aad_beats = 9'(setup_record.aad_bytes[11:4]) + 9'(setup_record.aad_bytes[3:0] != 4'd0);
+
   // Read both memories in one cycle; the tag write of the active request goes first
   assign hk_read = (setup_state == SETUP_READ) && !tag_write && setup_accepted;
   assign hk_addr = setup_record.slot;
@@ -248,8 +252,22 @@ module dpe_staging #(
   logic         beats_remaining;
   logic         request_started;
 
+  // A beat is taken for the active request, or ahead for the next one once the active has all its beats
+  logic         ready_ahead;
+  logic         in_next;
+  logic [8:0]   source_aad_left;
+  logic [9:0]   source_data_left;
+  logic         source_tag_left;
+  logic [11:0]  source_aad_bytes;
+  logic         source_last;
+
   assign in_accept = pay_in_valid && pay_in_ready;
-  assign next_kind = (aad_left != '0) ? KIND_AAD : ((data_left != '0) ? KIND_DATA : KIND_TAG);
+  assign source_aad_left = ready_ahead ? setup_aad_beats : aad_left;
+  assign source_data_left = ready_ahead ? setup_record.data_blocks : data_left;
+  assign source_tag_left = ready_ahead ? (setup_record.decrypt && setup_record.last) : tag_left;
+  assign source_aad_bytes = ready_ahead ? setup_record.aad_bytes : active.aad_bytes;
+  assign source_last = ready_ahead ? setup_record.last : active.last;
+  assign next_kind = (source_aad_left != '0) ? KIND_AAD : ((source_data_left != '0) ? KIND_DATA : KIND_TAG);
   assign beats_remaining = (aad_left != '0) || (data_left != '0) || tag_left;
 
   // Byte count of the beat being taken
@@ -258,31 +276,40 @@ module dpe_staging #(
   logic [4:0] accept_bytes;
   logic       accept_final;
 
-  assign aad_tail = (active.aad_bytes[3:0] == 4'd0) ? 5'd16 : {1'b0, active.aad_bytes[3:0]};
+  assign aad_tail = (source_aad_bytes[3:0] == 4'd0) ? 5'd16 : {1'b0, source_aad_bytes[3:0]};
   assign data_tail = ((pay_in_side[4:0] == 5'd0) || (pay_in_side[4:0] > 5'd16)) ? 5'd16 : pay_in_side[4:0];
 
   always_comb begin
     accept_bytes = 5'd16;
-    if ((next_kind == KIND_AAD) && (aad_left == 9'd1)) begin
+    if ((next_kind == KIND_AAD) && (source_aad_left == 9'd1)) begin
       accept_bytes = aad_tail;
-    end else if ((next_kind == KIND_DATA) && (data_left == 10'd1) && active.last) begin
+    end else if ((next_kind == KIND_DATA) && (source_data_left == 10'd1) && source_last) begin
       accept_bytes = data_tail;
     end
   end
 
   // The final input beat of the request, or a cancel
   assign accept_final = pay_in_side[5]
-                     || ((next_kind == KIND_AAD) && (aad_left == 9'd1) && (data_left == '0) && !tag_left)
-                     || ((next_kind == KIND_DATA) && (data_left == 10'd1) && !tag_left)
+                     || ((next_kind == KIND_AAD) && (source_aad_left == 9'd1) && (source_data_left == '0)
+                         && !source_tag_left)
+                     || ((next_kind == KIND_DATA) && (source_data_left == 10'd1) && !source_tag_left)
                      || (next_kind == KIND_TAG);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-    end else if (in_accept) begin
-      in_valid <= 1'b1;
-    end else if (in_process) begin
-      in_valid <= 1'b0;
+      in_next <= 1'b0;
+    end else begin
+      if (in_accept) begin
+        in_valid <= 1'b1;
+      end else if (in_process) begin
+        in_valid <= 1'b0;
+      end
+      if (in_accept) begin
+        in_next <= ready_ahead && !activate;
+      end else if (activate) begin
+        in_next <= 1'b0;
+      end
     end
   end
 
@@ -348,6 +375,7 @@ module dpe_staging #(
   logic [127:0] kept;
   logic [127:0] kept_input;
   logic         beat_output;
+  logic         beat_pushes;
   logic         zero_output;
   logic         beat_is_last_out;
   logic         retire_push;
@@ -365,6 +393,7 @@ module dpe_staging #(
   logic         save_tag;
   logic         finish_wait;
   logic         epoch_valid;
+  logic         retired;
 
   assign keystream_xor = in_data ^ ks_head;
   assign kept = keep_bytes((in_kind == KIND_DATA) ? keystream_xor : in_data, in_bytes);
@@ -372,11 +401,14 @@ module dpe_staging #(
   assign need_ks = (in_kind == KIND_DATA) && !in_cancel && active_accepted;
   assign need_ghash = active_accepted && !dropping && !aborted && !in_cancel && (in_kind != KIND_TAG);
   assign beat_output = active_accepted && !dropping;
+  assign beat_pushes = beat_output && ((in_kind != KIND_TAG) || in_cancel) && (!in_cancel || out_started);
   assign out_room = (out_count < 2'd2) || out_accept;
 
   // A beat waits for its keystream block and the multiplier
   assign in_process = in_valid
+                   && !in_next
                    && (active_state == ACTIVE_BEATS)
+                   && (!beat_pushes || out_room)
                    && (!need_ks || (!ks_empty && (discard == '0)))
                    && (!need_ghash || ghash_in_ready);
 
@@ -389,7 +421,7 @@ module dpe_staging #(
   assign data_bits = {25'h0, active.stream_blocks, 7'b0000000} - {56'h0, 8'd128 - {final_bytes, 3'b000}};
 
   // Feed the length block in the first free multiplier slot after the last beat
-  assign beats_done = !beats_remaining && !in_valid && !in_accept;
+  assign beats_done = !beats_remaining && !(in_valid && !in_next) && !(in_accept && !ready_ahead);
   assign length_now = (active_state == ACTIVE_LENGTH)
                    || ((active_state == ACTIVE_BEATS) && beats_done && active_accepted && active.last
                        && !cancelled && !dropping && !aborted);
@@ -421,7 +453,7 @@ module dpe_staging #(
         ghash_in_valid = 1'b1;
         ghash_in_block = ((in_kind == KIND_DATA) && active.decrypt) ? kept_input : kept;
       end
-      if (beat_output && (in_kind != KIND_TAG) && (!in_cancel || out_started)) begin
+      if (beat_pushes) begin
         out_push = 1'b1;
         push_data = zero_output ? 128'h0 : kept;
         push_side[0] = (in_kind == KIND_AAD) && !in_cancel;
@@ -456,7 +488,13 @@ module dpe_staging #(
       retire_has_output = 1'b1;
     end
 
-    if ((active_state == ACTIVE_FINISH) && !finish_wait && !out_started) begin
+    // A request without output retires with its last input beat, or at its end when it has none
+    if (in_process && in_final && !out_push && !out_started && !retired
+        && !(active_accepted && !dropping && active.last && !in_cancel)) begin
+      retire_push = 1'b1;
+    end
+
+    if ((active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired) begin
       retire_push = 1'b1;
     end
   end
@@ -480,16 +518,14 @@ module dpe_staging #(
   logic         setup_pass;
   logic         setup_chain;
   logic         setup_stale;
-  logic [8:0]   setup_aad_beats;
 
   assign setup_pass = setup_accepted
                    && (setup_record.first
                        || (tag_open[setup_record.stream] && !(closing && (active.stream == setup_record.stream))));
   assign setup_chain = chain_valid_now && (chain_stream_now == setup_record.stream) && !setup_record.first;
   assign setup_stale = (if_epoch[setup_record.iface] != setup_record.epoch);
-  assign setup_aad_beats = 9'(setup_record.aad_bytes[11:4]) + 9'(setup_record.aad_bytes[3:0] != 4'd0);
   // The next request starts in the cycle the previous one finishes
-  assign finish_done = (active_state == ACTIVE_FINISH) && !finish_wait;
+  assign finish_done = ((active_state == ACTIVE_FINISH) && !finish_wait) || tag_send;
   assign chain_valid_now = finish_done ? (save_tag || (chain_valid && !active_accepted)) : chain_valid;
   assign chain_stream_now = (finish_done && save_tag) ? active.stream : chain_stream;
   assign closing = finish_done && active_accepted && (active.last || cancelled || aborted);
@@ -497,6 +533,15 @@ module dpe_staging #(
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
   assign ghash_load_acc = setup_chain ? ghash_acc : setup_acc;
+
+  // The beat taken ahead for the request being started
+  logic       ahead_taken;
+  logic [1:0] ahead_kind;
+  logic       ahead_cancel;
+
+  assign ahead_taken = (in_valid && in_next) || (in_accept && ready_ahead);
+  assign ahead_kind = (in_valid && in_next) ? in_kind : next_kind;
+  assign ahead_cancel = (in_valid && in_next) ? in_cancel : pay_in_side[5];
 
   // Interface left run since the request was admitted
   logic abort_now;
@@ -515,6 +560,7 @@ module dpe_staging #(
       data_left <= '0;
       tag_left <= 1'b0;
       out_started <= 1'b0;
+      retired <= 1'b0;
       dropping <= 1'b0;
       aborted <= 1'b0;
       cancelled <= 1'b0;
@@ -532,7 +578,7 @@ module dpe_staging #(
         end
 
         ACTIVE_BEATS: begin
-          if (in_accept) begin
+          if (in_accept && !ready_ahead) begin
             if (pay_in_side[5]) begin
               aad_left <= '0;
               data_left <= '0;
@@ -551,6 +597,9 @@ module dpe_staging #(
           end
           if (out_push) begin
             out_started <= 1'b1;
+          end
+          if (retire_push) begin
+            retired <= 1'b1;
           end
 
           if (beats_done) begin
@@ -573,10 +622,7 @@ module dpe_staging #(
         ACTIVE_TAG: begin
           if (tag_send) begin
             out_started <= 1'b1;
-            active_state <= ACTIVE_FINISH;
-            if (!aborted) begin
-              ks_left <= ks_left - 1'b1;
-            end
+            active_state <= ACTIVE_IDLE;
           end else if (aborted && !out_started) begin
             active_state <= ACTIVE_FINISH;
           end
@@ -585,27 +631,43 @@ module dpe_staging #(
         default: begin
           if (!finish_wait) begin
             active_state <= ACTIVE_IDLE;
-            discard <= discard + ks_left - 11'((ks_pop && (discard != '0)));
-            chain_valid <= chain_valid_now;
-            chain_stream <= chain_stream_now;
-            if (closing) begin
-              tag_open[active.stream] <= 1'b0;
-            end
           end
         end
       endcase
 
-      // Start the next request
+      // End the request: drop its unused keystream, save the tag chain, close the stream
+      if (finish_done) begin
+        discard <= discard + ks_left - 11'((tag_send && !aborted)) - 11'((ks_pop && (discard != '0)));
+        chain_valid <= chain_valid_now;
+        chain_stream <= chain_stream_now;
+        if (closing) begin
+          tag_open[active.stream] <= 1'b0;
+        end
+      end
+
+      // Start the next request, counting a beat already taken ahead for it
       if (activate) begin
         active_state <= ACTIVE_BEATS;
         aad_left <= setup_aad_beats;
         data_left <= setup_record.data_blocks;
         tag_left <= setup_record.decrypt && setup_record.last;
+        if (ahead_taken && ahead_cancel) begin
+          aad_left <= '0;
+          data_left <= '0;
+          tag_left <= 1'b0;
+        end else if (ahead_taken && (ahead_kind == KIND_AAD)) begin
+          aad_left <= setup_aad_beats - 1'b1;
+        end else if (ahead_taken && (ahead_kind == KIND_DATA)) begin
+          data_left <= setup_record.data_blocks - 1'b1;
+        end else if (ahead_taken) begin
+          tag_left <= 1'b0;
+        end
         ks_left <= setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0;
         out_started <= 1'b0;
+        retired <= 1'b0;
         dropping <= !setup_pass || setup_stale;
         aborted <= setup_pass && setup_stale;
-        cancelled <= 1'b0;
+        cancelled <= ahead_taken && ahead_cancel;
         if (setup_pass && !setup_stale && setup_record.first) begin
           tag_open[setup_record.stream] <= 1'b1;
         end
@@ -656,6 +718,17 @@ module dpe_staging #(
   // Payload-in ready, one beat every second cycle at most
   logic       more_beats;
   logic       setup_has_beats;
+  logic       ready_normal;
+  logic       ready_early;
+
+  // Take the next request's first beat while the active one finishes its tag
+  assign ready_normal = activate ? setup_has_beats : ((active_state == ACTIVE_BEATS) && more_beats);
+  assign ready_early = !activate
+                    && (active_state != ACTIVE_IDLE)
+                    && !beats_remaining
+                    && (setup_state == SETUP_READY)
+                    && setup_has_beats
+                    && !(in_valid && in_next);
 
   assign setup_has_beats = (setup_aad_beats != '0) || (setup_record.data_blocks != '0)
                         || (setup_record.decrypt && setup_record.last);
@@ -670,11 +743,14 @@ module dpe_staging #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pay_in_ready <= 1'b0;
+      ready_ahead <= 1'b0;
     end else begin
       pay_in_ready <= !hold
-                   && (activate ? setup_has_beats : ((active_state == ACTIVE_BEATS) && more_beats))
+                   && !in_accept
+                   && (ready_normal || ready_early)
                    && (!in_valid || in_process)
                    && ((2'(out_count) + 2'(out_push) - 2'(out_accept)) <= 2'd1);
+      ready_ahead <= !ready_normal;
     end
   end
 
@@ -707,9 +783,9 @@ module dpe_staging #(
   end
 
   assign retire_push_data.has_output = retire_has_output;
-  assign retire_push_data.credit = active.charged && (final_status != 4'd8);
+  assign retire_push_data.credit = active.charged;
   assign retire_push_data.epoch = active.epoch;
-  assign retire_push_data.record = {5'b00000, active.stream, retire_push_data.credit, final_status, active.tag, active.iface};
+  assign retire_push_data.record = {5'b00000, active.stream, 1'b0, final_status, active.tag, active.iface};
 
   dpe_fifo #(
     .WIDTH ($bits(retire_t)),
@@ -738,9 +814,13 @@ module dpe_staging #(
     end
   end
 
+  // Drop the credit of an interface that has left run since the request was admitted
+  logic retire_current;
+
+  assign retire_current = (if_epoch[retire_head.record[5:0]] == retire_head.epoch);
   assign retire_valid = retire_pop;
-  assign retire_record = retire_head.record;
-  assign retire_credit = retire_head.credit;
+  assign retire_record = {retire_head.record[31:19], retire_credit, retire_head.record[17:0]};
+  assign retire_credit = retire_head.credit && retire_current;
   assign retire_epoch = retire_head.epoch;
 
   assign busy = (active_state != ACTIVE_IDLE) || (setup_state != SETUP_EMPTY) || in_valid || out_valid

@@ -1,5 +1,6 @@
-`timescale 1ns/1ps
 // DPE top-level testbench
+
+`timescale 1ns/1ps
 
 module dpe_tb;
   import dpe_tb_pkg::*;

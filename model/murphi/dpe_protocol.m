@@ -97,7 +97,6 @@ var
   loader_busy: boolean;
   loader_slot: SlotId;
   loader_erase: boolean;
-  loader_cleared: boolean;
 
 function draining(i: IfaceId): boolean;
 begin
@@ -120,7 +119,7 @@ var n: TagCount;
 begin
   n := 0;
   for q: QueueIndex do
-    if q < queue_count & queue[q].iface = i & queue[q].charged & queue[q].current then
+    if q < queue_count & queue[q].charged & queue[q].iface = i & queue[q].current then
       n := n + 1;
     end;
   end;
@@ -179,7 +178,9 @@ begin
   for q: QueueIndex do
     if q < queue_count then
       queue[q].drain[i] := true;
-      if queue[q].iface = i then queue[q].current := false; end;
+      if !isundefined(queue[q].iface) & queue[q].iface = i then
+        queue[q].current := false;
+      end;
     end;
   end;
   for s: StreamId do
@@ -208,10 +209,12 @@ end;
 -- Remove the head request and return its credit.
 procedure retire_head();
 begin
-  alias r: queue[0]; i: interfaces[queue[0].iface] do
+  alias r: queue[0] do
     if r.charged & r.current then
-      assert i.returned != i.issued "credit returned without an outstanding tag";
-      i.returned := (i.returned + 1) % (MAX_LIMIT + 1);
+      alias i: interfaces[r.iface] do
+        assert i.returned != i.issued "credit returned without an outstanding tag";
+        i.returned := (i.returned + 1) % (MAX_LIMIT + 1);
+      end;
     end;
 
     -- Drop the context of a finished message
@@ -245,7 +248,6 @@ begin
   loader_busy := false;
   undefine loader_slot;
   undefine loader_erase;
-  undefine loader_cleared;
 end;
 
 -- Register ring: IF_STATE writes
@@ -287,6 +289,8 @@ ruleset i: IfaceId; limit: 1..MAX_LIMIT do
 end;
 
 -- Key port
+-- Clear the valid bit at once. A descriptor accepted before the clear is
+-- held by then, so the wait below covers it.
 ruleset k: SlotId; erase: boolean do
   rule "accept key command"
     !loader_busy
@@ -295,23 +299,15 @@ ruleset k: SlotId; erase: boolean do
     loader_busy := true;
     loader_slot := k;
     loader_erase := erase;
-    loader_cleared := false;
-  end;
-end;
-
-rule "clear slot valid"
-  loader_busy & !loader_cleared
-==>
-begin
-  slot_valid[loader_slot] := false;
-  loader_cleared := true;
-  for q: QueueIndex do
-    if q < queue_count then queue[q].key_wait := true; end;
+    slot_valid[k] := false;
+    for q: QueueIndex do
+      if q < queue_count then queue[q].key_wait := true; end;
+    end;
   end;
 end;
 
 rule "write key"
-  loader_busy & loader_cleared & !key_waiting()
+  loader_busy & !key_waiting()
 ==>
 begin
   for q: QueueIndex do
@@ -329,14 +325,13 @@ begin
   loader_busy := false;
   undefine loader_slot;
   undefine loader_erase;
-  undefine loader_cleared;
 end;
 
 -- Descriptor port: admission and stream checks
 ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
-        last: boolean; aad: 0..1; blocks: BlockCount; bucket_short: boolean do
+        last: boolean; aad: 0..1; blocks: BlockCount do
   rule "accept descriptor"
-    queue_count < QUEUE_DEPTH & aad + blocks > 0
+    queue_count < QUEUE_DEPTH & blocks > 0 & (first | aad = 0)
   ==>
   var r: Request; status: Status; admitted: boolean;
   begin
@@ -360,16 +355,12 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
     -- Check admission in order
     if interfaces[i].state != IF_RUN then
       status := ST_NOT_RUN;
-    elsif aad > 0 & !first then
-      status := ST_MALFORMED;
     elsif k != interfaces[i].slot then
       status := ST_WRONG_SLOT;
     elsif !slot_valid[k] then
       status := ST_NO_KEY;
     elsif outstanding(i) >= interfaces[i].limit then
       status := ST_TAG_QUOTA;
-    elsif bucket_short then
-      status := ST_BANDWIDTH;
     else
       status := ST_DONE;
       r.charged := true;
@@ -416,6 +407,20 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
     end;
 
     r.live := admitted;
+
+    -- Undefine what a rejected request no longer needs
+    if !admitted then
+      undefine r.stream;
+      undefine r.slot;
+      undefine r.first;
+      undefine r.last;
+      undefine r.aad;
+      undefine r.blocks;
+      if !r.charged then
+        undefine r.iface;
+        undefine r.current;
+      end;
+    end;
     queue[queue_count] := r;
     queue_count := queue_count + 1;
     normalise();
@@ -430,7 +435,23 @@ ruleset cancel: boolean do
   var data_index: BlockCount;
   begin
     alias r: queue[0] do
+      -- Load or check the stream context on the first beat
+      if r.live & r.consumed = 0 then
+        if r.first then
+          crypt[r.stream].message := r.message;
+          crypt[r.stream].blocks_out := r.base;
+          crypt[r.stream].broken := false;
+        else
+          assert !isundefined(crypt[r.stream].message) & crypt[r.stream].message = r.message
+            "data order: request processed in another message's context";
+          if RECHECK_BROKEN_AT_PAYLOAD & crypt[r.stream].broken then
+            r.live := false;
+          end;
+        end;
+      end;
+
       if r.live & !r.current then
+        -- Abort: the interface left run
         r.live := false;
         break_stream(r);
         r.consumed := r.consumed + 1;
@@ -441,36 +462,17 @@ ruleset cancel: boolean do
         r.consumed := r.beats;
 
       elsif r.live then
-        -- Load or check the stream context on the first beat
-        if r.consumed = 0 then
-          if r.first then
-            crypt[r.stream].message := r.message;
-            crypt[r.stream].blocks_out := r.base;
-            crypt[r.stream].broken := false;
-          else
-            assert !isundefined(crypt[r.stream].message) & crypt[r.stream].message = r.message
-              "data order: request processed in another message's context";
-            if RECHECK_BROKEN_AT_PAYLOAD & crypt[r.stream].broken then
-              r.live := false;
-            end;
-          end;
+        if r.consumed >= r.aad then
+          data_index := r.consumed - r.aad;
+          assert (r.base + data_index) % COUNT_MOD = crypt[r.stream].blocks_out
+            "data order: counter does not follow the blocks that left";
+          crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
         end;
-
-        if r.live then
-          if r.consumed >= r.aad & r.consumed < r.aad + r.blocks then
-            data_index := r.consumed - r.aad;
-            assert (r.base + data_index) % COUNT_MOD = crypt[r.stream].blocks_out
-              "data order: counter does not follow the blocks that left";
-            crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
-          end;
-          r.consumed := r.consumed + 1;
-          if r.last & r.consumed = r.beats then
-            assert crypt[r.stream].message = r.message
-                   & crypt[r.stream].blocks_out = (r.base + r.blocks) % COUNT_MOD
-              "data order: tag does not cover exactly the blocks that left";
-          end;
-        else
-          r.consumed := r.consumed + 1;
+        r.consumed := r.consumed + 1;
+        if r.last & r.consumed = r.beats then
+          assert crypt[r.stream].message = r.message
+                 & crypt[r.stream].blocks_out = (r.base + r.blocks) % COUNT_MOD
+            "data order: tag does not cover exactly the blocks that left";
         end;
 
       else
@@ -490,7 +492,7 @@ invariant "outstanding tags match charged requests"
   end;
 
 invariant "idle fields stay undefined"
-  forall q: QueueIndex do q >= queue_count -> isundefined(queue[q].iface) end;
+  forall q: QueueIndex do q >= queue_count -> isundefined(queue[q].beats) end;
 
 liveness "every held request can leave"
   queue_count = 0 & !loader_busy;
