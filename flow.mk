@@ -16,7 +16,7 @@ FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD
 	--value "$(FLOW_ORFS)" --input flow/config.mk
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks ci-flow
+.PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
 
 flow-synth:
 	mkdir -p $(FLOW_BUILD)
@@ -59,7 +59,7 @@ FLOW_ENV = env FLOW_HOME=$(FLOW_HOME) DPE_ROOT=$(CURDIR) FLOW_RESULTS=$(FLOW_RES
 flow-report: flow-place
 	$(FLOW_STAGE) --name report --output $(FLOW_REPORTS)/place_summary.txt \
 		--after $(FLOW_RESULTS)/3_3_place_gp.odb.inputs --input constraints/dpe_shift.sdc \
-		--input flow/report_place.tcl --input flow/load_ss.tcl --input flow/save_image.tcl \
+		--input flow/report_place.tcl --input flow/load_ss.tcl --input flow/save_image.py \
 		--input scripts/flow_report.sh -- $(FLOW_ENV) sh scripts/flow_report.sh
 
 # Constraints, memories and supplies of the placed database, then the floorplan and scan rules
@@ -69,4 +69,8 @@ flow-checks: flow-report
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 		--odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk --flow flow.mk
 
-ci-flow: flow-checks
+# The floorplan check must fail on each fault planted in the bad inputs kept with the tests
+flow-checks-fail: flow-report
+	sh scripts/flow_check_selftest.sh $(FLOW_RESULTS)/3_3_place_gp.odb
+
+ci-flow: flow-checks flow-checks-fail

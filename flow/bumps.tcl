@@ -16,6 +16,17 @@ foreach name {VDD VSS} {
   }
 }
 
+# Make each supply a block pin, so that the pads are its terminals
+foreach {name kind} {VDD POWER VSS GROUND} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $name] }
+  $bterm setSigType $kind
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set supply_pin($name) $bterm
+}
+
 # Bump pads on M9, VDD where i + j is even, each joined to its own M8 strap by a via array
 set via [[ord::get_db_tech] findVia VIA89]
 set via_pitch 0.114
@@ -33,8 +44,11 @@ for {set i 0} {$bump_offset + $i * $bump_pitch + $pad_size / 2 <= $die_width} {i
     set half [ord::microns_to_dbu [expr {$pad_size / 2}]]
     set xc [ord::microns_to_dbu $x]
     set yc [ord::microns_to_dbu $y]
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M9] \
-      [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}] STRIPE
+    set m9 [[ord::get_db_tech] findLayer M9]
+    odb::dbSBox_create $swire $m9 [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}] STRIPE
+    set pin [odb::dbBPin_create $supply_pin($supply)]
+    odb::dbBox_create $pin $m9 [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}]
+    $pin setPlacementStatus FIRM
     incr pads
 
     # Fill the overlap with each M8 strap of the same net

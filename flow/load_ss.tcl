@@ -1,6 +1,8 @@
 # Placed database at the SS corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1212
 foreach vt {L R SL} {
   foreach library {AO INVBUF OA SEQ SIMPLE} {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${library}_${vt}VT_SS_nldm_*.lib*] {

@@ -5,15 +5,21 @@ source $::env(DPE_ROOT)/flow/load_ss.tcl
 read_sdc $::env(DPE_ROOT)/constraints/dpe_$mode.sdc
 estimate_parasitics -placement
 
-# Slack of each clock at SS
+# Worst and total negative setup slack of each capture clock at SS
 puts "mode $mode, corner SS, after global placement"
-foreach clock {clk ring_clk} {
-  set paths [find_timing_paths -group_path_count 1 -path_delay max -to [get_clocks $clock]]
-  set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-  puts "  $clock worst setup slack: $slack ps"
+set worst [dict create clk 1e30 ring_clk 1e30]
+set total [dict create clk 0.0 ring_clk 0.0]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set clock [get_property $path endpoint_clock]
+  if {$clock eq ""} continue
+  set name [get_name $clock]
+  set slack [get_property $path slack]
+  if {$slack < [dict get $worst $name]} { dict set worst $name $slack }
+  if {$slack < 0} { dict set total $name [expr {[dict get $total $name] + $slack}] }
 }
-puts "  WNS: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps"
-puts "  TNS: [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ps"
+foreach clock {clk ring_clk} {
+  puts [format "  %s WNS %.1f ps, TNS %.1f ps" $clock [dict get $worst $clock] [dict get $total $clock]]
+}
 report_checks -path_delay max -group_path_count 3 -format end
 
 # Cells and area

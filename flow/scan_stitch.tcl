@@ -85,3 +85,6 @@ dict for {chain insts} $chains {
   drop_dangling $old
   puts "scan_stitch: chain $chain has [llength $insts] flops"
 }
+
+# Join the buffers that timing-driven placement added to the supplies
+global_connect

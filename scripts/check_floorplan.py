@@ -89,6 +89,8 @@ def check_layers(block):
                 if layer is not None and layer.getRoutingLevel() > 7 and not power:
                     fail(f"signal net {net.getName()} has a wire on {layer.getName()}")
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 if box.getTechLayer().getRoutingLevel() > 7:

@@ -101,11 +101,13 @@ module dpe_tb;
     int  tag_limit, rate, burst, quota_version;
     block_t key_seen;
     int  epochs_seen [64];
+    bit  epochs_moving [64];
     int  want_status = -1;
     int  status = -1;
     bit  credit, done;
-    longint return_edge = NEVER;
+    longint return_lo = NEVER, return_hi = NEVER;
     longint cpl_edge = -1;
+    longint in_edges [$];
 
     function int in_beats();
       return (aad + 15) / 16 + blocks + ((last && decrypt) ? 1 : 0);
@@ -126,7 +128,7 @@ module dpe_tb;
     int leave_epoch [$];
     longint leave_start [$], leave_end [$];
     int charged_epoch [$];
-    longint charged_return [$];
+    longint charged_lo [$], charged_hi [$];
   endclass
 
   class slot_c;
@@ -140,7 +142,7 @@ module dpe_tb;
   endclass
 
   class stream_c;
-    bit open = 0, broken = 0, owned = 0;
+    bit open = 0, broken = 0;
     int owner = 0, owner_epoch = 0, slot = 0, generation = 0;
     bit decrypt = 0;
     gcm_c gcm;
@@ -149,12 +151,12 @@ module dpe_tb;
   iface_c  ifaces [64];
   slot_c   slots [64];
   stream_c streams [256];
-  longint  bucket [2][64];
-  longint  bucket_edge [2][64];
-  int      bucket_version [2][64];
-  bit      convention_ok [2] = '{1'b1, 1'b1};
-  // Edges from a tag's return to the first descriptor that must count it; the rule gives 1
-  int      credit_latency = 1;
+  longint  bucket [64];
+  longint  bucket_edge [64];
+  int      bucket_version [64];
+
+  // Latest departure bounds of the requests retired so far, in acceptance order
+  longint  leave_lo_max = 0, leave_hi_max = 0;
 
   // Bench traffic state
   block_t  bench_key [64];
@@ -198,10 +200,19 @@ module dpe_tb;
   // Core reset tracking
   int  core_low_edges = 0, core_after_rise = 0;
   bit  core_was_reset = 1'b1;
-  int  core_low_ring_edges = 0;
   int  ring_low_edges = 0, ring_after_rise = 0;
   bit  ring_was_reset = 1'b1;
   realtime rst_fall_time = 0, rst_rise_time = 0;
+  bit  desc_seen_high = 0, key_seen_high = 0;
+  bit  core_in_effect = 1'b1;
+  int  ring_edges_in_core_reset = 0;
+  bit  ring_rise_pending = 1'b1, ring_seen_high = 0;
+  int  ring_edges_since_release = 0;
+  bit  ring_frame_open = 0;
+
+  // Ring writes that may hold desc_ready low while they wait for the quota pipeline
+  bit  quota_write_open = 0;
+  int  quota_write_stalls = 0;
 
   // ---------------------------------------------------------------------------
   // Reference model
@@ -215,12 +226,13 @@ module dpe_tb;
     end
     foreach (slots[i]) slots[i] = new();
     foreach (streams[i]) streams[i] = new();
-    for (int c = 0; c < 2; c++)
-      for (int i = 0; i < 64; i++) begin
-        bucket[c][i] = 0;
-        bucket_edge[c][i] = 0;
-        bucket_version[c][i] = -1;
-      end
+    for (int i = 0; i < 64; i++) begin
+      bucket[i] = 0;
+      bucket_edge[i] = 0;
+      bucket_version[i] = -1;
+    end
+    leave_lo_max = 0;
+    leave_hi_max = 0;
   endfunction
 
   // After BIST the interfaces return to their reset values and every stream closes
@@ -245,7 +257,10 @@ module dpe_tb;
     else r.run_seen = (f.state == 2);
     r.bound_seen = f.slot;
     r.epoch_seen = f.epoch;
-    foreach (ifaces[i]) r.epochs_seen[i] = ifaces[i].epoch;
+    foreach (ifaces[i]) begin
+      r.epochs_seen[i] = ifaces[i].epoch;
+      r.epochs_moving[i] = ifaces[i].pending && ifaces[i].state == 2 && ifaces[i].pending_state != 2;
+    end
     r.tag_limit = f.tag_limit;
     r.rate = f.rate;
     r.burst = f.burst;
@@ -257,25 +272,26 @@ module dpe_tb;
     else r.valid_seen = 0;
   endfunction
 
-  function automatic int outstanding(req_c r, longint n);
+  // Tags of the request's epoch still out for a descriptor accepted at edge n, at least or at most
+  function automatic int outstanding(req_c r, longint n, bit most = 0);
     iface_c f = ifaces[r.iface];
     int count = 0;
     foreach (f.charged_epoch[k])
-      if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] >= n) count++;
+      if (f.charged_epoch[k] == r.epoch_seen && (most ? f.charged_hi[k] : f.charged_lo[k]) >= n) count++;
     return count;
   endfunction
 
-  function automatic longint bucket_level(req_c r, int c, longint n);
+  function automatic longint bucket_level(req_c r, longint n);
     longint cap = longint'(r.burst) * 256;
     longint level;
-    if (bucket_version[c][r.iface] != r.quota_version) return cap;
-    level = bucket[c][r.iface] + (n - bucket_edge[c][r.iface]) * longint'(r.rate);
+    if (bucket_version[r.iface] != r.quota_version) return cap;
+    level = bucket[r.iface] + (n - bucket_edge[r.iface]) * longint'(r.rate);
     return (level > cap) ? cap : level;
   endfunction
 
   // Possible admission results: bit 0 passes, bit k rejects with status k
-  function automatic int admission_mask(req_c r, int c);
-    longint n = c ? r.iv_edge : r.accept_edge;
+  function automatic int admission_mask(req_c r);
+    longint n = r.accept_edge;
     int outcome [6];
     int code [6] = '{1, 6, 2, 3, 4, 5};
     int mask = 0;
@@ -283,9 +299,10 @@ module dpe_tb;
     outcome[1] = !r.malformed;
     outcome[2] = (r.slot == r.bound_seen);
     outcome[3] = r.valid_seen;
-    outcome[4] = (outstanding(r, n) < r.tag_limit);
-    if (outcome[4] != (outstanding(r, n - credit_latency + 1) < r.tag_limit)) outcome[4] = 2;
-    outcome[5] = (bucket_level(r, c, n) >= longint'(r.cost()) * 256);
+    if (outstanding(r, n, 1) < r.tag_limit) outcome[4] = 1;
+    else if (outstanding(r, n, 0) >= r.tag_limit) outcome[4] = 0;
+    else outcome[4] = 2;
+    outcome[5] = (bucket_level(r, n) >= longint'(r.cost()) * 256);
     for (int k = 0; k < 6; k++) begin
       if (outcome[k] == 0) return mask | (1 << code[k]);
       if (outcome[k] == 2) mask |= (1 << code[k]);
@@ -297,12 +314,12 @@ module dpe_tb;
   function automatic int stream_check(req_c r);
     stream_c s = streams[r.stream];
     if (r.first) begin
-      if (s.owned && s.owner != r.iface && r.epochs_seen[s.owner] == s.owner_epoch)
-        return s.open ? 7 : 2;
+      if (s.open && s.owner != r.iface && r.epochs_seen[s.owner] == s.owner_epoch)
+        return r.epochs_moving[s.owner] ? 2 : 7;
       return 0;
     end
     if (!s.open || s.owner != r.iface) return 7;
-    if (s.broken || s.slot != r.slot || s.generation != r.gen_seen) return 7;
+    if (s.broken || s.slot != r.slot || s.generation != r.gen_seen || s.owner_epoch != r.epoch_seen) return 7;
     return 0;
   endfunction
 
@@ -311,11 +328,16 @@ module dpe_tb;
     if (!r.first && s.open && s.owner == r.iface) s.broken = 1;
   endfunction
 
+  // A request of the owner that fails admission breaks the owner's open stream
+  function automatic void owner_reject(req_c r);
+    stream_c s = streams[r.stream];
+    if (s.open && s.owner == r.iface) s.broken = 1;
+  endfunction
+
   function automatic void stream_open(req_c r);
     stream_c s = streams[r.stream];
     s.open = 1;
     s.broken = 0;
-    s.owned = 1;
     s.owner = r.iface;
     s.owner_epoch = r.epoch_seen;
     s.slot = r.slot;
@@ -401,6 +423,29 @@ module dpe_tb;
     void'(out_edge_q.pop_front());
   endfunction
 
+  // Set the edges between which the request left the block and its tag, if any, was returned
+  function automatic void depart(req_c r, longint last_out, longint cpl_edge);
+    longint lo, hi;
+    if (last_out >= 0) begin
+      lo = last_out;
+      hi = last_out;
+    end else if (r.last_in_edge < 0) begin
+      // Record ahead of the input beats: every later request leaves after this one's beats anyway
+      lo = leave_lo_max;
+      hi = leave_hi_max;
+    end else begin
+      lo = (r.last_in_edge > leave_lo_max) ? r.last_in_edge : leave_lo_max;
+      // A request without input beats leaves at an edge the ports do not show, so only its record bounds it
+      if (r.in_data.size() == 0) hi = cpl_edge - 1;
+      else hi = (r.last_in_edge + 2 > leave_hi_max) ? r.last_in_edge + 2 : leave_hi_max;
+      if (hi < lo) hi = lo;
+    end
+    r.return_lo = lo;
+    r.return_hi = hi;
+    if (lo > leave_lo_max) leave_lo_max = lo;
+    if (hi > leave_hi_max) leave_hi_max = hi;
+  endfunction
+
   // Retire the oldest request against the oldest completion record
   function automatic void retire_one();
     req_c r = req_list.pop_front();
@@ -410,9 +455,10 @@ module dpe_tb;
     bit credit = cpl[18];
     bit admitted = !(status inside {[1:6]});
     int result_bit = admitted ? 1 : (1 << status);
-    int mask [2];
+    int mask;
     bit left;
     longint leave_start, leave_end;
+    longint last_out = -1;
     string who;
     logic [127:0] exp_data [$];
     logic [15:0]  exp_side [$];
@@ -435,25 +481,22 @@ module dpe_tb;
       fail($sformatf("%s: status %0d, test expects %0d", who, status, r.want_status));
 
     // Admission
-    for (int c = 0; c < 2; c++) mask[c] = convention_ok[c] ? admission_mask(r, c) : 0;
-    if (((mask[0] | mask[1]) & result_bit) == 0) begin
+    mask = admission_mask(r);
+    if ((mask & result_bit) == 0) begin
       string returns = "";
-      foreach (ifaces[r.iface].charged_return[k])
+      foreach (ifaces[r.iface].charged_epoch[k])
         if (ifaces[r.iface].charged_epoch[k] == r.epoch_seen)
-          returns = {returns, $sformatf(" %0d", ifaces[r.iface].charged_return[k])};
-      fail($sformatf("%s: status %0d not allowed by the admission rules (mask %h/%h), accepted at edge %0d, credits return at%s",
-                     who, status, mask[0], mask[1], r.accept_edge, returns));
+          returns = {returns, $sformatf(" %0d..%0d", ifaces[r.iface].charged_lo[k], ifaces[r.iface].charged_hi[k])};
+      fail($sformatf("%s: status %0d not allowed by the admission rules (mask %h), accepted at edge %0d, credits return at%s",
+                     who, status, mask, r.accept_edge, returns));
     end
-    else
-      for (int c = 0; c < 2; c++)
-        if ((mask[c] & result_bit) == 0) convention_ok[c] = 0;
 
     // Credit bound: a credit returned 4 edges before a descriptor must count for it
     if (status == 4) begin
       iface_c f = ifaces[r.iface];
       int relaxed = 0;
       foreach (f.charged_epoch[k])
-        if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] > r.accept_edge - 4) relaxed++;
+        if (f.charged_epoch[k] == r.epoch_seen && f.charged_hi[k] > r.accept_edge - 4) relaxed++;
       credit_bound_checks++;
       if (relaxed < r.tag_limit)
         fail($sformatf("%s: rejected for tag quota at edge %0d though a credit returned 4 or more edges earlier",
@@ -462,37 +505,35 @@ module dpe_tb;
       iface_c f = ifaces[r.iface];
       int recent = 0;
       foreach (f.charged_epoch[k])
-        if (f.charged_epoch[k] == r.epoch_seen && f.charged_return[k] >= r.accept_edge - 4 &&
-            f.charged_return[k] < r.accept_edge) recent++;
-      if (recent > 0 && outstanding(r, r.accept_edge - 4) >= r.tag_limit) credit_reuse_seen++;
+        if (f.charged_epoch[k] == r.epoch_seen && f.charged_lo[k] == f.charged_hi[k] &&
+            f.charged_hi[k] >= r.accept_edge - 4 && f.charged_hi[k] < r.accept_edge) recent++;
+      if (recent > 0 && outstanding(r, r.accept_edge - 4, 1) >= r.tag_limit) credit_reuse_seen++;
     end
 
     // Bucket follows the block's result
-    for (int c = 0; c < 2; c++) begin
-      longint n = c ? r.iv_edge : r.accept_edge;
-      longint level = bucket_level(r, c, n);
+    begin
+      longint level = bucket_level(r, r.accept_edge);
       if (admitted) level -= longint'(r.cost()) * 256;
-      bucket[c][r.iface] = level;
-      bucket_edge[c][r.iface] = n;
-      bucket_version[c][r.iface] = r.quota_version;
+      bucket[r.iface] = level;
+      bucket_edge[r.iface] = r.accept_edge;
+      bucket_version[r.iface] = r.quota_version;
     end
 
     // Prune returned credits that no later descriptor can count
     begin
       iface_c f = ifaces[r.iface];
       for (int k = f.charged_epoch.size() - 1; k >= 0; k--)
-        if (f.charged_epoch[k] != r.epoch_seen || f.charged_return[k] < r.accept_edge - 8) begin
+        if (f.charged_epoch[k] != r.epoch_seen || f.charged_hi[k] < r.accept_edge - 8) begin
           f.charged_epoch.delete(k);
-          f.charged_return.delete(k);
+          f.charged_lo.delete(k);
+          f.charged_hi.delete(k);
         end
     end
 
     if (!admitted) begin
       if (credit) fail($sformatf("%s: rejected at admission but returns a credit", who));
-      if (status >= 2) begin
-        stream_c s = streams[r.stream];
-        if (s.open && s.owner == r.iface) s.broken = 1;
-      end
+      owner_reject(r);
+      depart(r, -1, cpl_edge);
       return;
     end
 
@@ -503,7 +544,6 @@ module dpe_tb;
       if (check == 0) fail($sformatf("%s: status 7 but the stream checks pass", who));
       if (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge)
         fail($sformatf("%s: status 7 record before its input was consumed", who));
-      r.return_edge = r.last_in_edge;
       stream_reject(r);
       if (credit) stream_reject_credit++;
     end else begin
@@ -517,35 +557,39 @@ module dpe_tb;
       end
 
       if (status == 8) begin
-        int k = 0, zeros = 0;
-        bit ended = 0;
+        int k = 0;
+        bit zeroed = 0, ended = 0;
         if (!left) fail($sformatf("%s: status 8 but its interface has not left run", who));
-        while (out_data_q.size() > 0 && !ended) begin
-          if (zeros == 0 && k < exp_data.size() && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
-            r.return_edge = out_edge_q[0];
+        // Correct beats, then zero beats with their own byte counts; the output may also be all zero or absent
+        while (out_data_q.size() > 0 && !ended && k < exp_data.size()) begin
+          if (!zeroed && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
             if (exp_side[k][1]) begin
               fail($sformatf("%s: status 8 after its whole output left", who));
               ended = 1;
             end
-            k++;
-            pop_out();
-          end else if (k > 0 || zeros > 0) begin
-            if (out_data_q[0] !== '0 || out_side_q[0][15:10] != r.iface[5:0])
-              fail($sformatf("%s: aborted request gives a beat that is neither correct nor zero", who));
-            if (out_side_q[0][1]) begin
+          end else if (out_data_q[0] === '0 && out_side_q[0][15:10] == r.iface[5:0]) begin
+            zeroed = 1;
+            if (out_side_q[0][7:3] != exp_side[k][7:3])
+              fail($sformatf("%s: aborted beat %0d has byte count %0d, expected %0d", who, k, out_side_q[0][7:3],
+                             exp_side[k][7:3]));
+            if (out_side_q[0][1] != exp_side[k][1])
+              fail($sformatf("%s: aborted beat %0d of %0d has last flag %0d", who, k, exp_data.size(),
+                             out_side_q[0][1]));
+            if (exp_side[k][1] || out_side_q[0][1]) begin
               ended = 1;
               if (!out_side_q[0][9]) fail($sformatf("%s: last beat of an aborted request lacks the abort flag", who));
             end
-            zeros++;
-            r.return_edge = out_edge_q[0];
-            pop_out();
+          end else if (k > 0 || zeroed) begin
+            fail($sformatf("%s: aborted request gives beat %0d %h side %h, neither correct nor zero", who, k,
+                           out_data_q[0], out_side_q[0]));
           end else break;
+          last_out = out_edge_q[0];
+          k++;
+          pop_out();
         end
-        if ((k > 0 || zeros > 0) && !ended)
-          fail($sformatf("%s: aborted request's record came before its last beat", who));
-        if (ended && k + zeros != r.in_beats() && k + zeros != exp_data.size())
-          fail($sformatf("%s: aborted request gives %0d beats for %0d input beats", who, k + zeros, r.in_beats()));
-        if (k + zeros == 0) r.return_edge = r.last_in_edge;
+        if (k > 0 && !ended)
+          fail($sformatf("%s: aborted request's record came after %0d of its %0d output beats", who, k,
+                         exp_data.size()));
         if (credit) fail($sformatf("%s: aborted request returns a credit", who));
         if (streams[r.stream].open && streams[r.stream].owner == r.iface) streams[r.stream].broken = 1;
       end else begin
@@ -573,35 +617,55 @@ module dpe_tb;
             fail($sformatf("%s: beat %0d is %h side %h, expected %h side %h", who, k, out_data_q[0],
                            out_side_q[0], exp_data[k], exp_side[k]));
           beats_checked++;
-          r.return_edge = out_edge_q[0];
+          last_out = out_edge_q[0];
           pop_out();
         end
-        if (exp_data.size() == 0) begin
-          if (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge)
-            fail($sformatf("%s: record before its input was consumed", who));
-          r.return_edge = r.last_in_edge;
-        end
+        if (exp_data.size() == 0 && (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge))
+          fail($sformatf("%s: record before its input was consumed", who));
         if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
         else if (r.last) streams[r.stream].open = 0;
       end
     end
 
-    // Credit bit and the interface's returned credits
+    depart(r, last_out, cpl_edge);
+
+    // A request still in the block when its interface leaves run must end with status 8 (or 7)
+    if (left && leave_end < r.return_lo && status != 7 && status != 8)
+      fail($sformatf("%s: status %0d though its interface left run by edge %0d and the request left at %0d", who,
+                     status, leave_end, r.return_lo));
+
+    // Credit bit: set only when the tag came back before the interface left run
     if (status != 8) begin
-      bit want_credit = !left || r.return_edge < leave_start;
-      bit either = left && r.return_edge >= leave_start && r.return_edge <= leave_end;
+      bit want_credit = !left || r.return_hi < leave_start;
+      bit either = left && r.return_hi >= leave_start && r.return_lo <= leave_end;
       if (!either && credit != want_credit)
-        fail($sformatf("%s: credit bit %0d, expected %0d", who, credit, want_credit));
+        fail($sformatf("%s: credit bit %0d, expected %0d (left at %0d..%0d, leave run at %0d..%0d)", who, credit,
+                       want_credit, r.return_lo, r.return_hi, leave_start, leave_end));
     end
     ifaces[r.iface].charged_epoch.push_back(r.epoch_seen);
-    ifaces[r.iface].charged_return.push_back((status == 8) ? NEVER : r.return_edge);
+    ifaces[r.iface].charged_lo.push_back((status == 8) ? NEVER : r.return_lo);
+    ifaces[r.iface].charged_hi.push_back((status == 8) ? NEVER : r.return_hi);
+
+    // Data bytes of completed requests taken in during the throughput window
+    if (status == 0 || status == 10) begin
+      int aad_beats = (r.aad + 15) / 16;
+      foreach (r.in_edges[k])
+        if (k >= aad_beats && k < aad_beats + r.blocks && r.in_edges[k] >= window_start && r.in_edges[k] < window_end) begin
+          int n = 16;
+          if (r.last && k == aad_beats + r.blocks - 1) begin
+            n = r.in_side[k][4:0];
+            if (n == 0) n = 16;
+          end
+          window_bytes += n;
+        end
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
   // Core clock engine: monitors, model hooks and drivers
 
   function automatic bit core_inputs_blocked();
-    return (!rst_n && core_low_edges >= 3) || (rst_n && core_was_reset && core_after_rise <= 79);
+    return (!rst_n && core_low_edges >= 3) || (rst_n && core_was_reset && core_after_rise <= 64);
   endfunction
 
   function automatic void flush_core();
@@ -677,6 +741,24 @@ module dpe_tb;
       core_was_reset = 1;
     end else if (core_after_rise < 1000000) core_after_rise++;
     if (rst_n && core_after_rise == 1) core_low_edges = 0;
+    if (!rst_n && core_low_edges == 2) core_in_effect = 1;
+    if (rst_n && core_after_rise == 2) core_in_effect = 0;
+
+    // Readies stay low for 64 edges after the rise and come up by edge 80
+    if (!rst_n) begin
+      desc_seen_high = 0;
+      key_seen_high = 0;
+    end else if (core_was_reset && core_after_rise <= 64) begin
+      if (desc_ready || key_ready || pay_in_ready)
+        fail_once("ready in sweep", $sformatf("ready high %0d edges after the reset rise (desc %0d key %0d pay_in %0d)",
+                                              core_after_rise, desc_ready, key_ready, pay_in_ready));
+    end else if (core_was_reset && core_after_rise <= 81) begin
+      if (desc_ready) desc_seen_high = 1;
+      if (key_ready) key_seen_high = 1;
+      if (core_after_rise == 81 && !(desc_seen_high && key_seen_high))
+        fail_once("ready after sweep", $sformatf("desc_ready %0s, key_ready %0s high by edge 80 after the reset rise",
+                                                 desc_seen_high ? "was" : "was not", key_seen_high ? "was" : "was not"));
+    end
 
     if (core_inputs_blocked() && (desc_fire || key_fire || in_fire))
       fail_once("core reset", $sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d, %0d edges after the rise)",
@@ -711,9 +793,12 @@ module dpe_tb;
         void'(key_q.pop_front());
       end
 
-      // Descriptor rate: fewer requests are held than the queue takes, so the port must take the descriptor
-      if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 200 && req_list.size() <= 13)
-        fail_once("desc rate", $sformatf("desc_ready low with only %0d requests held", req_list.size()));
+      // Descriptor rate: with fewer than 8 descriptors held the port must take the descriptor
+      if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 80 && req_list.size() < 8) begin
+        if (quota_write_open && quota_write_stalls < 2) quota_write_stalls++;
+        else fail_once("desc rate", $sformatf("desc_ready low with only %0d descriptors held%0s", req_list.size(),
+                                              quota_write_open ? " for a third cycle of a ring write" : ""));
+      end
 
       if (desc_fire) begin
         if (desc_cur == null) fail("descriptor accepted with no descriptor offered");
@@ -732,15 +817,8 @@ module dpe_tb;
       if (in_fire) begin
         if (in_q.size() == 0) fail("payload beat accepted with none offered");
         else begin
-          req_c r;
-          int k, aad_beats;
-          r = in_q[0];
-          k = r.in_sent;
-          aad_beats = (r.aad + 15) / 16;
-          if (edge_count >= window_start && edge_count < window_end && !r.in_side[k][5]) begin
-            if (k < aad_beats) window_bytes += (k == aad_beats - 1) ? r.aad - 16 * k : 16;
-            else if (k < aad_beats + r.blocks) window_bytes += 16;
-          end
+          req_c r = in_q[0];
+          r.in_edges.push_back(edge_count);
           r.in_sent++;
           if (r.in_sent == r.in_data.size() && r.planned) begin
             r.last_in_edge = edge_count;
@@ -824,15 +902,34 @@ module dpe_tb;
       ring_after_rise = 0;
       ring_was_reset = 1;
     end else if (ring_after_rise < 1000000) ring_after_rise++;
-    if (!rst_n) core_low_ring_edges++;
-    else core_low_ring_edges = 0;
+    if (core_in_effect) ring_edges_in_core_reset++;
+    else ring_edges_in_core_reset = 0;
 
-    blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2);
-    // The core reset reaches the ring side through its own synchronizer, so allow one more ring edge
-    if ((blocked || core_low_ring_edges >= 4) && in_fire)
+    // The ring reset acts on its second edge, the core reset reaches the ring side within 3 ring edges
+    blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2) ||
+              (core_in_effect && ring_edges_in_core_reset >= 4);
+    if (blocked && ring_in_ready)
+      fail_once("ring ready in reset", $sformatf("ring_in_ready high %0d ring edges into the core reset, %0d into the ring reset",
+                                                 ring_edges_in_core_reset, ring_low_edges));
+    if (blocked && in_fire)
       fail($sformatf("ring request byte accepted while a reset is active (%0d ring edges into the core reset, %0d into the ring reset)",
-                     core_low_ring_edges, ring_low_edges));
+                     ring_edges_in_core_reset, ring_low_edges));
     if (blocked && out_fire) fail("ring response byte sent while the ring is in reset");
+
+    // ring_in_ready rises within 6 ring edges after both resets are released, unless a whole frame awaits its response
+    if (!rst_n || !ring_rst_n) begin
+      ring_rise_pending = 1;
+      ring_seen_high = 0;
+      ring_edges_since_release = 0;
+    end else if (ring_rise_pending) begin
+      ring_edges_since_release++;
+      if (ring_in_ready) ring_seen_high = 1;
+      if (ring_edges_since_release == 7) begin
+        if (!ring_seen_high && !(ring_frame_open && ring_tx_q.size() == 0))
+          fail_once("ring ready after reset", "ring_in_ready not high within 6 ring edges after both resets were released");
+        ring_rise_pending = 0;
+      end
+    end
     if (ring_rst_n && ring_after_rise == 3) ring_low_edges = 0;
 
     if (in_fire) begin
@@ -858,6 +955,7 @@ module dpe_tb;
     end
     ring_in_times.delete();
     ring_rx_times.delete();
+    ring_frame_open = 1;
     ring_tx_q.push_back(command);
     ring_tx_q.push_back(address);
     if (command[0]) for (int i = 0; i < 4; i++) ring_tx_q.push_back(data[8 * i +: 8]);
@@ -874,6 +972,7 @@ module dpe_tb;
     end
     status = 8'hff;
     read_data = '0;
+    ring_frame_open = 0;
     if (ring_rx_q.size() < need) begin
       fail($sformatf("ring frame with command %h gets no response", command));
       ring_tx_q.delete();
@@ -927,7 +1026,10 @@ module dpe_tb;
       ifaces[i].pending_state = value[1:0];
       ifaces[i].pending_edge = edge_count;
     end
+    quota_write_open = is_state || is_quota || is_tags;
+    quota_write_stalls = 0;
     ring_frame(8'h01, address, value, status, unused);
+    quota_write_open = 0;
     if (want_status >= 0 && status != want_status)
       fail($sformatf("write of %h to register %h gives status %h, expected %h", value, address, status, want_status));
     if (is_state) begin
@@ -993,6 +1095,13 @@ module dpe_tb;
     wr(8'h40 + iface, 32'h2, 0);
   endtask
 
+  // Random reserved pay_in_side bits, which the block must ignore
+  function automatic logic [15:0] reserved_side();
+    logic [15:0] sd = '0;
+    sd[15:6] = $urandom_range(1023);
+    return sd;
+  endfunction
+
   // Plan one request and its payload beats
   function automatic req_c make_request(int iface, int stream, int slot, bit decrypt, bit first, bit last, int aad,
                                         int blocks, int byte_count = 16, int cancel_at = -1, bit bad_tag = 0,
@@ -1033,14 +1142,14 @@ module dpe_tb;
       d = random_block();
       n = (k == aad_beats - 1) ? aad - 16 * k : 16;
       shadow[stream].add_aad(d, n);
-      sd = '0;
+      sd = reserved_side();
       sd[4:0] = $urandom_range(31);
       r.in_data.push_back(d);
       r.in_side.push_back(sd);
     end
     for (int k = 0; k < blocks; k++) begin
       d = random_block();
-      sd = '0;
+      sd = reserved_side();
       sd[4:0] = $urandom_range(31);
       n = 16;
       if (last && k == blocks - 1) begin
@@ -1052,7 +1161,7 @@ module dpe_tb;
       r.in_side.push_back(sd);
     end
     if (last && decrypt) begin
-      sd = '0;
+      sd = reserved_side();
       sd[4:0] = $urandom_range(31);
       d = shadow[stream].tag();
       if (bad_tag) d ^= 128'h1 << $urandom_range(127);
@@ -1064,7 +1173,7 @@ module dpe_tb;
         void'(r.in_data.pop_back());
         void'(r.in_side.pop_back());
       end
-      sd = '0;
+      sd = reserved_side();
       sd[5] = 1'b1;
       r.in_data.push_back(random_block());
       r.in_side.push_back(sd);
@@ -1131,6 +1240,7 @@ module dpe_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     ring_tx_q.delete();
+    ring_frame_open = 0;
     repeat (edges) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -1144,6 +1254,7 @@ module dpe_tb;
     rst_fall_time = $realtime;
     desc_rate_check = 0;
     ring_tx_q.delete();
+    ring_frame_open = 0;
     fork
       begin
         repeat (16) @(posedge clk);
@@ -1293,10 +1404,11 @@ module dpe_tb;
     window_end = window_start + window;
     window_bytes = 0;
     cycles(int'(window));
-    progress($sformatf("%0d payload bytes in over %0d cycles", window_bytes, window));
+    progress($sformatf("throughput window of %0d cycles closed", window));
     cycles(1000);
     traffic_on = 0;
     drain();
+    progress($sformatf("%0d data bytes of completed requests taken in over the %0d-cycle window", window_bytes, window));
     gbps = real'(window_bytes) * 8.0 / (real'(window) * period_ns);
     $display("FIGURE payload_gbps %0.2f", gbps);
     progress($sformatf("statuses: done %0d, bandwidth %0d, mismatch %0d", stat_count[0], stat_count[5], stat_count[10]));
@@ -1382,13 +1494,12 @@ module dpe_tb;
     end
     progress("interleaved streams 5, 6, 5 checked against the model");
 
-    // Credit bound: interface 3 at its tag limit under a descriptor on every cycle
-    send(make_request(3, 50, 3, 0, 1, 0, 0, 1), 0);
-    wait_sent();
+    // Credit bound: interface 3 at its tag limit under a descriptor on every cycle. Each request is a whole
+    // stream, so a tag-quota reject breaks nothing and every admitted request returns its tag with its output.
     out_ready_pct = 70;
     for (int k = 0; k < 600; k++) begin
       @(negedge clk);
-      if (desc_q.size() < 2) send(make_request(3, 50, 3, 0, 0, 0, 0, 1));
+      if (desc_q.size() < 2) send(make_request(3, 50 + k % 8, 3, 0, 1, 1, 0, 1));
     end
     drain();
     out_ready_pct = 90;
@@ -1507,6 +1618,15 @@ module dpe_tb;
     reg_read(8'h01, value);
     if (!value[4]) fail($sformatf("STATUS reads %h with an interface in run", value));
 
+    // Key generations: 0 after reset, one step per load
+    wr(8'h12, 9, 0);
+    reg_read(8'h13, value);
+    if (value[7:0] != 0) fail($sformatf("generation of slot 9 is %0d, never loaded since reset", value[7:0]));
+    wr(8'h12, 6, 0);
+    reg_read(8'h13, value);
+    if (value[7:0] != 8'(slots[6].generation))
+      fail($sformatf("generation of slot 6 is %0d after %0d loads", value[7:0], slots[6].generation));
+
     // Start refused while an interface is in run
     wr(8'h02, 32'h8000_03ff, 1);
     wr(8'h46, 32'h0, 0);
@@ -1551,6 +1671,8 @@ module dpe_tb;
     wr(8'h12, 6, 0);
     reg_read(8'h13, value);
     generation = value[7:0];
+    if (generation != slots[6].generation)
+      fail($sformatf("generation of slot 6 is %0d after BIST, was %0d before", generation, slots[6].generation));
     load_key(6, random_block());
     reg_read(8'h13, value);
     if (value[7:0] != 8'(generation + 1)) fail($sformatf("key generation %0d after load, was %0d", value[7:0], generation));
@@ -1687,11 +1809,15 @@ module dpe_tb;
   endtask
 
   task automatic test_core_reset();
+    logic [31:0] value;
     random_traffic(8, 1500 + $urandom_range(500));
     traffic_on = 0;
     core_reset_pulse();
     first_cycle_access(0, 1);
     wait_key_ready();
+    wr(8'h12, 3, 0);
+    reg_read(8'h13, value);
+    if (value[7:0] != 0) fail($sformatf("generation of slot 3 is %0d after a core reset", value[7:0]));
     progress("core reset in mid-traffic");
     quiet_traffic(6, 1200);
     core_reset_sweep(8'h00, 8'h00, '0);
@@ -1887,7 +2013,6 @@ module dpe_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("credit_latency=%d", credit_latency));
     void'($urandom(seed));
     model_reset();
     if (model_selftest() != 0) begin

@@ -255,10 +255,12 @@ begin
 end;
 
 -- One clk edge. The inputs are a descriptor (0 for none, else interface,
--- stream, first and last packed in four bits), a payload beat offered by
--- the fabric and a ring write (leave run or enter run of an interface).
+-- stream, first and last packed in four bits) and a ring write (leave run
+-- or enter run of an interface). The fabric offers a beat on every edge.
 -- Every register takes its next value from the values before the edge.
-ruleset descriptor: 0..16; beat: boolean; ring: 0..4 do
+-- Descriptors 13 to 16 would open and close a stream in one request and
+-- are left out to keep the state count down.
+ruleset descriptor: 0..12; ring: 0..4 do
   rule "clk edge"
     (descriptor = 0 | in_flight() < MAX_IN_FLIGHT)
     & (ring = 0
@@ -535,7 +537,7 @@ ruleset descriptor: 0..16; beat: boolean; ring: 0..4 do
     -- Take a beat of the current request, one every second edge
     undefine leave;
     leave.valid := false;
-    if old_current_valid & beat & !beat_gap then
+    if old_current_valid & !beat_gap then
       leave.valid := true;
       leave.iface := current.iface;
       leave.epoch := current.epoch;

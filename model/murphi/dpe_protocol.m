@@ -39,7 +39,7 @@ type
   Counter: 0..COUNT_MOD-1;
   MessageId: 0..MESSAGE_IDS-1;
   Status: 0..9;
-  IfaceState: enum { IF_UNLOCKED, IF_LOCKED, IF_RUN, IF_ERROR };
+  IfaceState: enum { IF_UNLOCKED, IF_LOCKED, IF_RUN };
 
   Request: record
     iface: IfaceId;
@@ -266,10 +266,7 @@ ruleset i: IfaceId; target: IfaceState do
     target != interfaces[i].state
     & ((interfaces[i].state = IF_LOCKED & target = IF_RUN & !draining(i))
        | (interfaces[i].state = IF_LOCKED & target = IF_UNLOCKED)
-       | (interfaces[i].state = IF_RUN & target = IF_UNLOCKED)
-       | (interfaces[i].state = IF_RUN & target = IF_ERROR)
-       | (interfaces[i].state = IF_LOCKED & target = IF_ERROR)
-       | (interfaces[i].state = IF_ERROR & target = IF_UNLOCKED))
+       | (interfaces[i].state = IF_RUN & target = IF_UNLOCKED))
   ==>
   begin
     if interfaces[i].state = IF_RUN then leave_run(i); end;
@@ -281,7 +278,7 @@ end;
 -- Register ring: IF_TAGS writes
 ruleset i: IfaceId; limit: 1..MAX_LIMIT do
   rule "write IF_TAGS"
-    interfaces[i].state != IF_RUN & interfaces[i].limit != limit
+    interfaces[i].state = IF_UNLOCKED & interfaces[i].limit != limit
   ==>
   begin
     interfaces[i].limit := limit;
