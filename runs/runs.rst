@@ -18,7 +18,7 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - cells
      - area (um2)
    * - :doc:`synth-count`
-     - 65fbf1a
+     - fb464bd
      - generic synthesis, both ``STAGES``
      - not timed
      - not timed
