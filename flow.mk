@@ -7,13 +7,16 @@ FLOW_RTL_LIST = $(or $(FLOW_RTL),$(shell python3 -c 'import json; print(" ".join
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/dpe/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/dpe/base
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Keep SLVT out of synthesis, where ABC took it for 44% of the cells; repair may still use it
+FLOW_SYNTH_SLVT ?= 0
+FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) $(if $(filter 1,$(FLOW_SYNTH_SLVT)),,*_ASAP7_75t_SL)
 
 # ORFS runs with the project's config; DONT_USE_CELLS goes on the command line because the platform overwrites it
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) DPE_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_RTL),DPE_RTL_FILES='$(FLOW_RTL)')
 FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD)/times.txt \
-	--value "$(FLOW_ORFS)" --input flow/config.mk
+	--value "$(FLOW_ORFS) $(FLOW_SYNTH_DONT_USE)" --input flow/config.mk
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
 .PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
@@ -23,7 +26,7 @@ flow-synth:
 	$(FLOW_STAGE) --name synth --output $(FLOW_RESULTS)/1_synth.odb \
 		$(addprefix --input ,$(FLOW_RTL_LIST)) --input constraints/dpe_func.sdc \
 		--input flow/synth_canonicalize.tcl --input flow/icg_map.v \
-		-- $(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+		-- $(FLOW_ORFS) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
 flow-floorplan: flow-synth
 	$(FLOW_STAGE) --name floorplan --output $(FLOW_RESULTS)/2_1_floorplan.odb \
@@ -66,6 +69,7 @@ flow-report: flow-place
 flow-checks: flow-report
 	$(FLOW_ENV) DPE_MODE=func $(FLOW_OPENROAD) flow/ci_checks.tcl
 	$(FLOW_ENV) DPE_MODE=shift $(FLOW_OPENROAD) flow/ci_checks.tcl
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/ci_grid.tcl
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 		--odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk --flow flow.mk
 

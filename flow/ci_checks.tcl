@@ -103,7 +103,7 @@ if {$mode eq "func"} {
   }
   puts "checks: [expr {[llength $boxes] / 2}] memories checked"
 
-  # Supplies: every supply pin on a net of its kind, then the grid itself
+  # Supplies: every supply pin on a net of its kind
   set loose 0
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -117,13 +117,6 @@ if {$mode eq "func"} {
     }
   }
   if {$loose > 10} { fail "[expr {$loose - 10}] more unconnected supply pins" }
-  foreach net {VDD VSS} {
-    if {[catch { check_power_grid -net $net } message] || !$message} {
-      fail "check_power_grid -net $net: $message"
-    } else {
-      puts "checks: $net grid connected"
-    }
-  }
 }
 
 if {$failures} {

@@ -61,9 +61,14 @@ set file_channel 12.0
 place_relative u_bucket_rf/u_ram [expr {$descriptor_middle - $file_channel / 2 - $file_width}] [expr {$core_height - $file_height - $track_margin}] MY
 place_relative u_tagcnt_rf/u_ram [expr {$descriptor_middle + $file_channel / 2}] [expr {$core_height - $file_height - $track_margin}] R0
 
-# Fix the macros
+# Fix the macros and keep standard cells out of a halo around each
+set halo [ord::microns_to_dbu 2.0]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+  if {![[$inst getMaster] isBlock]} continue
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # Fill the pin channels to half at most, to leave room for the memories' hold buffers

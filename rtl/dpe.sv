@@ -58,6 +58,19 @@ module dpe #(
     .rst   (rst)
   );
 
+  // Close the handshakes in the cycle the synchronized reset rises, one edge before the registers clear
+  logic key_ready_held;
+  logic desc_ready_held;
+  logic pay_in_ready_held;
+  logic pay_out_valid_held;
+  logic cpl_valid_held;
+
+  assign key_ready = key_ready_held && !rst;
+  assign desc_ready = desc_ready_held && !rst;
+  assign pay_in_ready = pay_in_ready_held && !rst;
+  assign pay_out_valid = pay_out_valid_held && !rst;
+  assign cpl_valid = cpl_valid_held && !rst;
+
   // Register ring and its crossing
   logic        request_toggle;
   logic        request_write;
@@ -274,7 +287,7 @@ module dpe #(
     .rst                  (rst),
     .scan_en              (scan_en),
     .desc_valid           (desc_valid),
-    .desc_ready           (desc_ready),
+    .desc_ready           (desc_ready_held),
     .desc_data            (desc_data),
     .hold                 (test_hold),
     .sweep_start          (sweep_start),
@@ -374,7 +387,7 @@ module dpe #(
     .rst              (rst),
     .scan_en          (scan_en),
     .key_valid        (key_valid),
-    .key_ready        (key_ready),
+    .key_ready        (key_ready_held),
     .key_data         (key_data),
     .hold             (test_hold || sweep_busy),
     .busy             (keyload_busy),
@@ -630,10 +643,10 @@ module dpe #(
     .tag_wdata     (tag_wdata),
     .tag_rdata     (tag_rdata),
     .pay_in_valid  (pay_in_valid),
-    .pay_in_ready  (pay_in_ready),
+    .pay_in_ready  (pay_in_ready_held),
     .pay_in_data   (pay_in_data),
     .pay_in_side   (pay_in_side),
-    .pay_out_valid (pay_out_valid),
+    .pay_out_valid (pay_out_valid_held),
     .pay_out_ready (pay_out_ready),
     .pay_out_data  (pay_out_data),
     .pay_out_side  (pay_out_side),
@@ -692,7 +705,7 @@ module dpe #(
     .retire_record (retire_record),
     .retire_credit (retire_credit),
     .retire_epoch  (retire_epoch),
-    .cpl_valid     (cpl_valid),
+    .cpl_valid     (cpl_valid_held),
     .cpl_ready     (cpl_ready),
     .cpl_data      (cpl_data),
     .credit_valid  (credit_valid),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flow stage runner that skips a stage whose inputs have not changed in content."""
+"""Flow stage runner with content hashes"""
 
 import argparse
 import hashlib

@@ -204,10 +204,12 @@ module dpe_tb;
   bit  ring_was_reset = 1'b1;
   realtime rst_fall_time = 0, rst_rise_time = 0;
   bit  desc_seen_high = 0, key_seen_high = 0;
+  int  desc_high_after = 0, key_high_after = 0, ring_high_after = 0;
   bit  core_in_effect = 1'b1;
   int  ring_edges_in_core_reset = 0;
   bit  ring_rise_pending = 1'b1, ring_seen_high = 0;
   int  ring_edges_since_release = 0;
+  int  ring_reset_low_checks = 0;
   bit  ring_frame_open = 0;
 
   // Ring writes that may hold desc_ready low while they wait for the quota pipeline
@@ -430,7 +432,7 @@ module dpe_tb;
       lo = last_out;
       hi = last_out;
     end else if (r.last_in_edge < 0) begin
-      // Record ahead of the input beats: every later request leaves after this one's beats anyway
+      // The record came ahead of the input beats, and every later request leaves after those beats anyway
       lo = leave_lo_max;
       hi = leave_hi_max;
     end else begin
@@ -560,7 +562,7 @@ module dpe_tb;
         int k = 0;
         bit zeroed = 0, ended = 0;
         if (!left) fail($sformatf("%s: status 8 but its interface has not left run", who));
-        // Correct beats, then zero beats with their own byte counts; the output may also be all zero or absent
+        // Expect correct beats and then zero beats with their own byte counts. The output may also be all zero or absent.
         while (out_data_q.size() > 0 && !ended && k < exp_data.size()) begin
           if (!zeroed && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
             if (exp_side[k][1]) begin
@@ -634,7 +636,7 @@ module dpe_tb;
       fail($sformatf("%s: status %0d though its interface left run by edge %0d and the request left at %0d", who,
                      status, leave_end, r.return_lo));
 
-    // Credit bit: set only when the tag came back before the interface left run
+    // Credit bit set only when the tag came back before the interface left run
     if (status != 8) begin
       bit want_credit = !left || r.return_hi < leave_start;
       bit either = left && r.return_hi >= leave_start && r.return_lo <= leave_end;
@@ -753,6 +755,8 @@ module dpe_tb;
         fail_once("ready in sweep", $sformatf("ready high %0d edges after the reset rise (desc %0d key %0d pay_in %0d)",
                                               core_after_rise, desc_ready, key_ready, pay_in_ready));
     end else if (core_was_reset && core_after_rise <= 81) begin
+      if (desc_ready && !desc_seen_high) desc_high_after = core_after_rise;
+      if (key_ready && !key_seen_high) key_high_after = core_after_rise;
       if (desc_ready) desc_seen_high = 1;
       if (key_ready) key_seen_high = 1;
       if (core_after_rise == 81 && !(desc_seen_high && key_seen_high))
@@ -761,10 +765,11 @@ module dpe_tb;
     end
 
     if (core_inputs_blocked() && (desc_fire || key_fire || in_fire))
-      fail_once("core reset", $sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d, %0d edges after the rise)",
-                     desc_fire, key_fire, in_fire, core_after_rise));
+      fail_once("core reset", $sformatf("transfer accepted while the core is in reset (desc %0d key %0d pay_in %0d, %0d edges after the fall, %0d after the rise)",
+                     desc_fire, key_fire, in_fire, rst_n ? 0 : core_low_edges, core_after_rise));
     if (!rst_n && core_low_edges >= 3 && (out_fire || cpl_fire))
-      fail("output transfer while the core is in reset");
+      fail($sformatf("output transfer while the core is in reset (pay_out %0d cpl %0d, %0d edges after the fall)", out_fire,
+                     cpl_fire, core_low_edges));
     if (!rst_n && core_low_edges == 3) flush_core();
 
     // Known-answer comparison
@@ -793,7 +798,7 @@ module dpe_tb;
         void'(key_q.pop_front());
       end
 
-      // Descriptor rate: with fewer than 8 descriptors held the port must take the descriptor
+      // With fewer than 8 descriptors held the port must take the descriptor
       if (desc_rate_check && desc_valid && !desc_ready && rst_n && core_after_rise > 80 && req_list.size() < 8) begin
         if (quota_write_open && quota_write_stalls < 2) quota_write_stalls++;
         else fail_once("desc rate", $sformatf("desc_ready low with only %0d descriptors held%0s", req_list.size(),
@@ -817,7 +822,8 @@ module dpe_tb;
       if (in_fire) begin
         if (in_q.size() == 0) fail("payload beat accepted with none offered");
         else begin
-          req_c r = in_q[0];
+          req_c r;
+          r = in_q[0];
           r.in_edges.push_back(edge_count);
           r.in_sent++;
           if (r.in_sent == r.in_data.size() && r.planned) begin
@@ -892,7 +898,7 @@ module dpe_tb;
   realtime    ring_rx_times [$];
 
   always @(posedge ring_clk) begin : ring_engine
-    bit in_fire, out_fire, blocked;
+    bit in_fire, out_fire, blocked, ring_blocked;
     ring_edge_count++;
     in_fire = ring_in_valid && ring_in_ready;
     out_fire = ring_out_valid && ring_out_ready;
@@ -906,15 +912,17 @@ module dpe_tb;
     else ring_edges_in_core_reset = 0;
 
     // The ring reset acts on its second edge, the core reset reaches the ring side within 3 ring edges
-    blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2) ||
-              (core_in_effect && ring_edges_in_core_reset >= 4);
+    ring_blocked = (!ring_rst_n && ring_low_edges >= 3) || (ring_rst_n && ring_was_reset && ring_after_rise <= 2);
+    blocked = ring_blocked || (core_in_effect && ring_edges_in_core_reset >= 4);
+    if (core_in_effect && ring_edges_in_core_reset >= 4) ring_reset_low_checks++;
     if (blocked && ring_in_ready)
       fail_once("ring ready in reset", $sformatf("ring_in_ready high %0d ring edges into the core reset, %0d into the ring reset",
                                                  ring_edges_in_core_reset, ring_low_edges));
     if (blocked && in_fire)
       fail($sformatf("ring request byte accepted while a reset is active (%0d ring edges into the core reset, %0d into the ring reset)",
                      ring_edges_in_core_reset, ring_low_edges));
-    if (blocked && out_fire) fail("ring response byte sent while the ring is in reset");
+    // A frame caught by a core reset still gets its status 0x01, so only the ring reset stops responses
+    if (ring_blocked && out_fire) fail("ring response byte sent while the ring is in reset");
 
     // ring_in_ready rises within 6 ring edges after both resets are released, unless a whole frame awaits its response
     if (!rst_n || !ring_rst_n) begin
@@ -923,6 +931,7 @@ module dpe_tb;
       ring_edges_since_release = 0;
     end else if (ring_rise_pending) begin
       ring_edges_since_release++;
+      if (ring_in_ready && !ring_seen_high) ring_high_after = ring_edges_since_release;
       if (ring_in_ready) ring_seen_high = 1;
       if (ring_edges_since_release == 7) begin
         if (!ring_seen_high && !(ring_frame_open && ring_tx_q.size() == 0))
@@ -1452,9 +1461,11 @@ module dpe_tb;
     r.push_back(make_request(1, 11, 1, 0, 0, 1, 0, 1));
     r.push_back(make_request(1, 11, 1, 0, 1, 0, 0, 1));
     r.push_back(make_request(1, 11, 1, 0, 0, 0, 0, 1));
-    send(r[0], 0); send(r[1], 5); send(r[2], 7); send(r[3], 7); send(r[4], 0); send(r[5], 0);
+    send(r[0], 0); send(r[1], 5); send(r[2], 7); send(r[3], 7);
+    send(make_request(2, 11, 2, 0, 1, 1, 0, 1), 7);
+    send(r[4], 0); send(r[5], 0);
     drain();
-    progress("bandwidth reject in mid-stream breaks the stream until a new first-of-stream");
+    progress("bandwidth reject in mid-stream breaks the stream, a rejected last-of-stream leaves it open");
 
     // Slot invalid while a key command waits for a held request
     out_ready_mode = 1;
@@ -1496,12 +1507,26 @@ module dpe_tb;
 
     // Credit bound: interface 3 at its tag limit under a descriptor on every cycle. Each request is a whole
     // stream, so a tag-quota reject breaks nothing and every admitted request returns its tag with its output.
+    // Half of them carry no data and leave only their tag beat, which keeps the descriptor port busy.
     out_ready_pct = 70;
     for (int k = 0; k < 600; k++) begin
       @(negedge clk);
-      if (desc_q.size() < 2) send(make_request(3, 50 + k % 8, 3, 0, 1, 1, 0, 1));
+      if (desc_q.size() < 2) send(make_request(3, 50 + k % 8, 3, 0, 1, 1, 0, k % 2));
     end
     drain();
+    progress($sformatf("credits with output: %0d tag-quota rejects checked, %0d credits reused within 4 edges",
+                       credit_bound_checks, credit_reuse_seen));
+
+    // Credits without output, from non-first requests on a stream never opened (status 7)
+    begin
+      int rejects = credit_bound_checks;
+      for (int k = 0; k < 300; k++) begin
+        @(negedge clk);
+        if (desc_q.size() < 2) send(make_request(3, 70, 3, 0, 0, 0, 0, 1));
+      end
+      drain();
+      progress($sformatf("credits without output: %0d tag-quota rejects checked", credit_bound_checks - rejects));
+    end
     out_ready_pct = 90;
     progress($sformatf("credit bound: %0d tag-quota rejects checked, %0d credits reused within 4 edges",
                        credit_bound_checks, credit_reuse_seen));
@@ -1540,7 +1565,24 @@ module dpe_tb;
     send(make_request(5, 30, 5, 0, 1, 1, 0, 1), 0);
     send(make_request(4, 22, 4, 0, 0, 1, 0, 2, 13), 0);
     drain();
-    progress("foreign descriptors leave the stream intact, charged stream rejects return credits");
+    send(make_request(5, 22, 5, 1, 1, 1, 16, 1), 0);
+    drain();
+    progress("foreign descriptors leave the stream intact, a closed stream opens for another interface");
+
+    // Owner's first-of-stream refused at admission breaks its open stream
+    send(make_request(4, 26, 4, 0, 1, 0, 0, 1), 0);
+    send(make_request(4, 26, 5, 0, 1, 0, 0, 1), 2);
+    send(make_request(4, 26, 4, 0, 0, 0, 0, 1), 7);
+    send(make_request(4, 26, 4, 0, 1, 1, 0, 1), 0);
+    drain();
+
+    // Owner leaves run and comes back with nothing in flight, so its open stream is refused
+    send(make_request(5, 32, 5, 0, 1, 0, 0, 2), 0);
+    drain();
+    configure(5, 5, 255, 4000, 1);
+    send(make_request(5, 32, 5, 0, 0, 1, 0, 1), 7);
+    drain();
+    progress("refused first-of-stream and a run epoch change both break the owner's stream");
 
     // Leave run with requests held and pay_out_ready low
     out_ready_mode = 1;
@@ -1618,7 +1660,7 @@ module dpe_tb;
     reg_read(8'h01, value);
     if (!value[4]) fail($sformatf("STATUS reads %h with an interface in run", value));
 
-    // Key generations: 0 after reset, one step per load
+    // Key generations start at 0 and step once per load
     wr(8'h12, 9, 0);
     reg_read(8'h13, value);
     if (value[7:0] != 0) fail($sformatf("generation of slot 9 is %0d, never loaded since reset", value[7:0]));
@@ -1714,6 +1756,8 @@ module dpe_tb;
     wait_done(r);
     progress($sformatf("first-cycle access after reset: descriptor accepted at edge %0d, status %0d",
                        r.accept_edge, r.status));
+    progress($sformatf("after the release desc_ready rose at edge %0d, key_ready at %0d, ring_in_ready at ring edge %0d",
+                       desc_high_after, key_high_after, ring_high_after));
   endtask
 
   // Random traffic on a few interfaces, then stop the generator
@@ -1812,7 +1856,8 @@ module dpe_tb;
     logic [31:0] value;
     random_traffic(8, 1500 + $urandom_range(500));
     traffic_on = 0;
-    core_reset_pulse();
+    // Hold this reset well past the minimum so ring_in_ready is seen low on the ring side
+    core_reset_pulse(48);
     first_cycle_access(0, 1);
     wait_key_ready();
     wr(8'h12, 3, 0);
@@ -1823,6 +1868,8 @@ module dpe_tb;
     core_reset_sweep(8'h00, 8'h00, '0);
     core_reset_sweep(8'h01, 8'h12, 32'h15);
     quiet_traffic(4, 800);
+    progress($sformatf("ring_in_ready checked low on %0d ring edges of core reset", ring_reset_low_checks));
+    if (ring_reset_low_checks == 0) fail("ring_in_ready never checked during a core reset");
   endtask
 
   task automatic test_ring_reset();

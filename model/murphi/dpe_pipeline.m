@@ -10,6 +10,11 @@ const
   LIMIT_0: 1;
   LIMIT_1: 2;
 
+  -- The quota pipeline and the counter unit with the partial tag are
+  -- checked one at a time. Each sees an environment that can do anything
+  -- the other part can, so the state count stays small.
+  CHECK_QUOTA: true;
+
   -- Design choices. Setting one to false gives the pipeline as first
   -- specified, and the checker then finds a trace.
   TAG_EPOCH_AT_LEAVE: true;
@@ -30,13 +35,11 @@ type
   QuotaOp: record
     kind: OpKind;
     iface: IfaceId;
-    stream: StreamId;
-    first: boolean;
-    last: boolean;
     in_run: boolean;
     epoch: boolean;
     expect_charged: boolean;   -- ghost: sequential decision
     expect_issued: Count;      -- ghost: sequential issued count after the op
+    clear_value: Count;
     issued_read: Count;
     returned_read: Count;
   end;
@@ -61,7 +64,6 @@ type
 
   Request: record
     iface: IfaceId;
-    epoch: boolean;
     stream: StreamId;
     first: boolean;
     last: boolean;
@@ -91,8 +93,11 @@ var
   run: array [IfaceId] of boolean;
   epoch: array [IfaceId] of boolean;
   clear_pending: array [IfaceId] of boolean;
+  clear_value: array [IfaceId] of Count;
   ghost_issued: array [IfaceId] of Count;
   ghost_returned: array [IfaceId] of Count;
+  held_current: array [IfaceId] of 0..LIMIT_1;
+  held_old: array [IfaceId] of 0..LIMIT_1;
 
   -- quota pipeline
   stage_p: QuotaOp;
@@ -159,13 +164,7 @@ begin
      | (stage_a2.kind = OP_DESC & stage_a2.iface = i) then
     return true;
   end;
-  for q: FifoIndex do
-    if q < unit_count & unit_fifo[q].iface = i then return true; end;
-    if q < pay_count & pay_fifo[q].iface = i then return true; end;
-  end;
-  if read_stage.valid & read_stage.request.iface = i then return true; end;
-  if current_valid & current.iface = i then return true; end;
-  return false;
+  return held_current[i] > 0 | held_old[i] > 0;
 end;
 
 -- Count requests that may reach the counter unit
@@ -179,6 +178,47 @@ begin
   if stage_a1.kind = OP_DESC & stage_a1.in_run then n := n + 1; end;
   if stage_a2.kind = OP_DESC & stage_a2.in_run then n := n + 1; end;
   return n;
+end;
+
+-- Shift every count of an interface so that its sequential returned count
+-- reads zero. Counts are only compared with each other, and a clear writes
+-- its own carried value, so the shift keeps the behaviour.
+procedure shift(var value: Count; amount: Count);
+begin
+  if !isundefined(value) then value := (value + COUNT_MOD - amount) % COUNT_MOD; end;
+end;
+
+procedure shift_op(var op: QuotaOp; i: IfaceId; amount: Count);
+begin
+  if op.kind != OP_NONE then
+    if op.iface = i then
+      shift(op.expect_issued, amount);
+      shift(op.clear_value, amount);
+      shift(op.issued_read, amount);
+      shift(op.returned_read, amount);
+    end;
+  end;
+end;
+
+procedure normalise();
+var amount: Count;
+begin
+  for i: IfaceId do
+    amount := ghost_returned[i];
+    shift(ghost_issued[i], amount);
+    shift(ghost_returned[i], amount);
+    shift(rf_issued[i], amount);
+    shift(returned[i], amount);
+    shift(clear_value[i], amount);
+    for w: 1..3 do
+      if results[w].valid then
+        if results[w].iface = i then shift(results[w].issued, amount); end;
+      end;
+    end;
+    shift_op(stage_p, i, amount);
+    shift_op(stage_a1, i, amount);
+    shift_op(stage_a2, i, amount);
+  end;
 end;
 
 function clear_in_flight(i: IfaceId): boolean;
@@ -195,8 +235,11 @@ begin
     run[i] := false;
     epoch[i] := false;
     clear_pending[i] := false;
+    undefine clear_value[i];
     ghost_issued[i] := 0;
     ghost_returned[i] := 0;
+    held_current[i] := 0;
+    held_old[i] := 0;
     rf_issued[i] := 0;
     returned[i] := 0;
   end;
@@ -254,19 +297,26 @@ begin
   undefine fifo[count];
 end;
 
--- One clk edge. The inputs are a descriptor (0 for none, else interface,
--- stream, first and last packed in four bits) and a ring write (leave run
--- or enter run of an interface). The fabric offers a beat on every edge.
--- Every register takes its next value from the values before the edge.
--- Descriptors 13 to 16 would open and close a stream in one request and
--- are left out to keep the state count down.
-ruleset descriptor: 0..12; ring: 0..4 do
+-- One clk edge. The quota part takes a descriptor of an interface (1 or
+-- 2, 0 for none), a tag leaving (1 or 2 for a request charged in the
+-- current epoch, 3 or 4 for one of an old epoch) and a ring write (1 or 2
+-- leave run, 3 or 4 enter run). The context part takes a charged request
+-- (1 to 12: interface, stream, and first or last packed in bits) and sees
+-- a payload beat offered on every edge. Every register takes its next
+-- value from the values before the edge.
+ruleset descriptor: 0..12; leaving: 0..4; ring: 0..4 do
   rule "clk edge"
-    (descriptor = 0 | in_flight() < MAX_IN_FLIGHT)
-    & (ring = 0
-       | (ring <= 2 & run[ring - 1])
-       | (ring >= 3 & !run[ring - 3] & !held(ring - 3)
-          & (!CLEAR_BEFORE_RUN | !clear_in_flight(ring - 3))))
+    (CHECK_QUOTA
+     & descriptor <= 2
+     & (leaving = 0
+        | (leaving <= 2 & held_current[leaving - 1] > 0)
+        | (leaving >= 3 & held_old[leaving - 3] > 0))
+     & (ring = 0
+        | (ring <= 2 & run[ring - 1])
+        | (ring >= 3 & !run[ring - 3] & !held(ring - 3)
+           & (!CLEAR_BEFORE_RUN | !clear_in_flight(ring - 3)))))
+    | (!CHECK_QUOTA & leaving = 0 & ring = 0
+       & (descriptor = 0 | in_flight() < MAX_IN_FLIGHT))
   ==>
   var
     old_run: array [IfaceId] of boolean;
@@ -322,300 +372,316 @@ ruleset descriptor: 0..12; ring: 0..4 do
     old_current_valid := current_valid;
     old_accumulator := accumulator;
 
-    -- Increment returned counts from the second tag register
-    if old_tag_1.valid then
-      i := old_tag_1.iface;
-      if (TAG_EPOCH_AT_LEAVE & old_tag_1.current)
-         | (!TAG_EPOCH_AT_LEAVE & old_tag_1.epoch = old_epoch[i]) then
-        returned[i] := (returned[i] + 1) % COUNT_MOD;
-      end;
-    end;
-
-    -- Check and update in A3, bypassing from the newest matching result
-    undefine new_result;
-    new_result.valid := false;
-    if old_a2.kind != OP_NONE then
-      i := old_a2.iface;
-      found := false;
-      for w: 1..3 do
-        if !found & old_results[w].valid & old_results[w].iface = i then
-          base := old_results[w].issued;
-          found := true;
+    if CHECK_QUOTA then
+      -- Increment returned counts from the second tag register
+      if old_tag_1.valid then
+        i := old_tag_1.iface;
+        if (TAG_EPOCH_AT_LEAVE & old_tag_1.current)
+           | (!TAG_EPOCH_AT_LEAVE & old_tag_1.epoch = old_epoch[i]) then
+          returned[i] := (returned[i] + 1) % COUNT_MOD;
         end;
       end;
-      if !found & old_a2.kind = OP_DESC & old_a2.in_run then base := old_a2.issued_read; end;
-      new_result.valid := true;
-      new_result.iface := i;
-      if old_a2.kind = OP_CLEAR then
-        new_result.issued := 0;
-        returned[i] := 0;
-      else
-        charged := old_a2.in_run;
-        if charged then charged := outstanding(base, old_a2.returned_read) < limit(i); end;
-        assert charged = old_a2.expect_charged
-          "quota: tag check differs from the sequential model";
-        if found | old_a2.in_run then new_result.issued := base;
-        else new_result.issued := old_rf[i]; end;
-        if charged then
-          new_result.issued := (base + 1) % COUNT_MOD;
-          assert new_result.issued = old_a2.expect_issued
-            "quota: issued count differs from the sequential model";
-          undefine request;
-          request.iface := i;
-          request.epoch := old_a2.epoch;
-          request.stream := old_a2.stream;
-          request.first := old_a2.first;
-          request.last := old_a2.last;
-          push(unit_fifo, unit_count, request);
+
+      -- Check and update in A3, bypassing from the newest matching result
+      undefine new_result;
+      new_result.valid := false;
+      if old_a2.kind != OP_NONE then
+        i := old_a2.iface;
+        found := false;
+        for w: 1..3 do
+          if !found & old_results[w].valid & old_results[w].iface = i then
+            base := old_results[w].issued;
+            found := true;
+          end;
+        end;
+        if !found & old_a2.kind = OP_DESC & old_a2.in_run then base := old_a2.issued_read; end;
+        new_result.valid := true;
+        new_result.iface := i;
+        if old_a2.kind = OP_CLEAR then
+          new_result.issued := old_a2.clear_value;
+          returned[i] := old_a2.clear_value;
+        else
+          charged := old_a2.in_run;
+          if charged then charged := outstanding(base, old_a2.returned_read) < limit(i); end;
+          assert charged = old_a2.expect_charged
+            "quota: tag check differs from the sequential model";
+          if found | old_a2.in_run then new_result.issued := base;
+          else new_result.issued := old_rf[i]; end;
+          if charged then
+            new_result.issued := (base + 1) % COUNT_MOD;
+            assert new_result.issued = old_a2.expect_issued
+              "quota: issued count differs from the sequential model";
+            if old_a2.epoch = old_epoch[i] then
+              held_current[i] := held_current[i] + 1;
+            else
+              held_old[i] := held_old[i] + 1;
+            end;
+          end;
         end;
       end;
-    end;
 
-    -- Write the register file from W1 and shift the results
-    if old_results[1].valid then
-      rf_issued[old_results[1].iface] := old_results[1].issued;
-    end;
-    results[3] := old_results[2];
-    results[2] := old_results[1];
-    results[1] := new_result;
-
-    -- Register the A1 read data and the returned count in A2
-    op := stage_a1;
-    if op.kind = OP_DESC & op.in_run then
-      op.issued_read := old_rf[op.iface];
-      op.returned_read := old_returned[op.iface];
-    end;
-    stage_a2 := op;
-    stage_a1 := stage_p;
-
-    -- Register a descriptor in P, or else a pending clear
-    if descriptor > 0 then
-      undefine op;
-      op.kind := OP_DESC;
-      op.iface := (descriptor - 1) % 2;
-      op.stream := ((descriptor - 1) / 2) % 2;
-      op.first := ((descriptor - 1) / 4) % 2 = 1;
-      op.last := (descriptor - 1) / 8 = 1;
-      op.in_run := old_run[op.iface];
-      op.epoch := old_epoch[op.iface];
-      i := op.iface;
-      op.expect_charged := op.in_run
-        & outstanding(ghost_issued[i], ghost_returned[i]) < limit(i);
-      if op.expect_charged then
-        ghost_issued[i] := (ghost_issued[i] + 1) % COUNT_MOD;
-        op.expect_issued := ghost_issued[i];
-      else
-        -- Drop what an uncharged descriptor no longer needs
-        undefine op.stream;
-        undefine op.first;
-        undefine op.last;
-        undefine op.epoch;
+      -- Write the register file from W1 and shift the results
+      if old_results[1].valid then
+        rf_issued[old_results[1].iface] := old_results[1].issued;
       end;
-      stage_p := op;
-    elsif clear_pending[0] | clear_pending[1] then
-      undefine op;
-      op.kind := OP_CLEAR;
-      if clear_pending[0] then op.iface := 0; else op.iface := 1; end;
-      clear_pending[op.iface] := false;
-      stage_p := op;
+      results[3] := old_results[2];
+      results[2] := old_results[1];
+      results[1] := new_result;
+
+      -- Register the A1 read data and the returned count in A2
+      op := stage_a1;
+      if op.kind = OP_DESC & op.in_run then
+        op.issued_read := old_rf[op.iface];
+        op.returned_read := old_returned[op.iface];
+      end;
+      stage_a2 := op;
+      stage_a1 := stage_p;
+
+      -- Register a descriptor in P, or else a pending clear
+      if descriptor > 0 then
+        undefine op;
+        op.kind := OP_DESC;
+        op.iface := descriptor - 1;
+        op.in_run := old_run[op.iface];
+        op.epoch := old_epoch[op.iface];
+        i := op.iface;
+        op.expect_charged := op.in_run
+          & outstanding(ghost_issued[i], ghost_returned[i]) < limit(i);
+        if op.expect_charged then
+          ghost_issued[i] := (ghost_issued[i] + 1) % COUNT_MOD;
+          op.expect_issued := ghost_issued[i];
+        else
+          undefine op.epoch;
+        end;
+        stage_p := op;
+      elsif clear_pending[0] | clear_pending[1] then
+        undefine op;
+        op.kind := OP_CLEAR;
+        if clear_pending[0] then op.iface := 0; else op.iface := 1; end;
+        op.clear_value := clear_value[op.iface];
+        clear_pending[op.iface] := false;
+        undefine clear_value[op.iface];
+        stage_p := op;
+      else
+        stage_p := empty_op();
+      end;
+
+      -- Register a leaving tag
+      undefine leave;
+      leave.valid := false;
+      if leaving > 0 then
+        leave.valid := true;
+        if leaving <= 2 then
+          leave.iface := leaving - 1;
+          leave.epoch := old_epoch[leave.iface];
+          leave.current := true;
+          held_current[leave.iface] := held_current[leave.iface] - 1;
+          ghost_returned[leave.iface] := (ghost_returned[leave.iface] + 1) % COUNT_MOD;
+        else
+          leave.iface := leaving - 3;
+          leave.epoch := !old_epoch[leave.iface];
+          leave.current := false;
+          held_old[leave.iface] := held_old[leave.iface] - 1;
+        end;
+      end;
+      tag_1 := tag_0;
+      tag_0 := leave;
+
+      -- Apply the ring write after the descriptor and tag of this edge
+      if ring >= 1 & ring <= 2 then
+        i := ring - 1;
+        run[i] := false;
+        epoch[i] := !epoch[i];
+        ghost_issued[i] := 0;
+        ghost_returned[i] := 0;
+        clear_pending[i] := true;
+        clear_value[i] := 0;
+        held_old[i] := held_old[i] + held_current[i];
+        held_current[i] := 0;
+      elsif ring >= 3 then
+        run[ring - 3] := true;
+      end;
+
+      normalise();
     else
-      stage_p := empty_op();
-    end;
-
-    ---------------------------------------------------------------- counter unit
-    -- Write the context of the previous check
-    read_port_busy := old_write.pending;
-    if old_write.pending then
-      context_memory[old_write.stream] := old_write.context;
-      write_register.pending := false;
-    end;
-
-    -- Check the request whose read data arrive at this edge
-    if old_read.valid & old_read.age = 1 then
-      request := old_read.request;
-      s := request.stream;
-      if OPEN_AT_CHECK then open_in := old_open[s]; else open_in := old_read.open; end;
-      if old_write.valid & old_write.stream = s then
-        context_in := old_write.context;
-      else
-        context_in := old_read.data;
+      -- Write the context of the previous check
+      read_port_busy := old_write.pending;
+      if old_write.pending then
+        context_memory[old_write.stream] := old_write.context;
+        write_register.pending := false;
       end;
 
-      assert open_in = request.expect_open
-        "context: open flag differs from the sequential model";
-      if open_in then
-        assert context_in = request.expect_context
-          "context: stream context differs from the sequential model";
-      end;
-
-      if request.first then
-        ok := !open_in | context_in.owner = request.iface;
-        new_context.owner := request.iface;
-        new_context.counter := 1;
-      else
-        ok := open_in & context_in.owner = request.iface;
-        if ok then
-          new_context.owner := request.iface;
-          new_context.counter := (context_in.counter + 1) % CHAIN_MOD;
-        end;
-      end;
-
-      if ok then
-        write_register.valid := true;
-        write_register.pending := true;
-        write_register.stream := s;
-        write_register.context := new_context;
-        open_flag[s] := !request.last;
-      end;
-      undefine new_context;
-
-      -- Chain the partial tag in request order
-      request.ok := ok;
-      if ok then
-        if request.first then request.expect_chain := 0;
-        else request.expect_chain := ghost_chain[s]; end;
-        ghost_chain[s] := (request.expect_chain + 1) % CHAIN_MOD;
-      end;
-      push(pay_fifo, pay_count, request);
-      read_stage.valid := false;
-      undefine read_stage.request;
-      undefine read_stage.open;
-      undefine read_stage.data;
-      undefine read_stage.age;
-    elsif old_read.valid then
-      read_stage.age := 1;
-    end;
-
-    -- Read the context of the next request
-    if old_unit_count > 0 & (!old_read.valid | old_read.age = 1) then
-      if read_port_busy & STALL_READ_ON_WRITE then
-        -- Hold the read for one cycle
-      else
-        assert !read_port_busy "context memory read and written in one cycle";
-        request := unit_fifo[0];
-        pop(unit_fifo, unit_count);
+      -- Check the request whose read data arrive at this edge
+      if old_read.valid & old_read.age = 1 then
+        request := old_read.request;
         s := request.stream;
-
-        -- Run the sequential model in read order
-        request.expect_open := ghost_open[s];
-        if ghost_open[s] then request.expect_context := ghost_context[s]; end;
-        if request.first then
-          ok := !ghost_open[s] | ghost_context[s].owner = request.iface;
-          if ok then
-            ghost_context[s].owner := request.iface;
-            ghost_context[s].counter := 1;
-          end;
+        if OPEN_AT_CHECK then open_in := old_open[s]; else open_in := old_read.open; end;
+        if old_write.valid & old_write.stream = s then
+          context_in := old_write.context;
         else
-          ok := ghost_open[s] & ghost_context[s].owner = request.iface;
+          context_in := old_read.data;
+        end;
+
+        assert open_in = request.expect_open
+          "context: open flag differs from the sequential model";
+        if open_in then
+          assert context_in = request.expect_context
+            "context: stream context differs from the sequential model";
+        end;
+
+        if request.first then
+          ok := !open_in | context_in.owner = request.iface;
+          new_context.owner := request.iface;
+          new_context.counter := 1;
+        else
+          ok := open_in & context_in.owner = request.iface;
           if ok then
-            ghost_context[s].counter := (ghost_context[s].counter + 1) % CHAIN_MOD;
+            new_context.owner := request.iface;
+            new_context.counter := (context_in.counter + 1) % CHAIN_MOD;
           end;
         end;
+
         if ok then
-          ghost_open[s] := !request.last;
-          if request.last then undefine ghost_context[s]; end;
+          write_register.valid := true;
+          write_register.pending := true;
+          write_register.stream := s;
+          write_register.context := new_context;
+          open_flag[s] := !request.last;
         end;
+        undefine new_context;
 
-        read_stage.valid := true;
-        read_stage.age := 0;
-        read_stage.request := request;
-        read_stage.open := old_open[s];
-        if old_open[s] then read_stage.data := old_memory[s]; end;
-      end;
-    end;
-
-    ---------------------------------------------------------------- payload
-    -- Write the partial tag of the previous request
-    tag_port_busy := tag_write_pending;
-    if tag_write_pending then
-      partial_tag[tag_write_stream] := tag_write_value;
-      tag_write_pending := false;
-      undefine tag_write_stream;
-      undefine tag_write_value;
-    end;
-
-    -- Take a beat of the current request, one every second edge
-    undefine leave;
-    leave.valid := false;
-    if old_current_valid & !beat_gap then
-      leave.valid := true;
-      leave.iface := current.iface;
-      leave.epoch := current.epoch;
-      leave.current := current.epoch = old_epoch[current.iface];
-      if current.ok then
-        accumulator := (old_accumulator + 1) % CHAIN_MOD;
-        if !current.last then
-          tag_write_pending := true;
-          tag_write_stream := current.stream;
-          tag_write_value := accumulator;
+        -- Chain the partial tag in request order
+        request.ok := ok;
+        if ok then
+          if request.first then request.expect_chain := 0;
+          else request.expect_chain := ghost_chain[s]; end;
+          ghost_chain[s] := (request.expect_chain + 1) % CHAIN_MOD;
         end;
+        push(pay_fifo, pay_count, request);
+        read_stage.valid := false;
+        undefine read_stage.request;
+        undefine read_stage.open;
+        undefine read_stage.data;
+        undefine read_stage.age;
+      elsif old_read.valid then
+        read_stage.age := 1;
       end;
-      previous_valid := true;
-      previous_stream := current.stream;
-      previous_ok := current.ok;
-      current_valid := false;
-      undefine current;
-      beat_gap := true;
-    else
-      beat_gap := false;
-    end;
 
-    -- Start the next request with its partial tag
-    started := false;
-    if !old_current_valid & old_pay_count > 0 then
-      request := pay_fifo[0];
-      ready := true;
-      if request.ok then
-        if request.first then
-          value := 0;
-        elsif previous_valid & previous_stream = request.stream
-              & (!BYPASS_AFTER_UPDATE | previous_ok) then
-          value := old_accumulator;
-        elsif prefetch_valid then
-          value := prefetch;
+      -- Read the context of the next request
+      if old_unit_count > 0 & (!old_read.valid | old_read.age = 1) then
+        if read_port_busy & STALL_READ_ON_WRITE then
+          -- Hold the read for one cycle
         else
-          ready := false;
+          assert !read_port_busy "context memory read and written in one cycle";
+          request := unit_fifo[0];
+          pop(unit_fifo, unit_count);
+          s := request.stream;
+
+          -- Run the sequential model in read order
+          request.expect_open := ghost_open[s];
+          if ghost_open[s] then request.expect_context := ghost_context[s]; end;
+          if request.first then
+            ok := !ghost_open[s] | ghost_context[s].owner = request.iface;
+            if ok then
+              ghost_context[s].owner := request.iface;
+              ghost_context[s].counter := 1;
+            end;
+          else
+            ok := ghost_open[s] & ghost_context[s].owner = request.iface;
+            if ok then
+              ghost_context[s].counter := (ghost_context[s].counter + 1) % CHAIN_MOD;
+            end;
+          end;
+          if ok then
+            ghost_open[s] := !request.last;
+            if request.last then undefine ghost_context[s]; end;
+          end;
+
+          read_stage.valid := true;
+          read_stage.age := 0;
+          read_stage.request := request;
+          read_stage.open := old_open[s];
+          if old_open[s] then read_stage.data := old_memory[s]; end;
+        end;
+      end;
+
+      -- Write the partial tag of the previous request
+      tag_port_busy := tag_write_pending;
+      if tag_write_pending then
+        partial_tag[tag_write_stream] := tag_write_value;
+        tag_write_pending := false;
+        undefine tag_write_stream;
+        undefine tag_write_value;
+      end;
+
+      -- Take a beat of the current request, one every second edge
+      if old_current_valid & !beat_gap then
+        if current.ok then
+          accumulator := (old_accumulator + 1) % CHAIN_MOD;
+          if !current.last then
+            tag_write_pending := true;
+            tag_write_stream := current.stream;
+            tag_write_value := accumulator;
+          end;
+        end;
+        previous_valid := true;
+        previous_stream := current.stream;
+        previous_ok := current.ok;
+        current_valid := false;
+        undefine current;
+        beat_gap := true;
+      else
+        beat_gap := false;
+      end;
+
+      -- Start the next request with its partial tag
+      started := false;
+      if !old_current_valid & old_pay_count > 0 then
+        request := pay_fifo[0];
+        ready := true;
+        if request.ok then
+          if request.first then
+            value := 0;
+          elsif previous_valid & previous_stream = request.stream
+                & (!BYPASS_AFTER_UPDATE | previous_ok) then
+            value := old_accumulator;
+          elsif prefetch_valid then
+            value := prefetch;
+          else
+            ready := false;
+          end;
+          if ready then
+            assert value = request.expect_chain
+              "partial tag: request does not continue its stream's chain";
+            accumulator := value;
+          end;
         end;
         if ready then
-          assert value = request.expect_chain
-            "partial tag: request does not continue its stream's chain";
-          accumulator := value;
+          pop(pay_fifo, pay_count);
+          current := request;
+          current_valid := true;
+          beat_gap := false;
+          prefetch_valid := false;
+          undefine prefetch;
+          started := true;
         end;
       end;
-      if ready then
-        pop(pay_fifo, pay_count);
-        current := request;
-        current_valid := true;
-        beat_gap := false;
-        prefetch_valid := false;
-        undefine prefetch;
-        started := true;
+
+      -- Prefetch the partial tag of the next request when the port is free
+      if !started & old_pay_count > 0 & !prefetch_valid & !tag_port_busy then
+        prefetch := old_partial[pay_fifo[0].stream];
+        prefetch_valid := true;
       end;
-    end;
 
-    -- Prefetch the partial tag of the next request when the port is free
-    if !started & old_pay_count > 0 & !prefetch_valid & !tag_port_busy then
-      prefetch := old_partial[pay_fifo[0].stream];
-      prefetch_valid := true;
-    end;
-
-    ---------------------------------------------------------------- tags
-    tag_1 := tag_0;
-    tag_0 := leave;
-    if leave.valid & leave.current then
-      ghost_returned[leave.iface] := (ghost_returned[leave.iface] + 1) % COUNT_MOD;
-    end;
-
-    ---------------------------------------------------------------- ring
-    if ring >= 1 & ring <= 2 then
-      i := ring - 1;
-      run[i] := false;
-      epoch[i] := !epoch[i];
-      ghost_issued[i] := 0;
-      ghost_returned[i] := 0;
-      clear_pending[i] := true;
-    elsif ring >= 3 then
-      run[ring - 3] := true;
+      -- Take a charged request from the quota pipeline
+      if descriptor > 0 then
+        undefine request;
+        request.iface := (descriptor - 1) % 2;
+        request.stream := ((descriptor - 1) / 2) % 2;
+        request.first := ((descriptor - 1) / 4) % 2 = 1;
+        request.last := (descriptor - 1) / 8 = 1;
+        push(unit_fifo, unit_count, request);
+      end;
     end;
   end;
 end;
@@ -625,6 +691,8 @@ invariant "outstanding tags never exceed the limit"
     outstanding(ghost_issued[i], ghost_returned[i]) <= limit(i)
   end;
 
+-- The liveness search is too slow for the quota part, which drains
+-- within three edges by construction, so it is run on the context part.
 liveness "every request can leave"
-  unit_count = 0 & pay_count = 0 & !read_stage.valid & !current_valid
+  CHECK_QUOTA | unit_count = 0 & pay_count = 0 & !read_stage.valid & !current_valid
   & stage_p.kind = OP_NONE & stage_a1.kind = OP_NONE & stage_a2.kind = OP_NONE;

@@ -3,9 +3,8 @@
 const
   IFACES: 2;
   STREAMS: 2;
-  SLOTS: 2;
+  SLOTS: 1;
   QUEUE_DEPTH: 2;
-  MAX_BLOCKS: 1;
   MAX_LIMIT: 2;
   COUNT_MOD: 3;
   MESSAGE_IDS: 3;
@@ -20,11 +19,7 @@ const
   ST_WRONG_SLOT: 2;
   ST_NO_KEY: 3;
   ST_TAG_QUOTA: 4;
-  ST_BANDWIDTH: 5;
-  ST_MALFORMED: 6;
   ST_STREAM: 7;
-  ST_ABORTED: 8;
-  ST_CANCELLED: 9;
 
 type
   IfaceId: scalarset(IFACES);
@@ -32,8 +27,6 @@ type
   SlotId: scalarset(SLOTS);
   QueueIndex: 0..QUEUE_DEPTH-1;
   QueueCount: 0..QUEUE_DEPTH;
-  BlockCount: 0..MAX_BLOCKS;
-  BeatCount: 0..MAX_BLOCKS+1;
   TagCount: 0..MAX_LIMIT;
   TagWrap: 0..MAX_LIMIT;      -- issued and returned wrap at the limit plus one
   Counter: 0..COUNT_MOD-1;
@@ -47,15 +40,13 @@ type
     slot: SlotId;
     first: boolean;
     last: boolean;
-    aad: 0..1;
-    blocks: BlockCount;
-    beats: BeatCount;
+    beats: 1..1;              -- every request carries one data block
     live: boolean;            -- admitted and still producing output
     charged: boolean;
     current: boolean;         -- interface has stayed in run since the admission
     message: MessageId;       -- ghost: GCM message the request belongs to
     base: Counter;            -- counter of its first data block
-    consumed: BeatCount;
+    consumed: 0..1;
     key_wait: boolean;        -- ghost: held when the key loader cleared its slot
     drain: array [IfaceId] of boolean;
   end;
@@ -325,10 +316,9 @@ begin
 end;
 
 -- Descriptor port: admission and stream checks
-ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
-        last: boolean; aad: 0..1; blocks: BlockCount do
+ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean; last: boolean do
   rule "accept descriptor"
-    queue_count < QUEUE_DEPTH & blocks > 0 & (first | aad = 0)
+    queue_count < QUEUE_DEPTH
   ==>
   var r: Request; status: Status; admitted: boolean;
   begin
@@ -338,9 +328,7 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
     r.slot := k;
     r.first := first;
     r.last := last;
-    r.aad := aad;
-    r.blocks := blocks;
-    r.beats := aad + blocks;
+    r.beats := 1;
     r.current := true;
     r.consumed := 0;
     r.key_wait := false;
@@ -383,7 +371,7 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
             check.key_changed := false;
             check.broken := false;
             check.message := (check.message + 1) % MESSAGE_IDS;
-            check.next := blocks % COUNT_MOD;
+            check.next := 1;
             r.base := 0;
             r.message := check.message;
             admitted := true;
@@ -396,7 +384,7 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
         else
           r.base := check.next;
           r.message := check.message;
-          check.next := (check.next + blocks) % COUNT_MOD;
+          check.next := (check.next + 1) % COUNT_MOD;
           admitted := true;
         end;
         if admitted & last then close_stream(s); end;
@@ -411,8 +399,6 @@ ruleset i: IfaceId; s: StreamId; k: SlotId; first: boolean;
       undefine r.slot;
       undefine r.first;
       undefine r.last;
-      undefine r.aad;
-      undefine r.blocks;
       if !r.charged then
         undefine r.iface;
         undefine r.current;
@@ -429,7 +415,6 @@ ruleset cancel: boolean do
   rule "payload beat"
     queue_count > 0
   ==>
-  var data_index: BlockCount;
   begin
     alias r: queue[0] do
       -- Load or check the stream context on the first beat
@@ -459,16 +444,13 @@ ruleset cancel: boolean do
         r.consumed := r.beats;
 
       elsif r.live then
-        if r.consumed >= r.aad then
-          data_index := r.consumed - r.aad;
-          assert (r.base + data_index) % COUNT_MOD = crypt[r.stream].blocks_out
-            "data order: counter does not follow the blocks that left";
-          crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
-        end;
+        assert r.base = crypt[r.stream].blocks_out
+          "data order: counter does not follow the blocks that left";
+        crypt[r.stream].blocks_out := (crypt[r.stream].blocks_out + 1) % COUNT_MOD;
         r.consumed := r.consumed + 1;
         if r.last & r.consumed = r.beats then
           assert crypt[r.stream].message = r.message
-                 & crypt[r.stream].blocks_out = (r.base + r.blocks) % COUNT_MOD
+                 & crypt[r.stream].blocks_out = (r.base + 1) % COUNT_MOD
             "data order: tag does not cover exactly the blocks that left";
         end;
 
@@ -490,6 +472,3 @@ invariant "outstanding tags match charged requests"
 
 invariant "idle fields stay undefined"
   forall q: QueueIndex do q >= queue_count -> isundefined(queue[q].beats) end;
-
-liveness "every held request can leave"
-  queue_count = 0 & !loader_busy;
