@@ -263,7 +263,6 @@ module dpe #(
   logic [5:0]              slot_index;
   logic                    credit_valid;
   logic [5:0]              credit_iface;
-  logic [7:0]              credit_epoch;
   logic [15:0]             retire_seq;
   logic                    request_pop;
   logic                    request_empty;
@@ -316,7 +315,6 @@ module dpe #(
     .slot_generation_flat (slot_generation_flat),
     .credit_valid         (credit_valid),
     .credit_iface         (credit_iface),
-    .credit_epoch         (credit_epoch),
     .retire_seq           (retire_seq),
     .idle                 (idle),
     .request_pop          (request_pop),
@@ -614,7 +612,6 @@ module dpe #(
   logic         retire_valid;
   logic [31:0]  retire_record;
   logic         retire_credit;
-  logic [7:0]   retire_epoch;
   logic         staging_busy;
 
   dpe_staging #(
@@ -655,7 +652,6 @@ module dpe #(
     .retire_valid  (retire_valid),
     .retire_record (retire_record),
     .retire_credit (retire_credit),
-    .retire_epoch  (retire_epoch),
     .busy          (staging_busy)
   );
 
@@ -704,13 +700,11 @@ module dpe #(
     .retire_valid  (retire_valid),
     .retire_record (retire_record),
     .retire_credit (retire_credit),
-    .retire_epoch  (retire_epoch),
     .cpl_valid     (cpl_valid_held),
     .cpl_ready     (cpl_ready),
     .cpl_data      (cpl_data),
     .credit_valid  (credit_valid),
     .credit_iface  (credit_iface),
-    .credit_epoch  (credit_epoch),
     .retire_seq    (retire_seq)
   );
 

@@ -43,7 +43,6 @@ module dpe_admission #(
 
   input  logic                    credit_valid,
   input  logic [5:0]              credit_iface,
-  input  logic [7:0]              credit_epoch,
   input  logic [15:0]             retire_seq,
   output logic                    idle,
 
@@ -604,7 +603,9 @@ module dpe_admission #(
   logic [7:0] returned_next;
 
   assign clear_now = c_stage.valid && (c_stage.kind == KIND_CLEAR);
-  assign credit_current = credit_valid && (credit_epoch == if_epoch[credit_iface]);
+  // The epoch was compared when the tag left, so a tag that left just before its interface left run still counts
+  assign credit_current = credit_valid;
+
   assign returned_next = returned[credit_iface] + 1'b1;
 
   for (genvar i = 0; i < 64; i++) begin : g_returned

@@ -11,7 +11,6 @@ module dpe_completion #(
   input  logic        retire_valid,
   input  logic [31:0] retire_record,
   input  logic        retire_credit,
-  input  logic [7:0]  retire_epoch,
 
   output logic        cpl_valid,
   input  logic        cpl_ready,
@@ -19,7 +18,6 @@ module dpe_completion #(
 
   output logic        credit_valid,
   output logic [5:0]  credit_iface,
-  output logic [7:0]  credit_epoch,
   output logic [15:0] retire_seq
 );
 
@@ -28,7 +26,6 @@ module dpe_completion #(
   // Credit path: one register at the staging end, one on the way to admission
   logic       near_valid;
   logic [5:0] near_iface;
-  logic [7:0] near_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,9 +39,7 @@ module dpe_completion #(
 
   always_ff @(posedge clk) begin
     near_iface <= retire_record[5:0];
-    near_epoch <= retire_epoch;
     credit_iface <= near_iface;
-    credit_epoch <= near_epoch;
   end
 
   // Retired requests in order

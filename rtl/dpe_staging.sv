@@ -46,7 +46,6 @@ module dpe_staging #(
   output logic                  retire_valid,
   output logic [31:0]           retire_record,
   output logic                  retire_credit,
-  output logic [7:0]            retire_epoch,
 
   output logic                  busy
 );
@@ -821,7 +820,6 @@ module dpe_staging #(
   assign retire_valid = retire_pop;
   assign retire_record = {retire_head.record[31:19], retire_credit, retire_head.record[17:0]};
   assign retire_credit = retire_head.credit && retire_current;
-  assign retire_epoch = retire_head.epoch;
 
   assign busy = (active_state != ACTIVE_IDLE) || (setup_state != SETUP_EMPTY) || in_valid || out_valid
              || !retire_empty || (discard != '0);
