@@ -78,3 +78,9 @@ flow-checks-fail: flow-report
 	sh scripts/flow_check_selftest.sh $(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci-flow: flow-checks flow-checks-fail
+
+# Placement repair and detailed placement, for timing at the placement stage
+flow-resize: flow-place
+	$(FLOW_STAGE) --name resize --output $(FLOW_RESULTS)/3_place.odb \
+		--after $(FLOW_RESULTS)/3_3_place_gp.odb.inputs \
+		-- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -420,7 +420,7 @@ module dpe #(
   logic         ks_ready;
   logic [127:0] ks_block;
   logic [5:0]   ks_slot;
-  logic         ks_consumed;
+  logic [1:0]   ks_consumed;
   logic         stage_pop;
   logic         stage_empty;
   logic [STAGE_BITS-1:0] stage_head;

@@ -158,7 +158,9 @@ module dpe_admission #(
     .push      (iv_accept),
     .push_data (desc_data),
     .pop       (iv_pop),
+    .pop_second (1'b0),
     .head      (iv_head),
+    .second     (),
     .empty     (iv_empty),
     .full      (iv_push_full),
     .count     (iv_count)
@@ -562,7 +564,9 @@ module dpe_admission #(
     .push      (queue_push),
     .push_data (queue_push_data),
     .pop       (request_pop),
+    .pop_second (1'b0),
     .head      (request_head),
+    .second     (),
     .empty     (request_empty),
     .full      (queue_full),
     .count     (queue_count)

@@ -87,7 +87,9 @@ module dpe_completion #(
     .push      (fifo_push),
     .push_data (retire_record),
     .pop       (fifo_pop),
+    .pop_second (1'b0),
     .head      (fifo_head),
+    .second     (),
     .empty     (fifo_empty),
     .full      (fifo_full_unused),
     .count     (fifo_count_unused)

@@ -36,7 +36,7 @@ module dpe_counter #(
   input  logic                    ks_ready,
   output logic [127:0]            ks_block,
   output logic [5:0]              ks_slot,
-  input  logic                    ks_consumed,
+  input  logic [1:0]              ks_consumed,
   input  logic                    pause_issue,
 
   input  logic                    stage_pop,
@@ -326,7 +326,9 @@ module dpe_counter #(
     .push      (check_valid),
     .push_data (stage_push_data),
     .pop       (stage_pop),
+    .pop_second (1'b0),
     .head      (stage_head),
+    .second     (),
     .empty     (stage_empty),
     .full      (stage_full_unused),
     .count     (stage_fill)
@@ -370,7 +372,9 @@ module dpe_counter #(
     .push      (check_valid && issue_task),
     .push_data (task_push_data),
     .pop       (task_done),
+    .pop_second (1'b0),
     .head      (task_word),
+    .second     (),
     .empty     (task_empty),
     .full      (task_full_unused),
     .count     (task_fill)
@@ -403,11 +407,7 @@ module dpe_counter #(
       end else if (issue) begin
         issued_blocks <= issued_blocks + 1'b1;
       end
-      if (issue && !ks_consumed) begin
-        outstanding <= outstanding + 1'b1;
-      end else if (!issue && ks_consumed) begin
-        outstanding <= outstanding - 1'b1;
-      end
+      outstanding <= outstanding + 6'(issue) - 6'(ks_consumed);
     end
   end
 

@@ -10,7 +10,9 @@ module dpe_fifo #(
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
+  input  logic                  pop_second,
   output logic [WIDTH-1:0]      head,
+  output logic [WIDTH-1:0]      second,
   output logic                  empty,
   output logic                  full,
   output logic [COUNT_BITS-1:0] count
@@ -41,7 +43,16 @@ module dpe_fifo #(
     assign slot_words[i] = word;
   end
 
+  // Pop one entry, or two with pop_second
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS-1:0] after_second;
+  logic [1:0]              pops;
+
+  assign second_pointer = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign after_second = (second_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : second_pointer + 1'b1;
+  assign pops = pop ? (pop_second ? 2'd2 : 2'd1) : 2'd0;
   assign head = slot_words[read_pointer];
+  assign second = slot_words[second_pointer];
   assign empty = (count == '0);
   assign full = (count == COUNT_BITS'(DEPTH));
 
@@ -55,14 +66,12 @@ module dpe_fifo #(
       if (push) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      if (pops == 2'd2) begin
+        read_pointer <= after_second;
+      end else if (pops == 2'd1) begin
+        read_pointer <= second_pointer;
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pops);
     end
   end
 

@@ -16,7 +16,9 @@ module dpe_ghash #(
   input  logic [127:0] in_block,
 
   output logic         idle,
-  output logic [127:0] acc
+  output logic [127:0] acc,
+  output logic         finishing,
+  output logic [127:0] last_product
 );
 
   localparam int STEPS = 128 / DIGIT_BITS;
@@ -188,5 +190,9 @@ module dpe_ghash #(
   end
 
   assign acc = reflect(accumulator);
+
+  // Product of the block in its last step, for a user that starts the next load in that cycle
+  assign finishing = busy && last_step;
+  assign last_product = reflect(step_result);
 
 endmodule

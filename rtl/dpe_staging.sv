@@ -17,7 +17,7 @@ module dpe_staging #(
 
   input  logic                  ks_out_valid,
   input  logic [127:0]          ks_out_block,
-  output logic                  ks_consumed,
+  output logic [1:0]            ks_consumed,
 
   input  logic [511:0]          if_epoch_flat,
 
@@ -67,9 +67,19 @@ module dpe_staging #(
     logic [5:0]  iface;
   } record_t;
 
+  typedef struct packed {
+    logic        has_output;
+    logic        credit;
+    logic [7:0]  epoch;
+    logic [31:0] record;
+  } retire_t;
+
+  retire_t retire_push_data;
+
   localparam logic [1:0] KIND_AAD = 2'd0;
   localparam logic [1:0] KIND_DATA = 2'd1;
   localparam logic [1:0] KIND_TAG = 2'd2;
+  logic         finish_done;
 
   logic [7:0] if_epoch [64];
 
@@ -91,6 +101,10 @@ module dpe_staging #(
   logic         ks_empty;
   logic         ks_full_unused;
   logic [127:0] ks_head;
+  logic [127:0] ks_second;
+  logic         ks_pop_second;
+  logic         j0_pop;
+  logic         ks_enough;
   logic [$clog2(KEYSTREAM_DEPTH+1)-1:0] ks_count;
 
   dpe_fifo #(
@@ -103,13 +117,15 @@ module dpe_staging #(
     .push      (ks_out_valid),
     .push_data (ks_out_block),
     .pop       (ks_pop),
+    .pop_second (ks_pop_second),
     .head      (ks_head),
+    .second     (ks_second),
     .empty     (ks_empty),
     .full      (ks_full_unused),
     .count     (ks_count)
   );
 
-  assign ks_consumed = ks_pop;
+  assign ks_consumed = 2'(ks_pop) + 2'((ks_pop && ks_pop_second));
 
   // Stream open flags as seen by the tag path
   logic [255:0] tag_open;
@@ -179,6 +195,14 @@ module dpe_staging #(
 
   assign setup_aad_beats = 9'(setup_record.aad_bytes[11:4]) + 9'(setup_record.aad_bytes[3:0] != 4'd0);
 
+  // Status of the request being started
+  logic [3:0]   setup_status;
+  logic         setup_pass;
+  logic         setup_stale;
+  logic         old_pushes;
+
+  assign setup_status = setup_accepted ? (setup_pass ? (setup_stale ? 4'd8 : 4'd0) : 4'd7) : setup_record.status;
+
   // Read both memories in one cycle; the tag write of the active request goes first
   assign hk_read = (setup_state == SETUP_READ) && !tag_write && setup_accepted;
   assign hk_addr = setup_record.slot;
@@ -221,6 +245,10 @@ module dpe_staging #(
   logic [127:0] ghash_in_block;
   logic         ghash_idle;
   logic [127:0] ghash_acc;
+  logic         ghash_finishing;
+  logic [127:0] ghash_result;
+  logic         ghash_done;
+  logic [127:0] ghash_final;
 
   dpe_ghash #(
     .DIGIT_BITS (DIGIT_BITS)
@@ -234,8 +262,10 @@ module dpe_staging #(
     .in_valid (ghash_in_valid),
     .in_ready (ghash_in_ready),
     .in_block (ghash_in_block),
-    .idle     (ghash_idle),
-    .acc      (ghash_acc)
+    .idle      (ghash_idle),
+    .acc       (ghash_acc),
+    .finishing    (ghash_finishing),
+    .last_product (ghash_result)
   );
 
   // Input beat register
@@ -378,11 +408,11 @@ module dpe_staging #(
   logic         zero_output;
   logic         beat_is_last_out;
   logic         retire_push;
-  logic         retire_has_output;
   logic         out_room;
   logic         tag_ready;
   logic [127:0] tag_value;
   logic         beats_done;
+  logic         payload_done;
   logic         length_now;
   logic         tag_send;
   logic         tag_mismatch;
@@ -394,26 +424,59 @@ module dpe_staging #(
   logic         epoch_valid;
   logic         retired;
 
-  assign keystream_xor = in_data ^ ks_head;
+  // The final hash of the active request, one cycle before the multiplier goes idle
+  assign ghash_done = ghash_idle || ghash_finishing;
+  assign ghash_final = ghash_idle ? ghash_acc : ghash_result;
+
+  // A beat taken ahead is processed in the cycle its request starts
+  record_t      current;
+  logic         current_accepted;
+  logic         current_dropping;
+  logic         current_aborted;
+  logic         current_out_started;
+  logic         current_retired;
+  logic [3:0]   current_status;
+  logic         start_beat;
+  logic         pair_room;
+  logic         defer;
+  logic [10:0]  leftover;
+  logic         discard_clear;
+
+  assign pair_room = (out_count == 2'd0) || ((out_count == 2'd1) && out_accept);
+  assign start_beat = activate && in_valid && in_next && (!old_pushes || (tag_send && pair_room));
+  assign defer = start_beat && tag_send;
+  assign current = start_beat ? setup_record : active;
+  assign current_accepted = start_beat ? setup_pass : active_accepted;
+  assign current_dropping = start_beat ? (!setup_pass || setup_stale) : dropping;
+  assign current_aborted = start_beat ? (setup_pass && setup_stale) : aborted;
+  assign current_out_started = start_beat ? 1'b0 : out_started;
+  assign current_retired = start_beat ? 1'b0 : retired;
+  assign current_status = start_beat ? setup_status : active_status;
+  assign leftover = ks_left - 11'((tag_send && !aborted));
+  assign discard_clear = (discard == '0) && !(finish_done && (leftover != '0));
+
+  // The J0 block of the finishing request and the next request's first block can leave in one cycle
+  assign j0_pop = tag_send && !aborted;
+  assign ks_enough = j0_pop ? (ks_count >= 2) : !ks_empty;
+  assign keystream_xor = in_data ^ (j0_pop ? ks_second : ks_head);
   assign kept = keep_bytes((in_kind == KIND_DATA) ? keystream_xor : in_data, in_bytes);
   assign kept_input = keep_bytes(in_data, in_bytes);
-  assign need_ks = (in_kind == KIND_DATA) && !in_cancel && active_accepted;
-  assign need_ghash = active_accepted && !dropping && !aborted && !in_cancel && (in_kind != KIND_TAG);
-  assign beat_output = active_accepted && !dropping;
-  assign beat_pushes = beat_output && ((in_kind != KIND_TAG) || in_cancel) && (!in_cancel || out_started);
+  assign need_ks = (in_kind == KIND_DATA) && !in_cancel && current_accepted;
+  assign need_ghash = current_accepted && !current_dropping && !current_aborted && !in_cancel && (in_kind != KIND_TAG);
+  assign beat_output = current_accepted && !current_dropping;
+  assign beat_pushes = beat_output && ((in_kind != KIND_TAG) || in_cancel) && (!in_cancel || current_out_started);
   assign out_room = (out_count < 2'd2) || out_accept;
 
   // A beat waits for its keystream block and the multiplier
-  assign in_process = in_valid
-                   && !in_next
-                   && (active_state == ACTIVE_BEATS)
+  assign in_process = (start_beat || (in_valid && !in_next && !activate && (active_state != ACTIVE_IDLE)
+                                     && (active_state != ACTIVE_FINISH)))
                    && (!beat_pushes || out_room)
-                   && (!need_ks || (!ks_empty && (discard == '0)))
+                   && (!need_ks || (ks_enough && discard_clear))
                    && (!need_ghash || ghash_in_ready);
 
   // Last output beat of a request without a tag beat
-  assign beat_is_last_out = (in_final && !active.last) || in_cancel;
-  assign zero_output = aborted || in_cancel;
+  assign beat_is_last_out = (in_final && !current.last) || in_cancel;
+  assign zero_output = current_aborted || in_cancel;
 
   // GCM length block in bits
   assign aad_bits = {49'h0, active.stream_aad, 3'b000};
@@ -421,16 +484,53 @@ module dpe_staging #(
 
   // Feed the length block in the first free multiplier slot after the last beat
   assign beats_done = !beats_remaining && !(in_valid && !in_next) && !(in_accept && !ready_ahead);
+  // AAD and data are done; a decrypt request's expected tag may still be on its way
+  assign payload_done = (aad_left == '0) && (data_left == '0)
+                     && !(in_valid && !in_next && (in_kind != KIND_TAG))
+                     && !(in_accept && !ready_ahead && (next_kind != KIND_TAG));
   assign length_now = (active_state == ACTIVE_LENGTH)
-                   || ((active_state == ACTIVE_BEATS) && beats_done && active_accepted && active.last
+                   || ((active_state == ACTIVE_BEATS) && payload_done && active_accepted && active.last
                        && !cancelled && !dropping && !aborted);
   assign length_feed = length_now && ghash_in_ready;
 
   // Send the tag beat as soon as the multiplier and the J0 block are ready
-  assign tag_value = ghash_acc ^ ks_head;
-  assign tag_ready = aborted || (ghash_idle && (discard == '0) && !ks_empty);
-  assign tag_send = (active_state == ACTIVE_TAG) && tag_ready && out_room && (out_started || !aborted);
+  assign tag_value = ghash_final ^ ks_head;
+  assign tag_ready = aborted || (ghash_done && (discard == '0) && !ks_empty);
+  assign tag_send = (active_state == ACTIVE_TAG) && tag_ready && out_room && (out_started || !aborted) && beats_done
+                 && !cancelled;
   assign tag_mismatch = !aborted && active.decrypt && (tag_value != expected_tag);
+
+  // A beat started in the tag cycle pushes its output and retire record one cycle later
+  logic         deferred_valid;
+  logic         deferred_out;
+  logic         deferred_retire;
+  logic [127:0] deferred_data;
+  logic [15:0]  deferred_side;
+  retire_t      deferred_record;
+  logic         beat_out;
+  logic [127:0] beat_data;
+  logic [15:0]  beat_side;
+  logic         beat_retire;
+  logic         finish_retire;
+  retire_t      beat_record;
+  retire_t      tag_record;
+  retire_t      finish_record;
+
+  always_comb begin
+    beat_out = in_process && beat_pushes;
+    beat_data = zero_output ? 128'h0 : kept;
+    beat_side = '0;
+    beat_side[0] = (in_kind == KIND_AAD) && !in_cancel;
+    beat_side[1] = beat_is_last_out;
+    beat_side[7:3] = in_bytes;
+    beat_side[9] = zero_output && beat_is_last_out;
+    beat_side[15:10] = current.iface;
+    beat_retire = (beat_out && beat_is_last_out)
+               || (in_process && in_final && !beat_pushes && !current_out_started && !current_retired
+                   && !(current_accepted && !current_dropping && current.last && !in_cancel));
+  end
+
+  assign finish_retire = (active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired;
 
   always_comb begin
     out_push = 1'b0;
@@ -438,31 +538,35 @@ module dpe_staging #(
     push_side = '0;
     ghash_in_valid = 1'b0;
     ghash_in_block = '0;
-    ks_pop = 1'b0;
     retire_push = 1'b0;
-    retire_has_output = 1'b0;
+    retire_push_data = beat_record;
 
-    if (discard != '0) begin
-      ks_pop = !ks_empty;
-    end
+    ks_pop = ((discard != '0) && !ks_empty) || (in_process && need_ks) || j0_pop;
+    ks_pop_second = j0_pop && in_process && need_ks;
 
     if (in_process) begin
-      ks_pop = need_ks;
       if (need_ghash) begin
         ghash_in_valid = 1'b1;
-        ghash_in_block = ((in_kind == KIND_DATA) && active.decrypt) ? kept_input : kept;
+        ghash_in_block = ((in_kind == KIND_DATA) && current.decrypt) ? kept_input : kept;
       end
-      if (beat_pushes) begin
-        out_push = 1'b1;
-        push_data = zero_output ? 128'h0 : kept;
-        push_side[0] = (in_kind == KIND_AAD) && !in_cancel;
-        push_side[1] = beat_is_last_out;
-        push_side[7:3] = in_bytes;
-        push_side[9] = zero_output && beat_is_last_out;
-        push_side[15:10] = active.iface;
-        retire_push = beat_is_last_out;
-        retire_has_output = 1'b1;
-      end
+    end
+
+    if (beat_out && !defer) begin
+      out_push = 1'b1;
+      push_data = beat_data;
+      push_side = beat_side;
+    end
+    if (beat_retire && !defer) begin
+      retire_push = 1'b1;
+      retire_push_data = beat_record;
+    end
+
+    if (deferred_valid) begin
+      out_push = deferred_out;
+      push_data = deferred_data;
+      push_side = deferred_side;
+      retire_push = deferred_retire;
+      retire_push_data = deferred_record;
     end
 
     if (length_feed) begin
@@ -470,13 +574,10 @@ module dpe_staging #(
       ghash_in_block = {aad_bits, data_bits};
     end
 
-    if (tag_send && !aborted) begin
-      ks_pop = 1'b1;
-    end
-
     if (tag_send) begin
       out_push = 1'b1;
       push_data = aborted ? 128'h0 : tag_value;
+      push_side = '0;
       push_side[1] = 1'b1;
       push_side[2] = 1'b1;
       push_side[7:3] = 5'd16;
@@ -484,39 +585,49 @@ module dpe_staging #(
       push_side[9] = aborted;
       push_side[15:10] = active.iface;
       retire_push = 1'b1;
-      retire_has_output = 1'b1;
+      retire_push_data = tag_record;
     end
 
-    // A request without output retires with its last input beat, or at its end when it has none
-    if (in_process && in_final && !out_push && !out_started && !retired
-        && !(active_accepted && !dropping && active.last && !in_cancel)) begin
+    if (finish_retire) begin
       retire_push = 1'b1;
+      retire_push_data = finish_record;
     end
+  end
 
-    if ((active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired) begin
-      retire_push = 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deferred_valid <= 1'b0;
+    end else begin
+      deferred_valid <= defer && (beat_out || beat_retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (defer) begin
+      deferred_out <= beat_out;
+      deferred_retire <= beat_retire;
+      deferred_data <= beat_data;
+      deferred_side <= beat_side;
+      deferred_record <= beat_record;
     end
   end
 
   // Finish waits for the multiplier before saving the partial tag
 
   assign save_tag = active_accepted && !dropping && !aborted && !cancelled && !active.last;
-  assign finish_wait = save_tag && !ghash_idle;
-  assign tag_write = (active_state == ACTIVE_FINISH) && save_tag && ghash_idle;
+  assign finish_wait = save_tag && !ghash_done;
+  assign tag_write = (active_state == ACTIVE_FINISH) && save_tag && ghash_done;
 
   assign tag_ce = tag_write || ((setup_state == SETUP_READ) && setup_tag_needed && !tag_write);
   assign tag_we = tag_write;
   assign tag_addr = tag_write ? active.stream : setup_record.stream;
-  assign tag_wdata = ghash_acc;
+  assign tag_wdata = ghash_final;
 
   // Activation of the next request
-  logic         finish_done;
   logic         chain_valid_now;
   logic [7:0]   chain_stream_now;
   logic         closing;
-  logic         setup_pass;
   logic         setup_chain;
-  logic         setup_stale;
 
   assign setup_pass = setup_accepted
                    && (setup_record.first
@@ -525,13 +636,14 @@ module dpe_staging #(
   assign setup_stale = (if_epoch[setup_record.iface] != setup_record.epoch);
   // The next request starts in the cycle the previous one finishes
   assign finish_done = ((active_state == ACTIVE_FINISH) && !finish_wait) || tag_send;
+  assign old_pushes = tag_send || ((active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired);
   assign chain_valid_now = finish_done ? (save_tag || (chain_valid && !active_accepted)) : chain_valid;
   assign chain_stream_now = (finish_done && save_tag) ? active.stream : chain_stream;
   assign closing = finish_done && active_accepted && (active.last || cancelled || aborted);
   assign activate = ((active_state == ACTIVE_IDLE) || finish_done) && (setup_state == SETUP_READY) && cpl_room;
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
-  assign ghash_load_acc = setup_chain ? ghash_acc : setup_acc;
+  assign ghash_load_acc = setup_chain ? ghash_final : setup_acc;
 
   // The beat taken ahead for the request being started
   logic       ahead_taken;
@@ -572,39 +684,44 @@ module dpe_staging #(
         discard <= discard - 1'b1;
       end
 
+      // Count the active request's beats
+      if (active_state != ACTIVE_IDLE) begin
+        if (in_accept && !ready_ahead) begin
+          if (pay_in_side[5]) begin
+            aad_left <= '0;
+            data_left <= '0;
+            tag_left <= 1'b0;
+            cancelled <= 1'b1;
+          end else if (next_kind == KIND_AAD) begin
+            aad_left <= aad_left - 1'b1;
+          end else if (next_kind == KIND_DATA) begin
+            data_left <= data_left - 1'b1;
+          end else begin
+            tag_left <= 1'b0;
+          end
+        end
+        if (in_process && need_ks) begin
+          ks_left <= ks_left - 1'b1;
+        end
+        if (out_push) begin
+          out_started <= 1'b1;
+        end
+        if (retire_push) begin
+          retired <= 1'b1;
+        end
+      end
+
       case (active_state)
         ACTIVE_IDLE: begin
         end
 
         ACTIVE_BEATS: begin
-          if (in_accept && !ready_ahead) begin
-            if (pay_in_side[5]) begin
-              aad_left <= '0;
-              data_left <= '0;
-              tag_left <= 1'b0;
-              cancelled <= 1'b1;
-            end else if (next_kind == KIND_AAD) begin
-              aad_left <= aad_left - 1'b1;
-            end else if (next_kind == KIND_DATA) begin
-              data_left <= data_left - 1'b1;
-            end else begin
-              tag_left <= 1'b0;
-            end
-          end
-          if (in_process && need_ks) begin
-            ks_left <= ks_left - 1'b1;
-          end
-          if (out_push) begin
-            out_started <= 1'b1;
-          end
-          if (retire_push) begin
-            retired <= 1'b1;
-          end
-
-          if (beats_done) begin
+          if (length_feed) begin
+            active_state <= ACTIVE_TAG;
+          end else if (beats_done) begin
             if (cancelled || dropping || !active_accepted || !active.last) begin
               active_state <= ACTIVE_FINISH;
-            end else if (aborted || length_feed) begin
+            end else if (aborted) begin
               active_state <= ACTIVE_TAG;
             end else begin
               active_state <= ACTIVE_LENGTH;
@@ -618,12 +735,14 @@ module dpe_staging #(
           end
         end
 
+        // The expected tag of a decrypt request can still arrive here
         ACTIVE_TAG: begin
           if (tag_send) begin
-            out_started <= 1'b1;
             active_state <= ACTIVE_IDLE;
-          end else if (aborted && !out_started) begin
-            active_state <= ACTIVE_FINISH;
+          end else if ((aborted && !out_started) || cancelled) begin
+            if (beats_done) begin
+              active_state <= ACTIVE_FINISH;
+            end
           end
         end
 
@@ -661,9 +780,10 @@ module dpe_staging #(
         end else if (ahead_taken) begin
           tag_left <= 1'b0;
         end
-        ks_left <= setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0;
-        out_started <= 1'b0;
-        retired <= 1'b0;
+        ks_left <= (setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0)
+                   - 11'((in_process && need_ks));
+        out_started <= start_beat && beat_pushes;
+        retired <= start_beat && beat_retire;
         dropping <= !setup_pass || setup_stale;
         aborted <= setup_pass && setup_stale;
         cancelled <= ahead_taken && ahead_cancel;
@@ -689,7 +809,7 @@ module dpe_staging #(
     if (activate) begin
       active <= setup_record;
       active_accepted <= setup_pass;
-      active_status <= setup_accepted ? (setup_pass ? (setup_stale ? 4'd8 : 4'd0) : 4'd7) : setup_record.status;
+      active_status <= (in_process && in_cancel && (setup_status == 4'd0)) ? 4'd9 : setup_status;
     end else begin
       if (in_process && in_cancel && (active_status == 4'd0)) begin
         active_status <= 4'd9;
@@ -707,7 +827,7 @@ module dpe_staging #(
     if (in_process && (in_kind == KIND_DATA)) begin
       final_bytes <= in_bytes;
     end
-    if (activate) begin
+    if (activate && !(in_process && (in_kind == KIND_DATA))) begin
       final_bytes <= 5'd16;
     end
     epoch_stale <= (if_epoch[active.iface] != active.epoch);
@@ -718,10 +838,15 @@ module dpe_staging #(
   logic       more_beats;
   logic       setup_has_beats;
   logic       ready_normal;
+  logic [10:0] setup_beat_count;
+  logic       setup_more_beats;
   logic       ready_early;
 
   // Take the next request's first beat while the active one finishes its tag
-  assign ready_normal = activate ? setup_has_beats : ((active_state == ACTIVE_BEATS) && more_beats);
+  assign setup_beat_count = 11'(setup_aad_beats) + 11'(setup_record.data_blocks) + 11'((setup_record.decrypt && setup_record.last));
+  assign setup_more_beats = ahead_taken ? (!ahead_cancel && (setup_beat_count > 11'd1)) : setup_has_beats;
+  assign ready_normal = activate ? setup_more_beats
+                      : ((active_state != ACTIVE_IDLE) && (active_state != ACTIVE_FINISH) && more_beats);
   assign ready_early = !activate
                     && (active_state != ACTIVE_IDLE)
                     && !beats_remaining
@@ -754,14 +879,7 @@ module dpe_staging #(
   end
 
   // Retire records in order; one with output leaves with its last beat
-  typedef struct packed {
-    logic        has_output;
-    logic        credit;
-    logic [7:0]  epoch;
-    logic [31:0] record;
-  } retire_t;
 
-  retire_t retire_push_data;
   retire_t retire_head;
   logic    retire_empty;
   logic    retire_full_unused;
@@ -772,19 +890,28 @@ module dpe_staging #(
   logic [$clog2(RETIRE_DEPTH+1)-1:0] retire_count;
 
   always_comb begin
-    final_status = active_status;
-    if (tag_send && tag_mismatch && (active_status == 4'd0)) begin
-      final_status = 4'd10;
-    end
-    if (in_process && in_cancel && (active_status == 4'd0)) begin
+    final_status = current_status;
+    if (in_process && in_cancel && (current_status == 4'd0)) begin
       final_status = 4'd9;
     end
   end
 
-  assign retire_push_data.has_output = retire_has_output;
-  assign retire_push_data.credit = active.charged;
-  assign retire_push_data.epoch = active.epoch;
-  assign retire_push_data.record = {5'b00000, active.stream, 1'b0, final_status, active.tag, active.iface};
+  assign beat_record.has_output = beat_pushes;
+  assign beat_record.credit = current.charged;
+  assign beat_record.epoch = current.epoch;
+  assign beat_record.record = {5'b00000, current.stream, 1'b0, final_status, current.tag, current.iface};
+
+  assign tag_record.has_output = 1'b1;
+  assign tag_record.credit = active.charged;
+  assign tag_record.epoch = active.epoch;
+  assign tag_record.record = {5'b00000, active.stream, 1'b0,
+                              ((tag_mismatch && (active_status == 4'd0)) ? 4'd10 : active_status),
+                              active.tag, active.iface};
+
+  assign finish_record.has_output = 1'b0;
+  assign finish_record.credit = active.charged;
+  assign finish_record.epoch = active.epoch;
+  assign finish_record.record = {5'b00000, active.stream, 1'b0, active_status, active.tag, active.iface};
 
   dpe_fifo #(
     .WIDTH ($bits(retire_t)),
@@ -796,7 +923,9 @@ module dpe_staging #(
     .push      (retire_push),
     .push_data (retire_push_data),
     .pop       (retire_pop),
+    .pop_second (1'b0),
     .head      (retire_head),
+    .second     (),
     .empty     (retire_empty),
     .full      (retire_full_unused),
     .count     (retire_count)
