@@ -84,3 +84,11 @@ flow-resize: flow-place
 	$(FLOW_STAGE) --name resize --output $(FLOW_RESULTS)/3_place.odb \
 		--after $(FLOW_RESULTS)/3_3_place_gp.odb.inputs \
 		-- $(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing of both modes at SS after placement repair
+flow-resize-report: flow-resize
+	for mode in func shift; do \
+	  $(FLOW_ENV) DPE_MODE=$$mode DPE_STAGE=3_place $(FLOW_OPENROAD) flow/report_place.tcl \
+	    > $(FLOW_REPORTS)/resize_$$mode.txt 2>&1 || exit 1; \
+	  grep -E '^(mode |  (clk|ring_clk) WNS|  cells|  utilization)' $(FLOW_REPORTS)/resize_$$mode.txt; \
+	done

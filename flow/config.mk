@@ -53,4 +53,6 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DPE_ROOT)/flow/scan_stitch.tcl
+# The bank channels fill with the memories' data muxes and buffers; let the legalizer move cells out of them
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 120}
 export SKIP_REPORT_METRICS = 1

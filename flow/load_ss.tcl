@@ -13,7 +13,12 @@ foreach vt {L R SL} {
 foreach memory {fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$memory.lib
 }
-read_db $::env(FLOW_RESULTS)/3_3_place_gp.odb
+# Global placement by default; DPE_STAGE names a later database
+if {[info exists ::env(DPE_STAGE)]} {
+  read_db $::env(FLOW_RESULTS)/$::env(DPE_STAGE).odb
+} else {
+  read_db $::env(FLOW_RESULTS)/3_3_place_gp.odb
+}
 
 # Wire parasitics as the flow sets them. M8 and M9 have no resistance in the platform.
 source $platform/setRC.tcl

@@ -30,8 +30,10 @@ proc place_relative {name x y orientation} {
   place_macro -macro_name [stored_name $name] -location [list $x $y] -orientation $orientation
 }
 
-# South band: round-key banks in facing pairs, pins into a channel between them
-set channel 16.0
+# South band: round-key banks in facing pairs, pins into a channel between them.
+# The channel holds both banks' 1,040 pins with their muxes, read registers and hold buffers; at 16 um the
+# detailed placer could not legalize them, so it is 40 um wide.
+set channel 40.0
 lassign [macro_size u_rk_bank0/u_ram] bank_width bank_height
 lassign [macro_size u_hk_mem/u_ram] hash_width hash_height
 set west_pair [expr {$core_width / 4 - $bank_width - $channel / 2}]
@@ -71,12 +73,12 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Fill the pin channels to half at most, to leave room for the memories' hold buffers
+# Fill the pin channels to 70% at most, to leave room for the memories' hold buffers
 foreach {left right} [list \
     [expr {$west_pair + $bank_width}] [expr {$west_pair + $bank_width + $channel}] \
     [expr {$east_pair + $bank_width}] [expr {$east_pair + $bank_width + $channel}]] {
   set blockage [odb::dbBlockage_create $block \
     [ord::microns_to_dbu [expr {$::core_left + $left}]] [ord::microns_to_dbu $::core_bottom] \
     [ord::microns_to_dbu [expr {$::core_left + $right}]] [ord::microns_to_dbu [expr {$::core_bottom + $bank_height}]]]
-  $blockage setMaxDensity 50
+  $blockage setMaxDensity 70
 }

@@ -6,7 +6,11 @@ read_sdc $::env(DPE_ROOT)/constraints/dpe_$mode.sdc
 estimate_parasitics -placement
 
 # Worst and total negative setup slack of each capture clock at SS
-puts "mode $mode, corner SS, after global placement"
+if {[info exists ::env(DPE_STAGE)]} {
+  puts "mode $mode, corner SS, database $::env(DPE_STAGE)"
+} else {
+  puts "mode $mode, corner SS, after global placement"
+}
 set worst [dict create clk 1e30 ring_clk 1e30]
 set total [dict create clk 0.0 ring_clk 0.0]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -21,6 +25,7 @@ foreach clock {clk ring_clk} {
   puts [format "  %s WNS %.1f ps, TNS %.1f ps" $clock [dict get $worst $clock] [dict get $total $clock]]
 }
 report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 
 # Cells and area
 set block [ord::get_db_block]

@@ -2,54 +2,67 @@
 
 The DPE encrypts and authenticates assigned-device DMA payload with SM4-GCM for up to 64 trusted device
 interfaces of a confidential-computing SmartNIC. It admits descriptors against each interface's security state,
-key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline with a digit-serial GHASH, and
+key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline and a digit-serial GHASH, and
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-The block is not signed off. See the status below.
+![Placed block](runs/place.png)
+
+The block is not signed off. It has been taken through global placement and placement repair; clock tree,
+routing and the whole sign-off run are the next work, and the misses below are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | see runs/ | bench `workload` |
-| cells | about 50,000 (locked ceiling 100,000) | 106,381 after first synthesis | runs/ |
+| payload rate, workload run | at least 50 Gb/s | FIGURE_RATE | bench `workload`, RATE_RUN |
+| cells | about 50,000 (locked ceiling 100,000) | 105,529 after generic synthesis, CELLS_FLOW in the flow | runs/synth-count.rst, runs/place-first.rst |
+| setup slack at SS, placed | no worse than -47 ps before the tree | WNS_PLACED | runs/place-first.rst |
+| outline | about 2:1 at 53% starting utilization | 342.8 x 176.8 um die, 331.99 x 165.78 um core, 53.0% | runs/place-first.rst |
+| SLVT share | at most 35% of cells | SLVT_SHARE | runs/place-first.rst |
+| quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
+| credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
+| setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run yet | |
+
+The figures name the run that made them; runs/runs.rst has the table of runs.
 
 ## Documents
 
 - `doc/plan.rst`: the plan, with data flow, main sizes, clocking, resets, floorplan and power.
-- `doc/interface.rst`: everything visible at the ports and registers.
+- `doc/interface.rst`: everything visible at the ports and registers, enough to verify from.
 - `doc/design_review.rst`: the review of the plan, with the fix and test of each finding.
 - `runs/`: the table of runs and a record of each run that decided something.
 
-## Layout of the repository
+## Repository
 
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `dpe.sv` is the top |
 | `tb/` | the self-checking testbench and the simulation models of the four macro kinds |
 | `model/` | Python reference model, case generator and its tests; Murphi models in `model/murphi/` |
-| `tests/cases/` | known-answer cases written by `model/gen_cases.py` |
+| `tests/cases/` | known-answer cases written by `model/gen_cases.py`, and bad inputs for the floorplan check |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `flow.mk` | the physical-design flow over OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 
 ## Tools
 
-The project needs the installed `signoff` command (the project's sign-off), Verilator, Yosys with `read_slang`,
-OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Icarus Verilog, Python 3 with `pytest`, and
-for `make model` the Debian package `rumur`.
+The project needs the installed `signoff` command, which is its sign-off, and Verilator, Yosys with `read_slang`,
+OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, KLayout, and Python 3 with `pytest`. `make model`
+also needs the Debian package `rumur`. `.ci/run` installs `pytest` when it is missing.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, sign-off of lock, design, bench and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, `signoff run` of lock, design, bench and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make bench` | lock, design and bench through `signoff` |
-| `make flow-place` | synthesis, floorplan, power grid, scan and global placement |
-| `make model` | the Murphi models (outside CI) |
+| `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
+| `make flow-resize` | placement repair and detailed placement after `ci-flow` |
+| `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
+| `scripts/count_cells.sh` | the cell count at both pipeline sizes |
 
 `build/` holds every result. Each flow stage keeps a hash of its inputs and is redone only when their content
 changes.
