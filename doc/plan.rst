@@ -206,8 +206,11 @@ completion. The ring, clocks, resets and scan ports sit on the south edge.
 
 Macro pins are on M4 on one side edge, so macros are placed R0 or MY only, never turned by 90 degrees.
 
-The first synthesis measured 14,160 um2 of standard cells (with generic flops) and the macros take 11,760 um2.
-The outline is fixed at RTL freeze from the measured area at a starting utilization of 53%.
+The flow's synthesis of commit 57c7e18 gave 29,182 um2 of instances at the floorplan, of which the macros take
+11,760 um2. At a starting utilization of 53% that is a core of 55,038 um2, 331.99 by 165.78 um at 2:1, inside a
+342.8 by 176.8 um die (5.4 um margins for the pins). The outline is fixed at RTL freeze from the area measured
+then. The round-key banks face each other across 40 um channels, because the banks' 1,040 pins with their data
+multiplexers, read registers and buffers could not be legalized in 16 um (see the runs).
 
 Power
 -----

@@ -27,3 +27,44 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 105,529 (16), 149,893 (32)
      - 14,109 (16), 19,350 (32)
+   * - :doc:`place-first` A
+     - 57c7e18
+     - global placement, CI checks pass
+     - -4,844.6 (before repair)
+     - -622,813.8
+     - not timed
+     - no route
+     - no layout
+     - 140,426
+     - 19,143.5 cells, 11,759.9 memories
+   * - :doc:`place-first` B
+     - 0478a51
+     - detailed placement failed (723 cells)
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - no layout
+     - not counted
+     - not measured
+   * - :doc:`place-first` C
+     - 0478a51, 40 um channels
+     - detailed placement failed (1,001 cells)
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - no layout
+     - not counted
+     - not measured
+   * - :doc:`workload-rate`
+     - 0478a51
+     - bench ``workload``: 45.43 Gb/s on seed 1
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - no layout
+     - not counted
+     - not measured
+

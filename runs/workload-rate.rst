@@ -1,0 +1,37 @@
+Workload payload rate
+=====================
+
+The bench's ``workload`` run keeps all 64 interfaces streaming (streams of 1 to 24 blocks, 30% of them 256 bytes,
+split into 1 to 3 requests, AAD of 1 to 48 bytes on three streams in four, half of them decrypt) and prints
+``FIGURE payload_gbps``: data bytes of payload in over a 3,000-cycle window. AAD and tag beats are not counted.
+The goal is 50 Gb/s.
+
+GHASH is the limit. It takes one block every second cycle, and besides the data it must absorb each stream's AAD
+blocks and one length block. An instrumented build of the bench (not committed) counted the multiplier busy in
+84% of the window at commit fb464bd and about 88% after the changes below. In the idle cycles the tag path waited
+for the multiplier to go idle before saving or sending a tag, the next request's first beat waited for its
+activation, and a decrypt request's expected-tag beat held back its length block.
+
+Commit 0478a51 takes the multiplier's last product in the cycle of its last step, processes a beat taken ahead in
+the cycle its request starts (also in the cycle of the previous tag beat, by popping two keystream blocks at once),
+and feeds the length block ahead of the expected-tag beat. One bug went with it: the counter unit's keystream
+credit counted one block where two left, so the credit drifted and the rate fell to 30 Gb/s on seed 1, until the
+count was fixed in the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - seed 1
+     - seeds 1 to 6
+   * - fb464bd
+     - 45.09
+     - not run
+   * - 0478a51
+     - 45.43
+     - 45.30 to 48.84 (45.43, 48.84, 45.30, 47.88, 48.46, 47.55)
+
+The goal is not met and stands in ``signoff/pending``. The figure varies by 3.5 Gb/s between seeds because the
+traffic follows the block's timing. Remaining idle multiplier cycles, on seed 1 of 0478a51: 132 while the active
+request waits for input beats, 91 on beats that need no GHASH (dropped requests and expected tags), 35 between
+requests, and 111 others, out of 369.

@@ -8,23 +8,27 @@ returns each request's credits once its tag has left the block. The block is fla
 
 ![Placed block](runs/place.png)
 
-The block is not signed off. It has been taken through global placement and placement repair; clock tree,
-routing and the whole sign-off run are the next work, and the misses below are listed in `signoff/pending`.
+The block is not signed off. It has been taken through global placement, where every CI check of the flow
+passes; detailed placement after repair does not legalize yet, and clock tree, routing and the whole sign-off
+run are the next work. The misses below are listed in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | FIGURE_RATE | bench `workload`, RATE_RUN |
-| cells | about 50,000 (locked ceiling 100,000) | 105,529 after generic synthesis, CELLS_FLOW in the flow | runs/synth-count.rst, runs/place-first.rst |
-| setup slack at SS, placed | no worse than -47 ps before the tree | WNS_PLACED | runs/place-first.rst |
-| outline | about 2:1 at 53% starting utilization | 342.8 x 176.8 um die, 331.99 x 165.78 um core, 53.0% | runs/place-first.rst |
-| SLVT share | at most 35% of cells | SLVT_SHARE | runs/place-first.rst |
+| payload rate, workload run | at least 50 Gb/s | 45.43 Gb/s on seed 1, 45.30 to 48.84 over six seeds: not met | bench `workload` at 0478a51, runs/workload-rate.rst |
+| cells | about 50,000 (locked ceiling 100,000) | 105,529 after generic synthesis (fb464bd), 140,426 after global placement (57c7e18) | runs/synth-count.rst, runs/place-first.rst |
+| setup slack at SS, placed | no worse than -47 ps before the tree | not measured after repair: detailed placement failed in the bank channels; -4,844.6 ps at global placement before repair | runs/place-first.rst (57c7e18, 0478a51) |
+| outline | about 2:1 at 53% starting utilization | 342.8 x 176.8 um die, 331.99 x 165.78 um core, 53.0% | runs/place-first.rst (57c7e18) |
+| SLVT share | at most 35% of cells | 0.6% at global placement | runs/place-first.rst (57c7e18) |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
 | setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run yet | |
 
-The figures name the run that made them; runs/runs.rst has the table of runs.
+The figures name the commit and the run that made them; runs/runs.rst has the table of runs. Everything
+signoff has not run yet (timing with parasitics, power, IR drop, DRC, LVS, equivalence, crossings, gate-level
+simulation, coverage) is open. The bench, lock and design checks pass; the mutant score is below its bar and
+stands in `signoff/pending` with the payload goal.
 
 ## Documents
 
