@@ -110,7 +110,8 @@ A load clears the slot's valid bit, waits until every request that the block hol
 and the hash subkey H = E(K, 0), increments the slot's key generation and sets the valid bit. An erase does the same
 with zero key material and leaves the valid bit clear. Descriptors accepted from 4 edges after the key word was
 accepted are checked against the cleared valid bit; for descriptors accepted earlier the order is free. The slot is
-valid again for descriptors accepted after ``key_ready`` rises again. ``key_ready`` is low while a command is in
+valid again for descriptors accepted from the edge at which ``key_ready`` is high again. For descriptors accepted in
+the 4 edges before that the outcome is free. ``key_ready`` is low while a command is in
 progress, and during reset, the register-file sweep and memory BIST.
 
 Descriptors

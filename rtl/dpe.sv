@@ -155,6 +155,7 @@ module dpe #(
   logic [9:0]   bist_fail;
   logic         bist_clear;
   logic         sweep_start;
+  logic         bist_ending;
 
   dpe_regs u_regs (
     .clk                  (clk),
@@ -190,7 +191,8 @@ module dpe #(
     .bist_done            (bist_done),
     .bist_fail            (bist_fail),
     .bist_clear           (bist_clear),
-    .sweep_start          (sweep_start)
+    .sweep_start          (sweep_start),
+    .bist_ending          (bist_ending)
   );
 
   // Memory BIST
@@ -252,7 +254,7 @@ module dpe #(
   // Hold the functional ports while BIST or the sweep runs
   logic test_hold;
 
-  assign test_hold = bist_busy || bist_start;
+  assign test_hold = bist_busy || bist_start || bist_ending;
 
   // Admission
   logic                    fence_request;

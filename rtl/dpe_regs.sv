@@ -37,7 +37,8 @@ module dpe_regs (
   input  logic         bist_done,
   input  logic [9:0]   bist_fail,
   output logic         bist_clear,
-  output logic         sweep_start
+  output logic         sweep_start,
+  output logic         bist_ending
 );
 
   localparam logic [31:0] ID_VALUE = 32'h44504531;
@@ -236,6 +237,9 @@ module dpe_regs (
 
   // BIST done flag and the sweep that follows it
   logic bist_busy_delayed;
+
+  // Cover the two cycles between the end of BIST and the start of the sweep
+  assign bist_ending = bist_busy_delayed || sweep_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
