@@ -46,10 +46,21 @@ buffers of the write-data nets, which fan out to all four banks. At 16 um, with 
 cannot hold them, and the legalizer may only move a cell 27 um, which does not reach the free rows north of the
 banks. Run C widened the channels to 40 um at a 70% limit: 1,001 cells were left, in the same places.
 
-Commit 4e44cb2 keeps the 40 um channels and lets the legalizer move a cell up to 120 um. That run had not finished
-when this record was written, so placed timing after repair is not measured yet. Moving cells out of the channels
-will lengthen the bank nets, so the next step is in the floorplan: a wider channel or banks that face open core
-area, and a write-data net that is registered per bank pair.
+Commit 4e44cb2 keeps the 40 um channels and lets the legalizer move a cell up to 120 um (run D, on the RTL of
+20ab681). Every cell was then legalized, but the placement check that follows failed on the tap and row-edge cells:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (870).
+    PHY_EDGE_ROW_0_3_Left_1131
+    ...
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The 870 cells are fixed cells of the tap stage, which the repair and legalization steps do not move, so the
+rows they sit in no longer match what the checker expects after the channel change. This was not diagnosed further.
+Placed timing after repair is therefore not measured yet. Moving cells out of the channels lengthens the bank
+nets, so the next step is in the floorplan: a wider channel or banks that face open core area, a write-data net
+that is registered per bank pair, and the tap and row-edge placement rechecked against the new macro positions.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +81,7 @@ area, and a write-data net that is registered per bank pair.
      - 0478a51 with 40 um channels
      - detailed placement failed
      - 1,001 cells left in 40 um channels
+   * - D
+     - 20ab681
+     - detailed placement legalized, placement check failed
+     - 870 tap and row-edge cells reported outside rows

@@ -67,4 +67,14 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`place-first` D
+     - 20ab681
+     - detailed placement check failed (870 tap and row-edge cells)
+     - not timed
+     - not timed
+     - not timed
+     - no route
+     - no layout
+     - not counted
+     - not measured
 

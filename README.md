@@ -18,7 +18,7 @@ run are the next work. The misses below are listed in `signoff/pending`.
 |---|---|---|---|
 | payload rate, workload run | at least 50 Gb/s | 45.43 Gb/s on seed 1, 45.30 to 48.84 over six seeds: not met | bench `workload` at 0478a51, runs/workload-rate.rst |
 | cells | about 50,000 (locked ceiling 100,000) | 105,529 after generic synthesis (fb464bd), 140,426 after global placement (57c7e18) | runs/synth-count.rst, runs/place-first.rst |
-| setup slack at SS, placed | no worse than -47 ps before the tree | not measured after repair: detailed placement failed in the bank channels; -4,844.6 ps at global placement before repair | runs/place-first.rst (57c7e18, 0478a51) |
+| setup slack at SS, placed | no worse than -47 ps before the tree | not measured after repair: detailed placement does not pass yet (bank channels, then tap and row-edge cells); -4,844.6 ps at global placement before repair | runs/place-first.rst (57c7e18, 0478a51, 20ab681) |
 | outline | about 2:1 at 53% starting utilization | 342.8 x 176.8 um die, 331.99 x 165.78 um core, 53.0% | runs/place-first.rst (57c7e18) |
 | SLVT share | at most 35% of cells | 0.6% at global placement | runs/place-first.rst (57c7e18) |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
