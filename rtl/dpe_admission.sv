@@ -289,8 +289,39 @@ module dpe_admission #(
   end
 
   // Stage A2: register the macro outputs and sample interface state
+  logic [63:0] a1_iface_select;
+  logic [63:0] a1_slot_select;
+
+  // Decode the indices one stage early so that A1 only selects
+  always_ff @(posedge clk) begin
+    a1_iface_select <= 64'd1 << p_stage.iface;
+    a1_slot_select <= 64'd1 << p_stage.slot;
+  end
+
+  logic [7:0] a1_epoch;
+  logic [7:0] a1_returned;
+  logic       a1_run;
+  logic [5:0] a1_bound_slot;
+  logic       a1_key_valid;
+
+  always_comb begin
+    a1_epoch = '0;
+    a1_returned = '0;
+    a1_run = 1'b0;
+    a1_bound_slot = '0;
+    a1_key_valid = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      a1_epoch = a1_epoch | (if_epoch[i] & {8{a1_iface_select[i]}});
+      a1_returned = a1_returned | (returned[i] & {8{a1_iface_select[i]}});
+      a1_run = a1_run | ((if_state[i] == STATE_RUN) && a1_iface_select[i]);
+      a1_bound_slot = a1_bound_slot | (if_slot[i] & {6{a1_iface_select[i]}});
+      a1_key_valid = a1_key_valid | (slot_valid[i] && a1_slot_select[i]);
+    end
+  end
+
   logic [63:0] a2_bucket;
   logic [63:0] a2_tags;
+  logic [23:0] a2_elapsed;
   logic [7:0]  a2_returned;
   logic        a2_run;
   logic        a2_bound;
@@ -298,40 +329,75 @@ module dpe_admission #(
   logic [7:0]  a2_epoch;
 
   always_ff @(posedge clk) begin
-    a2_epoch <= if_epoch[a1_stage.iface];
+    a2_epoch <= a1_epoch;
     a2_bucket <= bucket_read_data;
     a2_tags <= tagcnt_read_data;
-    a2_returned <= returned[a1_stage.iface];
-    a2_run <= (if_state[a1_stage.iface] == STATE_RUN);
-    a2_bound <= (if_slot[a1_stage.iface] == a1_stage.slot);
-    a2_key_valid <= slot_valid[a1_stage.slot];
+    a2_elapsed <= a1_stage.time_stamp - bucket_read_data[47:24];
+    a2_returned <= a1_returned;
+    a2_run <= a1_run;
+    a2_bound <= (a1_bound_slot == a1_stage.slot);
+    a2_key_valid <= a1_key_valid;
+  end
+
+  // Reduce the tokens and the eight partial products of elapsed * rate to a sum word and a carry
+  // word, which stage B adds. The total is below 2^33, so both words fit in 33 bits.
+  logic [32:0] refill_row [9];
+  logic [32:0] refill_sum;
+  logic [32:0] refill_carry;
+
+  always_comb begin
+    logic [32:0] sum_a;
+    logic [32:0] carry_a;
+    logic [32:0] sum_b;
+    logic [32:0] carry_b;
+    logic [32:0] sum_c;
+    logic [32:0] carry_c;
+    logic [32:0] sum_d;
+    logic [32:0] carry_d;
+    logic [32:0] sum_e;
+    logic [32:0] carry_e;
+    logic [32:0] sum_f;
+    logic [32:0] carry_f;
+    for (int i = 0; i < 8; i++) begin
+      refill_row[i] = 33'(a2_elapsed & {24{a2_bucket[48+i]}}) << i;
+    end
+    refill_row[8] = 33'(a2_bucket[23:0]);
+    sum_a = refill_row[0] ^ refill_row[1] ^ refill_row[2];
+    carry_a = ((refill_row[0] & refill_row[1]) | (refill_row[0] & refill_row[2]) | (refill_row[1] & refill_row[2])) << 1;
+    sum_b = refill_row[3] ^ refill_row[4] ^ refill_row[5];
+    carry_b = ((refill_row[3] & refill_row[4]) | (refill_row[3] & refill_row[5]) | (refill_row[4] & refill_row[5])) << 1;
+    sum_c = refill_row[6] ^ refill_row[7] ^ refill_row[8];
+    carry_c = ((refill_row[6] & refill_row[7]) | (refill_row[6] & refill_row[8]) | (refill_row[7] & refill_row[8])) << 1;
+    sum_d = sum_a ^ carry_a ^ sum_b;
+    carry_d = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    sum_e = carry_b ^ sum_c ^ carry_c;
+    carry_e = ((carry_b & sum_c) | (carry_b & carry_c) | (sum_c & carry_c)) << 1;
+    sum_f = sum_d ^ carry_d ^ sum_e;
+    carry_f = ((sum_d & carry_d) | (sum_d & sum_e) | (carry_d & sum_e)) << 1;
+    refill_sum = sum_f ^ carry_f ^ carry_e;
+    refill_carry = ((sum_f & carry_f) | (sum_f & carry_e) | (carry_f & carry_e)) << 1;
   end
 
   // Stage B: refill since the last update
-  logic [23:0] b_tokens;
   logic [7:0]  b_rate;
   logic [7:0]  b_issued;
   logic [7:0]  b_limit;
   logic [15:0] b_burst;
-  logic [24:0] b_refill;
+  logic [32:0] b_refill_sum;
+  logic [32:0] b_refill_carry;
   logic [7:0]  b_returned;
   logic        b_run;
   logic        b_bound;
   logic        b_key_valid;
   logic [7:0]  b_epoch;
-  logic [23:0] a2_elapsed;
-  logic [31:0] a2_product;
-
-  assign a2_elapsed = a2_stage.time_stamp - a2_bucket[47:24];
-  assign a2_product = a2_elapsed * a2_bucket[55:48];
 
   always_ff @(posedge clk) begin
-    b_tokens <= a2_bucket[23:0];
     b_rate <= a2_bucket[55:48];
     b_issued <= a2_tags[7:0];
     b_limit <= a2_tags[15:8];
     b_burst <= a2_tags[31:16];
-    b_refill <= (a2_product[31:24] != '0) ? 25'h1000000 : {1'b0, a2_product[23:0]};
+    b_refill_sum <= refill_sum;
+    b_refill_carry <= refill_carry;
     b_returned <= a2_returned;
     b_run <= a2_run;
     b_bound <= a2_bound;
@@ -339,7 +405,8 @@ module dpe_admission #(
     b_epoch <= a2_epoch;
   end
 
-  // Results of the last five checks, newest first
+  // Results of the last checks, newest first. Each entry also carries the refill that a request
+  // matching it in stage B will see in stage C, (distance + 2) * rate.
   typedef struct packed {
     logic        valid;
     logic [5:0]  iface;
@@ -348,35 +415,135 @@ module dpe_admission #(
     logic [7:0]  issued;
     logic [7:0]  limit;
     logic [15:0] burst;
-    logic [24:0] refill;
+    logic [10:0] refill;
   } result_t;
 
-  result_t result [5];
+  result_t result [4];
   result_t c_result;
   logic [23:0] c_time;
+  logic [7:0]  c_rate_base;
+  logic [7:0]  c_issued_base;
+  logic [7:0]  c_limit_base;
+  logic [15:0] c_burst_base;
+  logic        c_bucket_ok;
+  logic        c_tags_ok;
+  logic [3:0]  c_status;
+  logic        c_pass;
 
-  // Match older results one stage early
-  logic [4:0] b_match;
-  logic [4:0] c_match;
+  // Match the older results in stage A2, against the entries that will hold them in stage B.
+  // The request that will be in stage C is left to stage C, which takes it from result[0].
+  logic       a2_near;
+  logic [3:0] a2_match;
+  logic       b_near;
+  logic [3:0] b_pick;
 
   always_comb begin
-    b_match[0] = c_stage.valid && (c_stage.iface == b_stage.iface);
-    for (int d = 1; d < 5; d++) begin
-      b_match[d] = result[d-1].valid && (result[d-1].iface == b_stage.iface);
+    a2_near = b_stage.valid && (b_stage.iface == a2_stage.iface);
+    a2_match[0] = c_stage.valid && (c_stage.iface == a2_stage.iface);
+    for (int k = 1; k < 4; k++) begin
+      a2_match[k] = result[k-1].valid && (result[k-1].iface == a2_stage.iface);
     end
   end
 
   always_ff @(posedge clk) begin
-    c_match <= b_match;
+    b_near <= a2_near;
+    b_pick[0] <= a2_match[0];
+    b_pick[1] <= a2_match[1] && !a2_match[0];
+    b_pick[2] <= a2_match[2] && (a2_match[1:0] == '0);
+    b_pick[3] <= a2_match[3] && (a2_match[2:0] == '0);
   end
 
+  // Select the newest older result, or the register-file values
+  logic [32:0] b_base_low;
+  logic [32:0] b_base_high;
+  logic [7:0]  b_base_rate;
+  logic [7:0]  b_base_issued;
+  logic [7:0]  b_base_limit;
+  logic [15:0] b_base_burst;
+
+  always_comb begin
+    if (b_pick == '0) begin
+      b_base_low = b_refill_sum;
+      b_base_high = b_refill_carry;
+      b_base_rate = b_rate;
+      b_base_issued = b_issued;
+      b_base_limit = b_limit;
+      b_base_burst = b_burst;
+    end else begin
+      b_base_low = '0;
+      b_base_high = '0;
+      b_base_rate = '0;
+      b_base_issued = '0;
+      b_base_limit = '0;
+      b_base_burst = '0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      b_base_low = b_base_low | (33'(result[k].tokens) & {33{b_pick[k]}});
+      b_base_high = b_base_high | (33'(result[k].refill) & {33{b_pick[k]}});
+      b_base_rate = b_base_rate | (result[k].rate & {8{b_pick[k]}});
+      b_base_issued = b_base_issued | (result[k].issued & {8{b_pick[k]}});
+      b_base_limit = b_base_limit | (result[k].limit & {8{b_pick[k]}});
+      b_base_burst = b_base_burst | (result[k].burst & {16{b_pick[k]}});
+    end
+  end
+
+  // Bucket of an older result or of the register files: tokens plus refill in full width, and
+  // the same sum less the cap and less the charge
+  logic [23:0] b_charge;
+  logic [23:0] b_far_cap;
+  logic [34:0] b_far_sum;
+  logic [34:0] b_far_excess;
+  logic [34:0] b_far_margin;
+
+  assign b_charge = {5'b0, b_stage.cost, 8'h00};
+  assign b_far_cap = {b_base_burst, 8'h00};
+  assign b_far_sum = 35'(b_base_low) + 35'(b_base_high);
+  assign b_far_excess = 35'(b_base_low) + 35'(b_base_high) + ~35'(b_far_cap);
+  assign b_far_margin = 35'(b_base_low) + 35'(b_base_high) - 35'(b_charge);
+
+  // Bucket terms of the request now in stage C, for a request of the same interface behind it
+  logic        x_rate_nonzero;
+  logic [25:0] b_near_cap_less_rate;
+  logic [25:0] b_near_charge_less_rate;
+
+  assign x_rate_nonzero = (c_result.rate != '0);
+  assign b_near_cap_less_rate = {{2'b0, c_result.burst} - 18'(x_rate_nonzero), 8'(-c_result.rate)};
+  assign b_near_charge_less_rate = {{7'b0, b_stage.cost} - 18'(x_rate_nonzero), 8'(-c_result.rate)};
+
+  // Precompute the tag check of both sources. For the request in stage C both of its outcomes
+  // are checked, and its pass bit picks one a cycle later.
+  logic [7:0] x_issued_kept;
+  logic [7:0] x_issued_charged;
+  logic       b_far_tags_ok;
+  logic       b_near_tags_kept;
+  logic       b_near_tags_charged;
+
+  assign x_issued_kept = ((c_stage.kind == KIND_CLEAR) || (c_stage.kind == KIND_SWEEP)) ? '0 : c_issued_base;
+  assign x_issued_charged = (c_stage.kind == KIND_DESC) ? (c_issued_base + 1'b1) : x_issued_kept;
+  assign b_far_tags_ok = ((b_base_issued - b_returned) < b_base_limit);
+  assign b_near_tags_kept = ((x_issued_kept - b_returned) < c_result.limit);
+  assign b_near_tags_charged = ((x_issued_charged - b_returned) < c_result.limit);
+
   // Stage C: check and update in one cycle
-  logic [23:0] c_tokens_base;
-  logic [24:0] c_refill;
-  logic [7:0]  c_issued_base;
-  logic [7:0]  c_limit_base;
-  logic [15:0] c_burst_base;
-  logic [7:0]  c_rate_base;
+  logic        c_near;
+  logic [23:0] c_far_sum;
+  logic        c_far_saturate;
+  logic        c_far_enough;
+  logic [23:0] c_far_left;
+  logic        c_far_cap_ok;
+  logic [15:0] c_far_cap_net;
+  logic        c_near_cap_ok;
+  logic [15:0] c_near_cap_net;
+  logic [25:0] c_near_cap_less_rate;
+  logic [25:0] c_near_charge_less_rate;
+  logic        c_far_tags_ok;
+  logic        c_near_tags_kept;
+  logic        c_near_tags_charged;
+  logic        c_previous_pass;
+  logic [7:0]  c_far_rate;
+  logic [7:0]  c_far_issued;
+  logic [7:0]  c_far_limit;
+  logic [15:0] c_far_burst;
   logic [7:0]  c_returned;
   logic        c_run;
   logic        c_bound;
@@ -389,62 +556,64 @@ module dpe_admission #(
     c_run <= b_run;
     c_bound <= b_bound;
     c_key_valid <= b_key_valid;
+    c_near <= b_near;
+    c_far_sum <= b_far_sum[23:0];
+    c_far_saturate <= !b_far_excess[34];
+    c_far_enough <= !b_far_margin[34];
+    c_far_left <= b_far_margin[23:0];
+    c_far_cap_ok <= (b_base_burst >= 16'(b_stage.cost));
+    c_far_cap_net <= b_base_burst - 16'(b_stage.cost);
+    c_near_cap_ok <= (c_result.burst >= 16'(b_stage.cost));
+    c_near_cap_net <= c_result.burst - 16'(b_stage.cost);
+    c_near_cap_less_rate <= b_near_cap_less_rate;
+    c_near_charge_less_rate <= b_near_charge_less_rate;
+    c_far_tags_ok <= b_far_tags_ok;
+    c_near_tags_kept <= b_near_tags_kept;
+    c_near_tags_charged <= b_near_tags_charged;
+    c_previous_pass <= c_pass;
+    c_far_rate <= b_base_rate;
+    c_far_issued <= b_base_issued;
+    c_far_limit <= b_base_limit;
+    c_far_burst <= b_base_burst;
   end
 
-  // Carry the stage B operands into stage C
-  logic [23:0] c_tokens_read;
-  logic [7:0]  c_rate_read;
-  logic [7:0]  c_issued_read;
-  logic [7:0]  c_limit_read;
-  logic [15:0] c_burst_read;
-  logic [24:0] c_refill_read;
+  // Bucket from the result of the previous cycle: tokens + rate, capped, against the charge.
+  // The comparisons are taken against the precomputed cap - rate and charge - rate, so every
+  // term is a single carry chain from result[0].
+  logic [23:0] near_tokens;
+  logic [24:0] near_sum;
+  logic        near_saturate;
+  logic        near_enough;
+  logic [23:0] near_left;
+  logic [23:0] near_available;
+  logic        near_ok;
+  logic [23:0] near_net;
 
-  always_ff @(posedge clk) begin
-    c_tokens_read <= b_tokens;
-    c_rate_read <= b_rate;
-    c_issued_read <= b_issued;
-    c_limit_read <= b_limit;
-    c_burst_read <= b_burst;
-    c_refill_read <= b_refill;
-  end
+  assign near_tokens = result[0].tokens;
+  assign near_sum = 25'(near_tokens) + 25'(result[0].rate);
+  assign near_saturate = ($signed(26'(near_tokens)) > $signed(c_near_cap_less_rate));
+  assign near_enough = ($signed(26'(near_tokens)) >= $signed(c_near_charge_less_rate));
+  assign near_left = near_tokens - c_near_charge_less_rate[23:0];
+  assign near_available = near_saturate ? {result[0].burst, 8'h00} : near_sum[23:0];
+  assign near_ok = near_saturate ? c_near_cap_ok : near_enough;
+  assign near_net = near_saturate ? {c_near_cap_net, 8'h00} : near_left;
+
+  // Bucket from an older result or from the register files, settled in stage B
+  logic [23:0] far_available;
+  logic        far_ok;
+  logic [23:0] far_net;
+
+  assign far_available = c_far_saturate ? {c_far_burst, 8'h00} : c_far_sum;
+  assign far_ok = c_far_saturate ? c_far_cap_ok : c_far_enough;
+  assign far_net = c_far_saturate ? {c_far_cap_net, 8'h00} : c_far_left;
 
   // Select the newest value of the interface
-  always_comb begin
-    c_tokens_base = c_tokens_read;
-    c_rate_base = c_rate_read;
-    c_issued_base = c_issued_read;
-    c_limit_base = c_limit_read;
-    c_burst_base = c_burst_read;
-    c_refill = c_refill_read;
-    for (int d = 4; d >= 0; d--) begin
-      if (c_match[d]) begin
-        c_tokens_base = result[d].tokens;
-        c_rate_base = result[d].rate;
-        c_issued_base = result[d].issued;
-        c_limit_base = result[d].limit;
-        c_burst_base = result[d].burst;
-        c_refill = result[d].refill;
-      end
-    end
-  end
-
-  logic [24:0] c_sum;
-  logic [23:0] c_cap;
-  logic [23:0] c_available;
-  logic [23:0] c_charge;
-  logic [7:0]  c_outstanding;
-  logic        c_tags_ok;
-  logic        c_bucket_ok;
-  logic [3:0]  c_status;
-  logic        c_pass;
-
-  assign c_sum = {1'b0, c_tokens_base} + c_refill;
-  assign c_cap = {c_burst_base, 8'h00};
-  assign c_available = (c_sum > {1'b0, c_cap}) ? c_cap : c_sum[23:0];
-  assign c_charge = {5'b0, c_stage.cost, 8'h00};
-  assign c_outstanding = c_issued_base - c_returned;
-  assign c_tags_ok = (c_outstanding < c_limit_base);
-  assign c_bucket_ok = (c_available >= c_charge);
+  assign c_bucket_ok = c_near ? near_ok : far_ok;
+  assign c_rate_base = c_near ? result[0].rate : c_far_rate;
+  assign c_issued_base = c_near ? result[0].issued : c_far_issued;
+  assign c_limit_base = c_near ? result[0].limit : c_far_limit;
+  assign c_burst_base = c_near ? result[0].burst : c_far_burst;
+  assign c_tags_ok = c_near ? (c_previous_pass ? c_near_tags_charged : c_near_tags_kept) : c_far_tags_ok;
 
   always_comb begin
     if (!c_run) begin
@@ -466,11 +635,24 @@ module dpe_admission #(
 
   assign c_pass = (c_status == 4'd0);
 
+  // Charge the bucket on each source before the final select, so the late bucket check of the
+  // near source meets only two multiplexers
+  logic        c_may_charge;
+  logic [23:0] near_tokens_next;
+  logic [23:0] far_tokens_next;
+  logic [23:0] c_tokens_next;
+
+  assign c_may_charge = (c_stage.kind == KIND_DESC) && c_run && !c_stage.malformed && c_bound && c_key_valid
+                     && c_tags_ok;
+  assign near_tokens_next = (c_may_charge && near_ok) ? near_net : near_available;
+  assign far_tokens_next = (c_may_charge && far_ok) ? far_net : far_available;
+  assign c_tokens_next = c_near ? near_tokens_next : far_tokens_next;
+
   // Compute the new entry
   always_comb begin
     c_result.valid = c_stage.valid;
     c_result.iface = c_stage.iface;
-    c_result.tokens = c_available;
+    c_result.tokens = c_tokens_next;
     c_result.rate = c_rate_base;
     c_result.issued = c_issued_base;
     c_result.limit = c_limit_base;
@@ -478,7 +660,6 @@ module dpe_admission #(
     case (c_stage.kind)
       KIND_DESC: begin
         if (c_pass) begin
-          c_result.tokens = c_available - c_charge;
           c_result.issued = c_issued_base + 1'b1;
         end
       end
@@ -503,28 +684,28 @@ module dpe_admission #(
       default: begin
       end
     endcase
-    c_result.refill = {17'b0, c_result.rate};
+    c_result.refill = {2'b0, c_result.rate, 1'b0};
   end
 
-  // Shift the result history and precompute the refill for its distance
+  // Shift the result history and step the refill for its distance
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int d = 0; d < 5; d++) begin
-        result[d].valid <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        result[k].valid <= 1'b0;
       end
     end else begin
       result[0].valid <= c_result.valid;
-      for (int d = 1; d < 5; d++) begin
-        result[d].valid <= result[d-1].valid;
+      for (int k = 1; k < 4; k++) begin
+        result[k].valid <= result[k-1].valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     result[0][$bits(result_t)-2:0] <= c_result[$bits(result_t)-2:0];
-    for (int d = 1; d < 5; d++) begin
-      result[d][$bits(result_t)-2:0] <= result[d-1][$bits(result_t)-2:0];
-      result[d].refill <= result[d-1].refill + {17'b0, result[d-1].rate};
+    for (int k = 1; k < 4; k++) begin
+      result[k][$bits(result_t)-2:0] <= result[k-1][$bits(result_t)-2:0];
+      result[k].refill <= result[k-1].refill + 11'(result[k-1].rate);
     end
     c_time <= c_stage.time_stamp;
   end

@@ -66,6 +66,26 @@ module dpe_completion #(
     end
   end
 
+  // Register the retired record before it is queued
+  // The credit above keeps the retire edge. The record only has to follow it, so the retire decision
+  // ends at this register instead of running on into the queue and cpl_data.
+  logic        record_valid;
+  logic [31:0] record_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_valid) begin
+      record_data <= {retire_record[31:19], retire_credit, retire_record[17:0]};
+    end
+  end
+
   // Record FIFO behind the output register
   logic        fifo_pop;
   logic        fifo_empty;
@@ -74,7 +94,7 @@ module dpe_completion #(
   logic        fifo_push;
   logic [COUNT_BITS-1:0] fifo_count_unused;
 
-  assign fifo_push = retire_valid && (cpl_valid && !cpl_accept || !fifo_empty);
+  assign fifo_push = record_valid && (cpl_valid && !cpl_accept || !fifo_empty);
   assign fifo_pop = !fifo_empty && (!cpl_valid || cpl_accept);
 
   dpe_fifo #(
@@ -85,7 +105,7 @@ module dpe_completion #(
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (fifo_push),
-    .push_data (retire_record),
+    .push_data (record_data),
     .pop       (fifo_pop),
     .pop_second (1'b0),
     .head      (fifo_head),
@@ -99,13 +119,13 @@ module dpe_completion #(
     if (rst) begin
       cpl_valid <= 1'b0;
     end else if (!cpl_valid || cpl_accept) begin
-      cpl_valid <= !fifo_empty || retire_valid;
+      cpl_valid <= !fifo_empty || record_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!cpl_valid || cpl_accept) begin
-      cpl_data <= fifo_empty ? retire_record : fifo_head;
+      cpl_data <= fifo_empty ? record_data : fifo_head;
     end
   end
 

@@ -193,8 +193,6 @@ module dpe_counter #(
   context_t   current;
   logic       current_open;
 
-  assign bypass_a = write_a_valid && (write_a_stream == check_request.stream);
-  assign bypass_b = write_b_valid && (write_b_stream == check_request.stream);
   assign current = bypass_a ? write_a_context : (bypass_b ? write_b_context : check_read);
   assign current_open = bypass_a ? write_a_open : (bypass_b ? write_b_open : check_open);
 
@@ -216,6 +214,21 @@ module dpe_counter #(
     end
   end
 
+  // Sum each bypass source before the select, so the stream compare runs beside the adders
+  logic [31:0] read_ctr_blocks;
+  logic [31:0] read_stream_blocks;
+  logic [31:0] write_a_ctr_blocks;
+  logic [31:0] write_a_stream_blocks;
+  logic [31:0] write_b_ctr_blocks;
+  logic [31:0] write_b_stream_blocks;
+
+  assign read_ctr_blocks = check_read.ctr - 32'd2;
+  assign read_stream_blocks = check_read.ctr + check_blocks_less2;
+  assign write_a_ctr_blocks = write_a_context.ctr - 32'd2;
+  assign write_a_stream_blocks = write_a_context.ctr + check_blocks_less2;
+  assign write_b_ctr_blocks = write_b_context.ctr - 32'd2;
+  assign write_b_stream_blocks = write_b_context.ctr + check_blocks_less2;
+
   always_ff @(posedge clk) begin
     if (check_valid) begin
       decide_request <= check_request;
@@ -225,8 +238,8 @@ module dpe_counter #(
       owner_epoch <= if_epoch[current.owner];
       generation_now <= slot_generation[check_request.slot];
       epoch_now <= if_epoch[check_request.iface];
-      decide_ctr_blocks <= current.ctr - 32'd2;
-      decide_stream_blocks <= current.ctr + check_blocks_less2;
+      decide_ctr_blocks <= bypass_a ? write_a_ctr_blocks : (bypass_b ? write_b_ctr_blocks : read_ctr_blocks);
+      decide_stream_blocks <= bypass_a ? write_a_stream_blocks : (bypass_b ? write_b_stream_blocks : read_stream_blocks);
     end
   end
 
@@ -234,6 +247,7 @@ module dpe_counter #(
   context_t   next_context;
   logic       next_open;
   logic       update;
+  logic       write_enable;
   logic [3:0] check_status;
   logic       issue_task;
   logic [31:0] stream_blocks;
@@ -301,9 +315,36 @@ module dpe_counter #(
     end else if (bist_clear) begin
       write_a_valid <= 1'b0;
       write_b_valid <= 1'b0;
-    end else if (decide_valid && update) begin
+    end else if (write_enable) begin
       write_a_valid <= 1'b1;
       write_b_valid <= write_a_valid;
+    end
+  end
+
+  // Compare the streams one stage early against the write-back registers as they will be after
+  // this edge, so the selects below come straight from flops
+  logic match_decide;
+  logic match_a;
+  logic match_b;
+
+  assign write_enable = decide_valid && update;
+  assign match_decide = (decide_request.stream == memory_request.stream);
+  assign match_a = write_a_valid && (write_a_stream == memory_request.stream);
+  assign match_b = write_b_valid && (write_b_stream == memory_request.stream);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_a <= 1'b0;
+      bypass_b <= 1'b0;
+    end else if (bist_clear) begin
+      bypass_a <= 1'b0;
+      bypass_b <= 1'b0;
+    end else if (write_enable) begin
+      bypass_a <= match_decide;
+      bypass_b <= match_a;
+    end else begin
+      bypass_a <= match_a;
+      bypass_b <= match_b;
     end
   end
 
@@ -435,13 +476,22 @@ module dpe_counter #(
   assign task_valid = !task_empty;
   assign task_count = 3'(task_fill);
 
-  // Keystream credit: blocks issued and not yet consumed
+  // Keystream credit: blocks issued and not yet consumed. The consumed count comes late in the
+  // cycle from the payload input, so it is registered first and the outstanding count lags it by
+  // one edge. The credit check adds the registered count back, which keeps the check exact.
   logic [5:0] outstanding;
+  logic [1:0] consumed_late;
   logic       credit_ok;
   logic       issue;
   logic       issuing_j0;
 
-  assign credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH));
+  always_comb begin
+    case (consumed_late)
+      2'd0: credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH));
+      2'd1: credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH + 1));
+      default: credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH + 2));
+    endcase
+  end
   assign issuing_j0 = (issued_blocks == task_word.blocks);
   assign ks_valid = task_valid && credit_ok && !pause_issue && (!issuing_j0 || task_word.j0);
   assign ks_block = {task_word.iv, issuing_j0 ? 32'd1 : (task_word.start + 32'(issued_blocks))};
@@ -453,13 +503,15 @@ module dpe_counter #(
     if (rst) begin
       issued_blocks <= '0;
       outstanding <= '0;
+      consumed_late <= '0;
     end else begin
       if (task_done) begin
         issued_blocks <= '0;
       end else if (issue) begin
         issued_blocks <= issued_blocks + 1'b1;
       end
-      outstanding <= outstanding + 6'(issue) - 6'(ks_consumed);
+      consumed_late <= ks_consumed;
+      outstanding <= outstanding + 6'(issue) - 6'(consumed_late);
     end
   end
 

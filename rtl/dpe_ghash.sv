@@ -8,6 +8,7 @@ module dpe_ghash #(
   input  logic         scan_en,
 
   input  logic         load,
+  input  logic         load_keep,
   input  logic [127:0] load_h,
   input  logic [127:0] load_acc,
 
@@ -130,8 +131,10 @@ module dpe_ghash #(
   // Add the next block to X
   // A block taken on the last step meets the product still being formed,
   // which costs one XOR on the step path but keeps it off the digit fanout.
+  // A load that continues the same stream keeps the running hash, so the
+  // product never passes the load multiplexer.
   always_comb begin
-    if (load) begin
+    if (load && !load_keep) begin
       hash_input = reflect(load_acc);
     end else if (busy) begin
       hash_input = step_result;
@@ -144,7 +147,7 @@ module dpe_ghash #(
 
   // Clock gates
   assign key_enable = load;
-  assign accumulator_enable = load || busy;
+  assign accumulator_enable = (load && !load_keep) || busy;
   assign operand_enable = accept || (busy && !last_step);
 
   dpe_icg key_gate (
@@ -174,7 +177,7 @@ module dpe_ghash #(
   end
 
   always_ff @(posedge accumulator_clk) begin
-    if (load) begin
+    if (load && !load_keep) begin
       accumulator <= reflect(load_acc);
     end else begin
       accumulator <= step_result;

@@ -147,6 +147,10 @@ module dpe_staging #(
   logic [127:0] setup_acc;
   logic         activate;
   logic         tag_write;
+  logic         save_now;
+  logic         save_late;
+  logic [7:0]   save_stream;
+  logic [127:0] save_hash;
 
   assign head_record = record_t'(stage_head);
   assign stage_pop = (setup_state == SETUP_EMPTY) && !stage_empty;
@@ -239,6 +243,7 @@ module dpe_staging #(
 
   // GHASH
   logic         ghash_load;
+  logic         ghash_keep;
   logic [127:0] ghash_load_acc;
   logic         ghash_in_valid;
   logic         ghash_in_ready;
@@ -257,6 +262,7 @@ module dpe_staging #(
     .rst      (rst),
     .scan_en  (scan_en),
     .load     (ghash_load),
+    .load_keep (ghash_keep),
     .load_h   (setup_h),
     .load_acc (ghash_load_acc),
     .in_valid (ghash_in_valid),
@@ -619,12 +625,29 @@ module dpe_staging #(
 
   assign save_tag = active_accepted && !dropping && !aborted && !cancelled && !active.last;
   assign finish_wait = save_tag && !ghash_done;
-  assign tag_write = (active_state == ACTIVE_FINISH) && save_tag && ghash_done;
+  // Write the partial tag one cycle after the finish, from a held copy of the hash
+  assign save_now = (active_state == ACTIVE_FINISH) && save_tag && ghash_done;
+  assign tag_write = save_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      save_late <= 1'b0;
+    end else begin
+      save_late <= save_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (save_now) begin
+      save_hash <= ghash_final;
+      save_stream <= active.stream;
+    end
+  end
 
   assign tag_ce = tag_write || ((setup_state == SETUP_READ) && setup_tag_needed && !tag_write);
   assign tag_we = tag_write;
-  assign tag_addr = tag_write ? active.stream : setup_record.stream;
-  assign tag_wdata = ghash_final;
+  assign tag_addr = tag_write ? save_stream : setup_record.stream;
+  assign tag_wdata = save_hash;
 
   // Activation of the next request
   logic         chain_valid_now;
@@ -646,7 +669,8 @@ module dpe_staging #(
   assign activate = ((active_state == ACTIVE_IDLE) || finish_done) && (setup_state == SETUP_READY) && cpl_room;
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
-  assign ghash_load_acc = setup_chain ? ghash_final : setup_acc;
+  assign ghash_keep = setup_chain;
+  assign ghash_load_acc = setup_acc;
 
   // The beat taken ahead for the request being started
   logic       ahead_taken;
@@ -954,6 +978,6 @@ module dpe_staging #(
   assign retire_credit = retire_head.credit && retire_current;
 
   assign busy = (active_state != ACTIVE_IDLE) || (setup_state != SETUP_EMPTY) || in_valid || out_valid
-             || !retire_empty || (discard != '0);
+             || !retire_empty || (discard != '0) || save_late;
 
 endmodule
