@@ -213,6 +213,9 @@ module dpe_tb;
   int  ring_reset_low_checks = 0;
   bit  ring_frame_open = 0;
 
+  // Ignore the outputs of a domain until its first reset has acted, because they are undefined before that
+  bit  core_reset_acted = 0, ring_reset_acted = 0;
+
   int  bucket_near_pass = 0, bucket_near_reject = 0;
 
   // Ring writes that may hold desc_ready low while they wait for the quota pipeline
@@ -778,6 +781,7 @@ module dpe_tb;
     if (rst_n && core_after_rise == 1) core_low_edges = 0;
     if (!rst_n && core_low_edges == 2) core_in_effect = 1;
     if (rst_n && core_after_rise == 2) core_in_effect = 0;
+    if (!rst_n && core_low_edges >= 3) core_reset_acted = 1;
 
     // Readies stay low for 64 edges after the rise and come up by edge 80
     if (!rst_n) begin
@@ -824,7 +828,7 @@ module dpe_tb;
       end
     end
 
-    if (!(!rst_n && core_low_edges >= 3)) begin
+    if (core_reset_acted && !(!rst_n && core_low_edges >= 3)) begin
       key_progress();
       if (key_fire) begin
         key_accepted(key_data);
@@ -942,6 +946,7 @@ module dpe_tb;
       ring_after_rise = 0;
       ring_was_reset = 1;
     end else if (ring_after_rise < 1000000) ring_after_rise++;
+    if (!ring_rst_n && ring_low_edges >= 3) ring_reset_acted = 1;
     if (core_in_effect) ring_edges_in_core_reset++;
     else ring_edges_in_core_reset = 0;
 
@@ -975,18 +980,19 @@ module dpe_tb;
     end
     if (ring_rst_n && ring_after_rise == 3) ring_low_edges = 0;
 
-    if (in_fire) begin
+    // Collect ring traffic
+    if (ring_reset_acted && in_fire) begin
       if (ring_tx_q.size() > 0) void'(ring_tx_q.pop_front());
       ring_in_times.push_back($realtime);
     end
-    if (out_fire) begin
+    if (ring_reset_acted && out_fire) begin
       ring_rx_q.push_back(ring_out_data);
       ring_rx_times.push_back($realtime);
     end
 
     ring_in_valid <= (ring_tx_q.size() > 0);
     ring_in_data <= (ring_tx_q.size() > 0) ? ring_tx_q[0] : 8'h00;
-    if (ring_out_valid && ring_out_valid_time < 0) ring_out_valid_time = $realtime;
+    if (ring_reset_acted && ring_out_valid && ring_out_valid_time < 0) ring_out_valid_time = $realtime;
     ring_out_ready <= ($urandom_range(99) < ring_out_ready_pct);
   end
 
