@@ -436,6 +436,7 @@ module dpe_admission #(
   logic [3:0] a2_match;
   logic       b_near;
   logic [3:0] b_pick;
+  logic       b_from_file;
 
   always_comb begin
     a2_near = b_stage.valid && (b_stage.iface == a2_stage.iface);
@@ -451,6 +452,7 @@ module dpe_admission #(
     b_pick[1] <= a2_match[1] && !a2_match[0];
     b_pick[2] <= a2_match[2] && (a2_match[1:0] == '0);
     b_pick[3] <= a2_match[3] && (a2_match[2:0] == '0);
+    b_from_file <= (a2_match == '0);
   end
 
   // Select the newest older result, or the register-file values
@@ -462,7 +464,7 @@ module dpe_admission #(
   logic [15:0] b_base_burst;
 
   always_comb begin
-    if (b_pick == '0) begin
+    if (b_from_file) begin
       b_base_low = b_refill_sum;
       b_base_high = b_refill_carry;
       b_base_rate = b_rate;
@@ -492,22 +494,54 @@ module dpe_admission #(
   logic [23:0] b_charge;
   logic [23:0] b_far_cap;
   logic [34:0] b_far_sum;
-  logic [34:0] b_far_excess;
-  logic [34:0] b_far_margin;
 
   assign b_charge = {5'b0, b_stage.cost, 8'h00};
   assign b_far_cap = {b_base_burst, 8'h00};
   assign b_far_sum = 35'(b_base_low) + 35'(b_base_high);
-  assign b_far_excess = 35'(b_base_low) + 35'(b_base_high) + ~35'(b_far_cap);
-  assign b_far_margin = 35'(b_base_low) + 35'(b_base_high) - 35'(b_charge);
+
+  // Reduce each three-term difference to a sum and a carry word, so that one carry chain
+  // settles it. The charge is subtracted as its complement plus a carry in at bit 0.
+  logic [34:0] b_excess_sum;
+  logic [34:0] b_excess_carry;
+  logic [34:0] b_margin_sum;
+  logic [34:0] b_margin_carry;
+
+  always_comb begin
+    logic [34:0] low;
+    logic [34:0] high;
+    logic [34:0] cap_term;
+    logic [34:0] charge_term;
+    low = 35'(b_base_low);
+    high = 35'(b_base_high);
+    cap_term = ~35'(b_far_cap);
+    charge_term = ~35'(b_charge);
+    b_excess_sum = low ^ high ^ cap_term;
+    b_excess_carry = ((low & high) | (low & cap_term) | (high & cap_term)) << 1;
+    b_margin_sum = low ^ high ^ charge_term;
+    b_margin_carry = (((low & high) | (low & charge_term) | (high & charge_term)) << 1) | 35'd1;
+  end
+
+  // Add the low 24 bits, and beside them the upper bits for either carry out, so that stage C
+  // picks each sign with the registered carry
+  logic [24:0] b_excess_low;
+  logic [24:0] b_margin_low;
+  logic [10:0] b_excess_high;
+  logic [10:0] b_excess_high_carried;
+  logic [10:0] b_margin_high;
+  logic [10:0] b_margin_high_carried;
+
+  assign b_excess_low = 25'(b_excess_sum[23:0]) + 25'(b_excess_carry[23:0]);
+  assign b_margin_low = 25'(b_margin_sum[23:0]) + 25'(b_margin_carry[23:0]);
+  assign b_excess_high = b_excess_sum[34:24] + b_excess_carry[34:24];
+  assign b_excess_high_carried = b_excess_sum[34:24] + b_excess_carry[34:24] + 11'd1;
+  assign b_margin_high = b_margin_sum[34:24] + b_margin_carry[34:24];
+  assign b_margin_high_carried = b_margin_sum[34:24] + b_margin_carry[34:24] + 11'd1;
 
   // Bucket terms of the request now in stage C, for a request of the same interface behind it
   logic        x_rate_nonzero;
-  logic [25:0] b_near_cap_less_rate;
   logic [25:0] b_near_charge_less_rate;
 
   assign x_rate_nonzero = (c_result.rate != '0);
-  assign b_near_cap_less_rate = {{2'b0, c_result.burst} - 18'(x_rate_nonzero), 8'(-c_result.rate)};
   assign b_near_charge_less_rate = {{7'b0, b_stage.cost} - 18'(x_rate_nonzero), 8'(-c_result.rate)};
 
   // Precompute the tag check of both sources. For the request in stage C both of its outcomes
@@ -527,6 +561,10 @@ module dpe_admission #(
   // Stage C: check and update in one cycle
   logic        c_near;
   logic [23:0] c_far_sum;
+  logic [1:0]  c_excess_signs;
+  logic        c_excess_carry_in;
+  logic [1:0]  c_margin_signs;
+  logic        c_margin_carry_in;
   logic        c_far_saturate;
   logic        c_far_enough;
   logic [23:0] c_far_left;
@@ -534,8 +572,9 @@ module dpe_admission #(
   logic [15:0] c_far_cap_net;
   logic        c_near_cap_ok;
   logic [15:0] c_near_cap_net;
-  logic [25:0] c_near_cap_less_rate;
   logic [25:0] c_near_charge_less_rate;
+  logic        c_near_saturate;
+  logic        c_near_enough;
   logic        c_far_tags_ok;
   logic        c_near_tags_kept;
   logic        c_near_tags_charged;
@@ -558,14 +597,15 @@ module dpe_admission #(
     c_key_valid <= b_key_valid;
     c_near <= b_near;
     c_far_sum <= b_far_sum[23:0];
-    c_far_saturate <= !b_far_excess[34];
-    c_far_enough <= !b_far_margin[34];
-    c_far_left <= b_far_margin[23:0];
+    c_excess_signs <= {b_excess_high_carried[10], b_excess_high[10]};
+    c_excess_carry_in <= b_excess_low[24];
+    c_margin_signs <= {b_margin_high_carried[10], b_margin_high[10]};
+    c_margin_carry_in <= b_margin_low[24];
+    c_far_left <= b_margin_low[23:0];
     c_far_cap_ok <= (b_base_burst >= 16'(b_stage.cost));
     c_far_cap_net <= b_base_burst - 16'(b_stage.cost);
     c_near_cap_ok <= (c_result.burst >= 16'(b_stage.cost));
     c_near_cap_net <= c_result.burst - 16'(b_stage.cost);
-    c_near_cap_less_rate <= b_near_cap_less_rate;
     c_near_charge_less_rate <= b_near_charge_less_rate;
     c_far_tags_ok <= b_far_tags_ok;
     c_near_tags_kept <= b_near_tags_kept;
@@ -578,8 +618,7 @@ module dpe_admission #(
   end
 
   // Bucket from the result of the previous cycle: tokens + rate, capped, against the charge.
-  // The comparisons are taken against the precomputed cap - rate and charge - rate, so every
-  // term is a single carry chain from result[0].
+  // Both checks were settled in the cycle that wrote result[0] and come from flops.
   logic [23:0] near_tokens;
   logic [24:0] near_sum;
   logic        near_saturate;
@@ -591,8 +630,8 @@ module dpe_admission #(
 
   assign near_tokens = result[0].tokens;
   assign near_sum = 25'(near_tokens) + 25'(result[0].rate);
-  assign near_saturate = ($signed(26'(near_tokens)) > $signed(c_near_cap_less_rate));
-  assign near_enough = ($signed(26'(near_tokens)) >= $signed(c_near_charge_less_rate));
+  assign near_saturate = c_near_saturate;
+  assign near_enough = c_near_enough;
   assign near_left = near_tokens - c_near_charge_less_rate[23:0];
   assign near_available = near_saturate ? {result[0].burst, 8'h00} : near_sum[23:0];
   assign near_ok = near_saturate ? c_near_cap_ok : near_enough;
@@ -603,6 +642,8 @@ module dpe_admission #(
   logic        far_ok;
   logic [23:0] far_net;
 
+  assign c_far_saturate = !c_excess_signs[c_excess_carry_in];
+  assign c_far_enough = !c_margin_signs[c_margin_carry_in];
   assign far_available = c_far_saturate ? {c_far_burst, 8'h00} : c_far_sum;
   assign far_ok = c_far_saturate ? c_far_cap_ok : c_far_enough;
   assign far_net = c_far_saturate ? {c_far_cap_net, 8'h00} : c_far_left;
@@ -647,6 +688,129 @@ module dpe_admission #(
   assign near_tokens_next = (c_may_charge && near_ok) ? near_net : near_available;
   assign far_tokens_next = (c_may_charge && far_ok) ? far_net : far_available;
   assign c_tokens_next = c_near ? near_tokens_next : far_tokens_next;
+
+  // Check the next request of the interface one cycle early against every value that
+  // c_tokens_next can take. It will see those tokens plus its rate against its cap (saturate)
+  // and against its charge (enough). The rate and cap are the ones written with the tokens.
+  // Sums and lefts are checked in carry-save form, and capped values reduce to small compares.
+  logic [27:0] next_charge_term;
+  logic        near_sum_saturate;
+  logic        near_sum_enough;
+  logic        near_left_saturate;
+  logic        near_left_enough;
+  logic        far_sum_saturate;
+  logic        far_sum_enough;
+  logic        far_left_saturate;
+  logic        far_left_enough;
+
+  assign next_charge_term = ~{9'b0, b_stage.cost, 8'h00};
+
+  always_comb begin
+    logic [27:0] tokens;
+    logic [27:0] rate;
+    logic [27:0] cap_term;
+    logic [27:0] charge_less_rate_term;
+    logic [27:0] sum;
+    logic [27:0] carry;
+    logic [27:0] left_sum;
+    logic [27:0] left_carry;
+    logic [27:0] total;
+
+    // Near source: result[0] with its own rate added twice, or its charged left plus the rate
+    tokens = 28'(result[0].tokens);
+    rate = 28'(result[0].rate);
+    cap_term = ~{4'b0, result[0].burst, 8'h00};
+    charge_less_rate_term = ~{{2{c_near_charge_less_rate[25]}}, c_near_charge_less_rate};
+
+    sum = tokens ^ (rate << 1) ^ cap_term;
+    carry = ((tokens & (rate << 1)) | (tokens & cap_term) | ((rate << 1) & cap_term)) << 1;
+    total = sum + carry;
+    near_sum_saturate = !total[27];
+    sum = tokens ^ (rate << 1) ^ next_charge_term;
+    carry = (((tokens & (rate << 1)) | (tokens & next_charge_term) | ((rate << 1) & next_charge_term)) << 1) | 28'd1;
+    total = sum + carry;
+    near_sum_enough = !total[27];
+
+    left_sum = tokens ^ rate ^ charge_less_rate_term;
+    left_carry = (((tokens & rate) | (tokens & charge_less_rate_term) | (rate & charge_less_rate_term)) << 1) | 28'd1;
+    sum = left_sum ^ left_carry ^ cap_term;
+    carry = ((left_sum & left_carry) | (left_sum & cap_term) | (left_carry & cap_term)) << 1;
+    total = sum + carry;
+    near_left_saturate = !total[27];
+    sum = left_sum ^ left_carry ^ next_charge_term;
+    carry = (((left_sum & left_carry) | (left_sum & next_charge_term) | (left_carry & next_charge_term)) << 1) | 28'd1;
+    total = sum + carry;
+    near_left_enough = !total[27];
+
+    // Far source: the sum and left settled in stage B, plus the rate
+    rate = 28'(c_far_rate);
+    cap_term = ~{4'b0, c_far_burst, 8'h00};
+
+    tokens = 28'(c_far_sum);
+    sum = tokens ^ rate ^ cap_term;
+    carry = ((tokens & rate) | (tokens & cap_term) | (rate & cap_term)) << 1;
+    total = sum + carry;
+    far_sum_saturate = !total[27];
+    sum = tokens ^ rate ^ next_charge_term;
+    carry = (((tokens & rate) | (tokens & next_charge_term) | (rate & next_charge_term)) << 1) | 28'd1;
+    total = sum + carry;
+    far_sum_enough = !total[27];
+
+    tokens = 28'(c_far_left);
+    sum = tokens ^ rate ^ cap_term;
+    carry = ((tokens & rate) | (tokens & cap_term) | (rate & cap_term)) << 1;
+    total = sum + carry;
+    far_left_saturate = !total[27];
+    sum = tokens ^ rate ^ next_charge_term;
+    carry = (((tokens & rate) | (tokens & next_charge_term) | (rate & next_charge_term)) << 1) | 28'd1;
+    total = sum + carry;
+    far_left_enough = !total[27];
+  end
+
+  // Select the checks as c_tokens_next selects its value. A capped value of burst * 256 saturates
+  // again exactly when the rate is nonzero, and a charged cap only when the charge was zero.
+  logic near_next_saturate;
+  logic near_next_enough;
+  logic far_next_saturate;
+  logic far_next_enough;
+  logic next_saturate;
+  logic next_enough;
+
+  always_comb begin
+    if (c_may_charge && near_ok) begin
+      near_next_saturate = near_saturate ? ((c_stage.cost == '0) && (result[0].rate != '0)) : near_left_saturate;
+      near_next_enough = near_saturate ? (c_near_cap_net >= 16'(b_stage.cost)) : near_left_enough;
+    end else begin
+      near_next_saturate = near_saturate ? (result[0].rate != '0) : near_sum_saturate;
+      near_next_enough = near_saturate ? (result[0].burst >= 16'(b_stage.cost)) : near_sum_enough;
+    end
+    if (c_may_charge && far_ok) begin
+      far_next_saturate = c_far_saturate ? ((c_stage.cost == '0) && (c_far_rate != '0)) : far_left_saturate;
+      far_next_enough = c_far_saturate ? (c_far_cap_net >= 16'(b_stage.cost)) : far_left_enough;
+    end else begin
+      far_next_saturate = c_far_saturate ? (c_far_rate != '0) : far_sum_saturate;
+      far_next_enough = c_far_saturate ? (c_far_burst >= 16'(b_stage.cost)) : far_sum_enough;
+    end
+    case (c_stage.kind)
+      KIND_QUOTA: begin
+        next_saturate = (c_stage.op_data[7:0] != '0);
+        next_enough = (c_stage.op_data[23:8] >= 16'(b_stage.cost));
+      end
+      KIND_SWEEP: begin
+        next_saturate = 1'b0;
+        next_enough = (b_stage.cost == '0);
+      end
+      default: begin
+        next_saturate = c_near ? near_next_saturate : far_next_saturate;
+        next_enough = c_near ? near_next_enough : far_next_enough;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    c_near_saturate <= next_saturate;
+    c_near_enough <= next_enough;
+  end
 
   // Compute the new entry
   always_comb begin
@@ -785,14 +949,12 @@ module dpe_admission #(
   // Returned tags, cleared when the interface leaves run
   logic       clear_now;
   logic       credit_current;
-  logic [7:0] returned_next;
 
   assign clear_now = c_stage.valid && (c_stage.kind == KIND_CLEAR);
   // The epoch was compared when the tag left, so a tag that left just before its interface left run still counts
   assign credit_current = credit_valid;
 
-  assign returned_next = returned[credit_iface] + 1'b1;
-
+  // Step each counter with its own incrementer, so that the index only enables
   for (genvar i = 0; i < 64; i++) begin : g_returned
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -800,19 +962,22 @@ module dpe_admission #(
       end else if (clear_now && (c_stage.iface == 6'(i))) begin
         returned[i] <= '0;
       end else if (credit_current && (credit_iface == 6'(i))) begin
-        returned[i] <= returned_next;
+        returned[i] <= returned[i] + 1'b1;
       end
     end
   end
 
   // Interface states, bindings and run epochs
-  logic       leave_run;
-  logic [7:0] epoch_next;
-  logic [7:0] generation_next;
+  logic        leave_run;
+  logic [63:0] leave_vector;
 
-  assign epoch_next = if_epoch[if_write_index] + 1'b1;
-  assign generation_next = slot_generation[slot_index] + 1'b1;
-  assign leave_run = if_write && (if_state[if_write_index] == STATE_RUN) && (if_write_state != STATE_RUN);
+  // Decode the run exit per interface and reduce it, rather than select the state by index
+  for (genvar i = 0; i < 64; i++) begin : g_leave
+    assign leave_vector[i] = if_write && (if_write_index == 6'(i)) && (if_state[i] == STATE_RUN)
+                          && (if_write_state != STATE_RUN);
+  end
+
+  assign leave_run = |leave_vector;
 
   for (genvar i = 0; i < 64; i++) begin : g_interface
     always_ff @(posedge clk) begin
@@ -829,7 +994,7 @@ module dpe_admission #(
           if_slot[i] <= if_write_slot;
         end
         if ((if_state[i] == STATE_RUN) && (if_write_state != STATE_RUN)) begin
-          if_epoch[i] <= epoch_next;
+          if_epoch[i] <= if_epoch[i] + 1'b1;
         end
       end
     end
@@ -847,7 +1012,7 @@ module dpe_admission #(
         slot_valid[i] <= 1'b0;
       end else if (slot_commit && (slot_index == 6'(i))) begin
         slot_valid[i] <= commit_valid;
-        slot_generation[i] <= generation_next;
+        slot_generation[i] <= slot_generation[i] + 1'b1;
       end
     end
   end
@@ -876,7 +1041,7 @@ module dpe_admission #(
   logic        fence_complete;
 
   assign fence_event = leave_run || fence_request;
-  assign event_mask = leave_run ? (64'd1 << if_write_index) : '0;
+  assign event_mask = leave_vector;
   assign fence_complete = fence_active && (fence_countdown == '0) && (retire_seq == fence_target);
 
   always_ff @(posedge clk) begin
@@ -892,9 +1057,7 @@ module dpe_admission #(
       fence_done <= 1'b0;
     end else begin
       fence_done <= fence_complete && fence_key;
-      if (leave_run) begin
-        if_draining[if_write_index] <= 1'b1;
-      end
+      if_draining <= if_draining | event_mask;
 
       // Start, extend or queue behind the fence in progress
       if (fence_complete) begin

@@ -439,12 +439,12 @@ module dpe_counter #(
   } task_t;
 
   task_t task_word;
+  task_t task_second;
   task_t task_push_data;
   logic  task_valid;
   logic  task_empty;
   logic  task_full_unused;
   logic  task_done;
-  logic [9:0] issued_blocks;
   logic [$clog2(TASK_DEPTH+1)-1:0] task_fill;
 
   always_comb begin
@@ -467,7 +467,7 @@ module dpe_counter #(
     .pop       (task_done),
     .pop_second (1'b0),
     .head      (task_word),
-    .second     (),
+    .second     (task_second),
     .empty     (task_empty),
     .full      (task_full_unused),
     .count     (task_fill)
@@ -484,6 +484,8 @@ module dpe_counter #(
   logic       credit_ok;
   logic       issue;
   logic       issuing_j0;
+  logic [9:0] issue_left;
+  logic [31:0] issue_ctr;
 
   always_comb begin
     case (consumed_late)
@@ -492,26 +494,50 @@ module dpe_counter #(
       default: credit_ok = (outstanding < 6'(KEYSTREAM_DEPTH + 2));
     endcase
   end
-  assign issuing_j0 = (issued_blocks == task_word.blocks);
   assign ks_valid = task_valid && credit_ok && !pause_issue && (!issuing_j0 || task_word.j0);
-  assign ks_block = {task_word.iv, issuing_j0 ? 32'd1 : (task_word.start + 32'(issued_blocks))};
+  assign ks_block = {task_word.iv, issue_ctr};
   assign ks_slot = task_word.slot;
   assign issue = ks_valid && ks_ready;
   assign task_done = task_valid && ((issuing_j0 && (!task_word.j0 || issue)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      issued_blocks <= '0;
       outstanding <= '0;
       consumed_late <= '0;
     end else begin
-      if (task_done) begin
-        issued_blocks <= '0;
-      end else if (issue) begin
-        issued_blocks <= issued_blocks + 1'b1;
-      end
       consumed_late <= ks_consumed;
       outstanding <= outstanding + 6'(issue) - 6'(consumed_late);
+    end
+  end
+
+  // Hold the head task's next counter block in flops, so the sum is not formed behind the FIFO
+  // head. A new head is loaded from the second entry, or from the entry being pushed when the
+  // FIFO holds no other.
+  task_t next_head;
+  logic  load_head;
+
+  assign load_head = task_done || !task_valid;
+  assign next_head = (task_fill >= 2) ? task_second : task_push_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing_j0 <= 1'b0;
+      issue_left <= '0;
+    end else if (load_head) begin
+      issuing_j0 <= (next_head.blocks == '0);
+      issue_left <= next_head.blocks;
+    end else if (issue) begin
+      issuing_j0 <= (issue_left == 10'd1);
+      issue_left <= issue_left - 1'b1;
+    end
+  end
+
+  // Step to J0 (counter 1) after the last data block
+  always_ff @(posedge clk) begin
+    if (load_head) begin
+      issue_ctr <= (next_head.blocks == '0) ? 32'd1 : next_head.start;
+    end else if (issue) begin
+      issue_ctr <= (issue_left == 10'd1) ? 32'd1 : issue_ctr + 1'b1;
     end
   end
 
