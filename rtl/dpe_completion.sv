@@ -43,11 +43,16 @@ module dpe_completion #(
   end
 
   // Retired requests in order
+  // The next count is held ready in a register, so the late retire strobe only selects it.
+  logic [15:0] retire_seq_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_seq <= '0;
+      retire_seq_next <= 16'd1;
     end else if (retire_valid) begin
-      retire_seq <= retire_seq + 1'b1;
+      retire_seq <= retire_seq_next;
+      retire_seq_next <= retire_seq_next + 1'b1;
     end
   end
 

@@ -2,7 +2,8 @@
 module dpe_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter int COUNT_BITS = $clog2(DEPTH + 1),
+  parameter bit ONE_HOT_READ = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -47,14 +48,49 @@ module dpe_fifo #(
   logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS-1:0] after_second;
   logic [1:0]              pops;
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
+  logic [COUNT_BITS-1:0]   count_down_two;
 
   assign second_pointer = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
   assign after_second = (second_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : second_pointer + 1'b1;
   assign pops = pop ? (pop_second ? 2'd2 : 2'd1) : 2'd0;
-  assign head = slot_words[read_pointer];
-  assign second = slot_words[second_pointer];
+
+  // Read through registered one-hot selects for a wide FIFO on a critical path, else through the pointers
+  if (ONE_HOT_READ) begin : g_one_hot
+    logic [DEPTH-1:0] head_select;
+    logic [DEPTH-1:0] second_select;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_select <= DEPTH'(1);
+      end else if (pops == 2'd2) begin
+        head_select <= {head_select[DEPTH-3:0], head_select[DEPTH-1 -: 2]};
+      end else if (pops == 2'd1) begin
+        head_select <= {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+      end
+    end
+
+    assign second_select = {head_select[DEPTH-2:0], head_select[DEPTH-1]};
+
+    always_comb begin
+      head = '0;
+      second = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head = head | (slot_words[i] & {WIDTH{head_select[i]}});
+        second = second | (slot_words[i] & {WIDTH{second_select[i]}});
+      end
+    end
+  end else begin : g_pointer
+    assign head = slot_words[read_pointer];
+    assign second = slot_words[second_pointer];
+  end
+
   assign empty = (count == '0);
   assign full = (count == COUNT_BITS'(DEPTH));
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
+  assign count_down_two = count - COUNT_BITS'(2);
 
   // Advance pointers and count
   always_ff @(posedge clk) begin
@@ -71,7 +107,14 @@ module dpe_fifo #(
       end else if (pops == 2'd1) begin
         read_pointer <= second_pointer;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pops);
+      // Select among precomputed counts, because the push and pop strobes come late
+      case ({push, pops})
+        3'b100: count <= count_up;
+        3'b001: count <= count_down;
+        3'b010: count <= count_down_two;
+        3'b110: count <= count_down;
+        default: count <= count;
+      endcase
     end
   end
 

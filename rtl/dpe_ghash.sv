@@ -15,11 +15,13 @@ module dpe_ghash #(
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [127:0] in_block,
+  input  logic         in_fresh,
 
   output logic         idle,
   output logic [127:0] acc,
   output logic         finishing,
-  output logic [127:0] last_product
+  output logic [127:0] last_product,
+  output logic         product_select
 );
 
   localparam int STEPS = 128 / DIGIT_BITS;
@@ -58,6 +60,7 @@ module dpe_ghash #(
   logic                  first_step;
   logic                  last_step;
   logic                  accept;
+  logic                  fresh_pending;
 
   logic [127:0]          hash_key;
   logic [127:0]          accumulator;
@@ -105,6 +108,17 @@ module dpe_ghash #(
     end
   end
 
+  // Copy of the last step flag for the wide selects
+  // The step only moves while busy, so this equals busy && last_step. It is a register of its own to keep
+  // the 256 select loads off busy and last_step, which start the staging control.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_select <= 1'b0;
+    end else begin
+      product_select <= busy && step[STEPS-2];
+    end
+  end
+
   // Digit select
   // The operand holds X xor B, so every step starts straight from a register.
   // The accumulator carries the running product between steps.
@@ -133,10 +147,13 @@ module dpe_ghash #(
   // which costs one XOR on the step path but keeps it off the digit fanout.
   // A load that continues the same stream keeps the running hash, so the
   // product never passes the load multiplexer.
+  // The user flags a block that starts a fresh hash with in_fresh, from its
+  // own registers, and a block is accepted only while idle or in the last
+  // step, so neither select waits for the load or busy strobes.
   always_comb begin
-    if (load && !load_keep) begin
+    if (in_fresh || fresh_pending) begin
       hash_input = reflect(load_acc);
-    end else if (busy) begin
+    end else if (product_select) begin
       hash_input = step_result;
     end else begin
       hash_input = accumulator;
@@ -145,9 +162,21 @@ module dpe_ghash #(
 
   assign next_operand = hash_input ^ reflect(in_block);
 
+  // Write a fresh running hash one cycle after its load
+  // The load strobe comes late, so it only sets this flag, and the accumulator takes load_acc in the next
+  // cycle. Until then the operand path reads load_acc directly. The user holds load_acc for that cycle. A
+  // load whose first block is taken at once needs no write, because that block already carries load_acc.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_pending <= 1'b0;
+    end else begin
+      fresh_pending <= load && !load_keep && !accept;
+    end
+  end
+
   // Clock gates
   assign key_enable = load;
-  assign accumulator_enable = (load && !load_keep) || busy;
+  assign accumulator_enable = fresh_pending || busy;
   assign operand_enable = accept || (busy && !last_step);
 
   dpe_icg key_gate (
@@ -177,18 +206,19 @@ module dpe_ghash #(
   end
 
   always_ff @(posedge accumulator_clk) begin
-    if (load && !load_keep) begin
+    if (fresh_pending) begin
       accumulator <= reflect(load_acc);
     end else begin
       accumulator <= step_result;
     end
   end
 
+  // Shift between steps; a block can only be accepted outside them
   always_ff @(posedge operand_clk) begin
-    if (accept) begin
-      operand <= next_operand;
-    end else begin
+    if (busy && !last_step) begin
       operand <= operand << DIGIT_BITS;
+    end else begin
+      operand <= next_operand;
     end
   end
 

@@ -68,6 +68,7 @@ module dpe_staging #(
   } record_t;
 
   typedef struct packed {
+    logic        check;
     logic        has_output;
     logic        credit;
     logic [7:0]  epoch;
@@ -104,12 +105,13 @@ module dpe_staging #(
   logic [127:0] ks_second;
   logic         ks_pop_second;
   logic         j0_pop;
-  logic         ks_enough;
+  logic         j0_waiting;
   logic [$clog2(KEYSTREAM_DEPTH+1)-1:0] ks_count;
 
   dpe_fifo #(
     .WIDTH (128),
-    .DEPTH (KEYSTREAM_DEPTH)
+    .DEPTH (KEYSTREAM_DEPTH),
+    .ONE_HOT_READ (1'b1)
   ) u_keystream_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -236,6 +238,10 @@ module dpe_staging #(
   logic [127:0]  expected_tag;
   logic          epoch_stale;
   logic [10:0]   discard;
+  logic          discard_zero;
+  logic          discard_drain;
+  logic [10:0]   discard_sum;
+  logic [10:0]   setup_ks_blocks;
 
   // Chain the partial tag when the previous request of the tag path was the same stream
   logic          chain_valid;
@@ -254,6 +260,8 @@ module dpe_staging #(
   logic [127:0] ghash_result;
   logic         ghash_done;
   logic [127:0] ghash_final;
+  logic         ghash_fresh;
+  logic         ghash_product_select;
 
   dpe_ghash #(
     .DIGIT_BITS (DIGIT_BITS)
@@ -268,10 +276,12 @@ module dpe_staging #(
     .in_valid (ghash_in_valid),
     .in_ready (ghash_in_ready),
     .in_block (ghash_in_block),
+    .in_fresh (ghash_fresh),
     .idle      (ghash_idle),
     .acc       (ghash_acc),
     .finishing    (ghash_finishing),
-    .last_product (ghash_result)
+    .last_product (ghash_result),
+    .product_select (ghash_product_select)
   );
 
   // Input beat register
@@ -290,6 +300,7 @@ module dpe_staging #(
   // A beat is taken for the active request, or ahead for the next one once the active has all its beats
   logic         ready_ahead;
   logic         in_next;
+  logic         next_select;
   logic [8:0]   source_aad_left;
   logic [9:0]   source_data_left;
   logic         source_tag_left;
@@ -348,6 +359,16 @@ module dpe_staging #(
     end
   end
 
+  // Copy of in_next for the data selects
+  // It needs no reset, because it is written with every accepted beat and read only while one is held.
+  always_ff @(posedge clk) begin
+    if (in_accept) begin
+      next_select <= ready_ahead && !activate;
+    end else if (activate) begin
+      next_select <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_accept) begin
       in_data <= pay_in_data;
@@ -371,6 +392,9 @@ module dpe_staging #(
   logic [15:0]  push_side;
   logic         out_accept;
   logic [1:0]   out_count;
+  logic [15:0]  out_groups;
+  logic [15:0]  skid_groups;
+  logic [15:0]  push_groups;
 
   assign out_accept = out_valid && pay_out_ready;
   assign out_count = 2'(out_valid) + 2'(skid_valid);
@@ -393,16 +417,19 @@ module dpe_staging #(
     if (out_accept || !out_valid) begin
       out_data <= skid_valid ? skid_data : push_data;
       out_side <= skid_valid ? skid_side : push_side;
+      out_groups <= skid_valid ? skid_groups : push_groups;
     end
-    if (out_push && (skid_valid || (out_valid && !out_accept))) begin
+    // Load the skid entry whenever it is free or drains, so that its enable never waits for out_push
+    if (!skid_valid || out_accept) begin
       skid_data <= push_data;
       skid_side <= push_side;
+      skid_groups <= push_groups;
     end
   end
 
   assign pay_out_valid = out_valid;
   assign pay_out_data = out_data;
-  assign pay_out_side = out_side;
+  assign pay_out_side = {out_side[15:9], out_side[8] || (out_groups != '0), out_side[7:0]};
 
   // Process the registered beat
   logic         need_ghash;
@@ -410,7 +437,6 @@ module dpe_staging #(
   logic [127:0] keystream_xor;
   logic [127:0] kept;
   logic [127:0] kept_input;
-  logic         beat_output;
   logic         beat_pushes;
   logic         zero_output;
   logic         beat_is_last_out;
@@ -422,9 +448,13 @@ module dpe_staging #(
   logic         payload_done;
   logic         length_now;
   logic         tag_send;
-  logic         tag_mismatch;
+  logic [127:0] tag_target;
+  logic         tag_checked;
+  logic [15:0]  tag_groups;
   logic [63:0]  aad_bits;
   logic [63:0]  data_bits;
+  logic [127:0] length_block;
+  logic         just_activated;
   logic         length_feed;
   logic         save_tag;
   logic         finish_wait;
@@ -433,11 +463,13 @@ module dpe_staging #(
 
   // The final hash of the active request, one cycle before the multiplier goes idle
   assign ghash_done = ghash_idle || ghash_finishing;
-  assign ghash_final = ghash_idle ? ghash_acc : ghash_result;
+  // The hash is read only once the multiplier is done, where the product select equals finishing
+  assign ghash_final = ghash_product_select ? ghash_result : ghash_acc;
 
   // A beat taken ahead is processed in the cycle its request starts
   record_t      current;
   logic         current_accepted;
+  logic         current_last;
   logic         current_dropping;
   logic         current_aborted;
   logic         current_out_started;
@@ -446,48 +478,102 @@ module dpe_staging #(
   logic         start_beat;
   logic         pair_room;
   logic         defer;
-  logic [10:0]  leftover;
+  logic         leftover_zero;
   logic         discard_clear;
+  logic         start_pushes;
+  logic         start_need_ks;
+  logic         start_need_ghash;
+  logic         start_go;
+  logic         active_pushes;
+  logic         active_need_ks;
+  logic         active_need_ghash;
+  logic         active_go;
+  logic         start_ks_ready;
 
   assign pair_room = (out_count == 2'd0);
   assign start_beat = activate && in_valid && in_next && (!old_pushes || (tag_send && pair_room));
   assign defer = start_beat && tag_send;
-  assign current = start_beat ? setup_record : active;
-  assign current_accepted = start_beat ? setup_pass : active_accepted;
-  assign current_dropping = start_beat ? (!setup_pass || setup_stale) : dropping;
-  assign current_aborted = start_beat ? (setup_pass && setup_stale) : aborted;
-  assign current_out_started = start_beat ? 1'b0 : out_started;
-  assign current_retired = start_beat ? 1'b0 : retired;
-  assign current_status = start_beat ? setup_status : active_status;
-  assign leftover = ks_left - 11'((tag_send && !aborted));
-  assign discard_clear = (discard == '0) && !(finish_done && (leftover != '0));
+  // Select the beat's request
+  // A beat marked in_next is processed only with start_beat, and an unmarked one never with it, so the
+  // registered flag can replace start_beat here. The wide selects use next_select, a copy of in_next that
+  // keeps their load off the control paths.
+  assign current = next_select ? setup_record : active;
+  assign current_last = in_next ? setup_record.last : active.last;
+  assign current_accepted = in_next ? setup_pass : active_accepted;
+  assign current_dropping = in_next ? (!setup_pass || setup_stale) : dropping;
+  // A start beat of a stale request is dropped, never pushed, so its data need not be zeroed
+  assign current_aborted = !next_select && aborted;
+  assign current_out_started = in_next ? 1'b0 : out_started;
+  assign current_retired = in_next ? 1'b0 : retired;
+  assign current_status = next_select ? setup_status : active_status;
+  assign leftover_zero = j0_waiting ? (ks_left == 11'd1) : (ks_left == '0);
+  assign discard_clear = discard_zero && ((active_state == ACTIVE_IDLE) || leftover_zero);
 
   // The J0 block of the finishing request and the next request's first block can leave in one cycle
   assign j0_pop = tag_send && !aborted;
-  assign ks_enough = j0_pop ? (ks_count >= 2) : !ks_empty;
-  assign keystream_xor = in_data ^ (j0_pop ? ks_second : ks_head);
+
+  // Pick the keystream block behind J0 from registered state
+  // A data beat that uses the keystream in the tag state is always the next request's first beat, taken
+  // beside the tag beat, so the state stands in for j0_pop here.
+  assign j0_waiting = (active_state == ACTIVE_TAG) && !aborted;
+  assign keystream_xor = in_data ^ (j0_waiting ? ks_second : ks_head);
   assign kept = keep_bytes((in_kind == KIND_DATA) ? keystream_xor : in_data, in_bytes);
   assign kept_input = keep_bytes(in_data, in_bytes);
-  assign need_ks = (in_kind == KIND_DATA) && !in_cancel && current_accepted;
-  assign need_ghash = current_accepted && !current_dropping && !current_aborted && !in_cancel && (in_kind != KIND_TAG);
-  assign beat_output = current_accepted && !current_dropping;
-  assign beat_pushes = beat_output && ((in_kind != KIND_TAG) || in_cancel) && (!in_cancel || current_out_started);
   assign out_room = (out_count < 2'd2);
 
+  // Needs of a beat of the active request
+  assign active_need_ks = (in_kind == KIND_DATA) && !in_cancel && active_accepted;
+  assign active_need_ghash = active_accepted && !dropping && !aborted && !in_cancel && (in_kind != KIND_TAG);
+  assign active_pushes = active_accepted && !dropping && ((in_kind != KIND_TAG) || in_cancel)
+                      && (!in_cancel || out_started);
+
+  // Needs of the next request's first beat, which never follows a started output
+  assign start_need_ks = (in_kind == KIND_DATA) && !in_cancel && setup_pass;
+  assign start_need_ghash = setup_pass && !setup_stale && !in_cancel && (in_kind != KIND_TAG);
+  assign start_pushes = start_need_ghash;
+
+  assign need_ks = in_next ? start_need_ks : active_need_ks;
+  assign need_ghash = in_next ? start_need_ghash : active_need_ghash;
+  assign beat_pushes = in_next ? start_pushes : active_pushes;
+
   // A beat waits for its keystream block and the multiplier
-  assign in_process = (start_beat || (in_valid && !in_next && !activate && (active_state != ACTIVE_IDLE)
-                                     && (active_state != ACTIVE_FINISH)))
-                   && (!beat_pushes || out_room)
-                   && (!need_ks || (ks_enough && discard_clear))
-                   && (!need_ghash || ghash_in_ready);
+  // The active request's beat is never processed in a cycle that finishes or activates, because beats_done
+  // is clear while it waits, so its terms come from registers alone. Only the next request's first beat
+  // depends on activate, and there finish_done equals a busy active state and j0_pop the tag state.
+  assign active_go = in_valid && !in_next
+                  && ((active_state == ACTIVE_BEATS) || (active_state == ACTIVE_LENGTH) || (active_state == ACTIVE_TAG))
+                  && (!active_pushes || out_room)
+                  && (!active_need_ks || (!ks_empty && discard_zero))
+                  && (!active_need_ghash || ghash_in_ready);
+  assign start_ks_ready = (j0_waiting ? (ks_count >= 2) : !ks_empty) && discard_clear;
+  assign start_go = start_beat
+                 && (!start_pushes || out_room)
+                 && (!start_need_ks || start_ks_ready)
+                 && (!start_need_ghash || ghash_in_ready);
+  assign in_process = start_go || active_go;
 
   // Last output beat of a request without a tag beat
-  assign beat_is_last_out = (in_final && !current.last) || in_cancel;
+  assign beat_is_last_out = (in_final && !current_last) || in_cancel;
   assign zero_output = current_aborted || in_cancel;
 
   // GCM length block in bits
   assign aad_bits = {49'h0, active.stream_aad, 3'b000};
   assign data_bits = {25'h0, active.stream_blocks, 7'b0000000} - {56'h0, 8'd128 - {final_bytes, 3'b000}};
+
+  // Register the length block a cycle ahead of its feed
+  // The last payload beat keeps the multiplier busy for the next cycle, so final_bytes is settled a cycle
+  // before the feed. The record is not, in the cycle after a start, so the feed waits out that cycle.
+  always_ff @(posedge clk) begin
+    length_block <= {aad_bits, data_bits};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      just_activated <= 1'b0;
+    end else begin
+      just_activated <= activate;
+    end
+  end
 
   // Feed the length block in the first free multiplier slot after the last beat.
   // A beat for the active request is accepted only while it still expects beats (pay_in_ready is set
@@ -497,17 +583,29 @@ module dpe_staging #(
   // AAD and data are done; a decrypt request's expected tag may still be on its way
   assign payload_done = (aad_left == '0) && (data_left == '0)
                      && !(in_valid && !in_next && (in_kind != KIND_TAG));
-  assign length_now = (active_state == ACTIVE_LENGTH)
-                   || ((active_state == ACTIVE_BEATS) && payload_done && active_accepted && active.last
-                       && !cancelled && !dropping && !aborted);
+  assign length_now = !just_activated
+                   && ((active_state == ACTIVE_LENGTH)
+                       || ((active_state == ACTIVE_BEATS) && payload_done && active_accepted && active.last
+                           && !cancelled && !dropping && !aborted));
   assign length_feed = length_now && ghash_in_ready;
 
   // Send the tag beat as soon as the multiplier and the J0 block are ready
   assign tag_value = ghash_final ^ ks_head;
-  assign tag_ready = aborted || (ghash_done && (discard == '0) && !ks_empty);
-  assign tag_send = (active_state == ACTIVE_TAG) && tag_ready && out_room && (out_started || !aborted) && beats_done
-                 && !cancelled;
-  assign tag_mismatch = !aborted && active.decrypt && (tag_value != expected_tag);
+  assign tag_ready = aborted || (ghash_done && discard_zero && !ks_empty);
+  // The AAD and data counts are zero in the tag state, so only the expected tag beat can still be missing
+  assign tag_send = (active_state == ACTIVE_TAG) && tag_ready && out_room && (out_started || !aborted)
+                 && !tag_left && !(in_valid && !in_next) && !cancelled;
+  // Check the tag against expected tag xor J0, in byte groups
+  // The target is ready long before the product, so the last step only adds one byte-wide comparison. The
+  // groups travel with the tag beat and are reduced at pay_out_side and at the retire record, a cycle later.
+  assign tag_target = expected_tag ^ ks_head;
+  assign tag_checked = !aborted && active.decrypt;
+
+  for (genvar g = 0; g < 16; g++) begin : g_tag_group
+    assign tag_groups[g] = tag_checked
+                        && (ghash_product_select ? (ghash_result[8*g +: 8] != tag_target[8*g +: 8])
+                                                 : (ghash_acc[8*g +: 8] != tag_target[8*g +: 8]));
+  end
 
   // A beat started in the tag cycle pushes its output and retire record one cycle later
   logic         deferred_valid;
@@ -524,6 +622,9 @@ module dpe_staging #(
   retire_t      beat_record;
   retire_t      tag_record;
   retire_t      finish_record;
+  logic         tag_slot;
+  logic         finish_slot;
+  logic [15:0]  tag_side;
 
   always_comb begin
     beat_out = in_process && beat_pushes;
@@ -536,72 +637,92 @@ module dpe_staging #(
     beat_side[15:10] = current.iface;
     beat_retire = (beat_out && beat_is_last_out)
                || (in_process && in_final && !beat_pushes && !current_out_started && !current_retired
-                   && !(current_accepted && !current_dropping && current.last && !in_cancel));
+                   && !(current_accepted && !current_dropping && current_last && !in_cancel));
   end
 
   assign finish_retire = (active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired;
 
+  // Push and pop strobes
   always_comb begin
     out_push = 1'b0;
-    push_data = '0;
-    push_side = '0;
-    ghash_in_valid = 1'b0;
-    ghash_in_block = '0;
     retire_push = 1'b0;
-    retire_push_data = beat_record;
+    ghash_in_valid = 1'b0;
 
-    ks_pop = ((discard != '0) && !ks_empty) || (in_process && need_ks) || j0_pop;
-    ks_pop_second = j0_pop && in_process && need_ks;
+    ks_pop = discard_drain || (active_go && active_need_ks) || (start_go && start_need_ks) || j0_pop;
+    ks_pop_second = j0_pop && start_go && start_need_ks;
 
-    if (in_process) begin
-      if (need_ghash) begin
-        ghash_in_valid = 1'b1;
-        ghash_in_block = ((in_kind == KIND_DATA) && current.decrypt) ? kept_input : kept;
-      end
+    if (in_process && need_ghash) begin
+      ghash_in_valid = 1'b1;
     end
-
     if (beat_out && !defer) begin
       out_push = 1'b1;
-      push_data = beat_data;
-      push_side = beat_side;
     end
     if (beat_retire && !defer) begin
       retire_push = 1'b1;
-      retire_push_data = beat_record;
     end
-
     if (deferred_valid) begin
       out_push = deferred_out;
-      push_data = deferred_data;
-      push_side = deferred_side;
       retire_push = deferred_retire;
-      retire_push_data = deferred_record;
     end
-
     if (length_feed) begin
       ghash_in_valid = 1'b1;
-      ghash_in_block = {aad_bits, data_bits};
     end
-
     if (tag_send) begin
       out_push = 1'b1;
-      push_data = aborted ? 128'h0 : tag_value;
-      push_side = '0;
-      push_side[1] = 1'b1;
-      push_side[2] = 1'b1;
-      push_side[7:3] = 5'd16;
-      push_side[8] = tag_mismatch;
-      push_side[9] = aborted;
-      push_side[15:10] = active.iface;
       retire_push = 1'b1;
-      retire_push_data = tag_record;
     end
-
     if (finish_retire) begin
       retire_push = 1'b1;
-      retire_push_data = finish_record;
     end
   end
+
+  // Data selects from registered state
+  // The strobes above come late in the cycle, so the wide multiplexers below must not wait for them. A
+  // deferred beat owns its cycle. In the tag state the only other push is a cancel beat of the active request,
+  // which sits in the input register without in_next. In the finish state a request that has not retired yet
+  // pushes only its finish record.
+  assign tag_slot = (active_state == ACTIVE_TAG) && !(in_valid && !in_next);
+  assign finish_slot = (active_state == ACTIVE_FINISH) && !out_started && !retired;
+
+  always_comb begin
+    tag_side = '0;
+    tag_side[1] = 1'b1;
+    tag_side[2] = 1'b1;
+    tag_side[7:3] = 5'd16;
+    tag_side[9] = aborted;
+    tag_side[15:10] = active.iface;
+  end
+
+  assign push_groups = (tag_slot && !deferred_valid) ? tag_groups : '0;
+
+  always_comb begin
+    if (deferred_valid) begin
+      push_data = deferred_data;
+      push_side = deferred_side;
+    end else if (tag_slot) begin
+      push_data = aborted ? 128'h0 : tag_value;
+      push_side = tag_side;
+    end else begin
+      push_data = beat_data;
+      push_side = beat_side;
+    end
+  end
+
+  always_comb begin
+    if (finish_slot) begin
+      retire_push_data = finish_record;
+    end else if (deferred_valid) begin
+      retire_push_data = deferred_record;
+    end else if (tag_slot) begin
+      retire_push_data = tag_record;
+    end else begin
+      retire_push_data = beat_record;
+    end
+  end
+
+  // The length block is fed only when no payload beat of the active request is left
+  assign ghash_in_block = length_now ? length_block
+                        : (((in_kind == KIND_DATA) && current.decrypt) ? kept_input : kept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -615,10 +736,14 @@ module dpe_staging #(
     if (defer) begin
       deferred_out <= beat_out;
       deferred_retire <= beat_retire;
-      deferred_data <= beat_data;
-      deferred_side <= beat_side;
-      deferred_record <= beat_record;
     end
+  end
+
+  // Capture the beat every cycle; only the copy taken in a defer cycle is ever pushed
+  always_ff @(posedge clk) begin
+    deferred_data <= beat_data;
+    deferred_side <= beat_side;
+    deferred_record <= beat_record;
   end
 
   // Finish waits for the multiplier before saving the partial tag
@@ -653,12 +778,47 @@ module dpe_staging #(
   logic         chain_valid_now;
   logic [7:0]   chain_stream_now;
   logic         closing;
+  logic         start_closing;
+  logic         setup_open;
+  logic         setup_flag;
+  logic         close_pending;
+  logic         open_pending;
+  logic [7:0]   close_stream;
+  logic [7:0]   open_stream;
   logic         setup_chain;
+  logic         start_chain_valid;
+  logic [7:0]   start_chain_stream;
 
+  // Stream check of the request being started
+  // setup_pass only matters in a cycle that activates, where finish_done equals a busy active state, so the
+  // registered state is used in place of finish_done.
+  assign start_closing = (active_state != ACTIVE_IDLE) && active_accepted && (active.last || cancelled || aborted);
   assign setup_pass = setup_accepted
                    && (setup_record.first
-                       || (tag_open[setup_record.stream] && !(closing && (active.stream == setup_record.stream))));
-  assign setup_chain = chain_valid_now && (chain_stream_now == setup_record.stream) && !setup_record.first;
+                       || (setup_open && !(start_closing && (active.stream == setup_record.stream))));
+
+  // Stream flag updates wait one cycle in registers, so that activate and finish_done drive a few flops
+  // instead of the decoders of all 256 flags
+  always_ff @(posedge clk) begin
+    close_stream <= active.stream;
+    open_stream <= setup_record.stream;
+  end
+
+  // Open flag of the setup stream, one cycle old
+  // The setup record is held from the read state on, at least two cycles before it can start, and until
+  // then the flags only change by a close or a BIST clear, which this follows, pending writes included.
+  assign setup_flag = (open_pending && (open_stream == setup_record.stream))
+                   || (tag_open[setup_record.stream] && !(close_pending && (close_stream == setup_record.stream)));
+
+  always_ff @(posedge clk) begin
+    setup_open <= setup_flag && !(closing && (active.stream == setup_record.stream)) && !bist_clear;
+  end
+  // Chain test for a start, from registers
+  // A request starts only from the idle state or in the cycle the active one finishes, so the active state
+  // stands in for finish_done here.
+  assign start_chain_valid = (active_state == ACTIVE_IDLE) ? chain_valid : (save_tag || (chain_valid && !active_accepted));
+  assign start_chain_stream = ((active_state != ACTIVE_IDLE) && save_tag) ? active.stream : chain_stream;
+  assign setup_chain = start_chain_valid && (start_chain_stream == setup_record.stream) && !setup_record.first;
   assign setup_stale = (if_epoch[setup_record.iface] != setup_record.epoch);
   // The next request starts in the cycle the previous one finishes
   assign finish_done = ((active_state == ACTIVE_FINISH) && !finish_wait) || tag_send;
@@ -670,6 +830,10 @@ module dpe_staging #(
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
   assign ghash_keep = setup_chain;
+
+  // A block sent with a load is the next request's first beat. That beat waits with in_next set, possibly
+  // while the active request still feeds its length block.
+  assign ghash_fresh = in_next && !setup_chain && !length_now;
   assign ghash_load_acc = setup_acc;
 
   // The beat taken ahead for the request being started
@@ -690,6 +854,13 @@ module dpe_staging #(
                   && !aborted
                   && ((active_state == ACTIVE_BEATS) || (active_state == ACTIVE_LENGTH) || (active_state == ACTIVE_TAG));
 
+  // Keystream blocks to drop when the request ends
+  // Only the discard counter itself pops while it is not zero, because a beat and J0 both wait for it.
+
+  assign discard_drain = !discard_zero && !ks_empty;
+  assign discard_sum = discard + ks_left - 11'(discard_drain);
+  assign setup_ks_blocks = setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0;
+
   // Active request state
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -704,11 +875,16 @@ module dpe_staging #(
       cancelled <= 1'b0;
       ks_left <= '0;
       discard <= '0;
+      discard_zero <= 1'b1;
       chain_valid <= 1'b0;
       tag_open <= '0;
+      close_pending <= 1'b0;
+      open_pending <= 1'b0;
     end else begin
-      if (ks_pop && (discard != '0)) begin
+      // Keep a zero flag beside the counter, because the tag and beat paths start from it
+      if (discard_drain) begin
         discard <= discard - 1'b1;
+        discard_zero <= (discard == 11'd1);
       end
 
       // Count the active request's beats
@@ -782,12 +958,10 @@ module dpe_staging #(
 
       // End the request: drop its unused keystream, save the tag chain, close the stream
       if (finish_done) begin
-        discard <= discard + ks_left - 11'((tag_send && !aborted)) - 11'((ks_pop && (discard != '0)));
+        discard <= j0_pop ? (discard_sum - 1'b1) : discard_sum;
+        discard_zero <= j0_pop ? (discard_sum == 11'd1) : (discard_sum == '0);
         chain_valid <= chain_valid_now;
         chain_stream <= chain_stream_now;
-        if (closing) begin
-          tag_open[active.stream] <= 1'b0;
-        end
       end
 
       // Start the next request, counting a beat already taken ahead for it
@@ -807,16 +981,12 @@ module dpe_staging #(
         end else if (ahead_taken) begin
           tag_left <= 1'b0;
         end
-        ks_left <= (setup_accepted ? (11'(setup_record.data_blocks) + 11'(setup_record.last)) : '0)
-                   - 11'((in_process && need_ks));
+        ks_left <= (start_go && start_need_ks) ? (setup_ks_blocks - 1'b1) : setup_ks_blocks;
         out_started <= start_beat && beat_pushes;
         retired <= start_beat && beat_retire;
         dropping <= !setup_pass || setup_stale;
         aborted <= setup_pass && setup_stale;
         cancelled <= ahead_taken && ahead_cancel;
-        if (setup_pass && !setup_stale && setup_record.first) begin
-          tag_open[setup_record.stream] <= 1'b1;
-        end
       end
 
       // Stop output for good once the interface has left run
@@ -825,31 +995,50 @@ module dpe_staging #(
         dropping <= dropping || !out_started;
       end
 
+      // Apply last cycle's close and open to the stream flags; an open of the same stream wins
+      close_pending <= closing;
+      open_pending <= activate && setup_pass && !setup_stale && setup_record.first;
+      if (close_pending) begin
+        tag_open[close_stream] <= 1'b0;
+      end
+      if (open_pending) begin
+        tag_open[open_stream] <= 1'b1;
+      end
+
       if (bist_clear) begin
         tag_open <= '0;
+        close_pending <= 1'b0;
+        open_pending <= 1'b0;
         chain_valid <= 1'b0;
       end
     end
   end
 
+  // Active record on its own clock gate, so that activate drives one cell instead of the whole record
+  logic active_clk;
+
+  dpe_icg active_gate (
+    .clk         (clk),
+    .enable      (activate),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active <= setup_record;
+  end
+
   always_ff @(posedge clk) begin
     if (activate) begin
-      active <= setup_record;
       active_accepted <= setup_pass;
-      active_status <= (in_process && in_cancel && (setup_status == 4'd0)) ? 4'd9 : setup_status;
+      active_status <= (start_beat && in_cancel && (setup_status == 4'd0)) ? 4'd9 : setup_status;
     end else begin
-      if (in_process && in_cancel && (active_status == 4'd0)) begin
+      if (active_go && in_cancel && (active_status == 4'd0)) begin
         active_status <= 4'd9;
       end
       if (abort_now && (active_status == 4'd0)) begin
         active_status <= 4'd8;
       end
-      if (tag_send && tag_mismatch && (active_status == 4'd0)) begin
-        active_status <= 4'd10;
-      end
-    end
-    if (in_process && (in_kind == KIND_TAG)) begin
-      expected_tag <= in_data;
     end
     if (in_process && (in_kind == KIND_DATA)) begin
       final_bytes <= in_bytes;
@@ -859,6 +1048,20 @@ module dpe_staging #(
     end
     epoch_stale <= (if_epoch[active.iface] != active.epoch);
     epoch_valid <= !activate;
+  end
+
+  // Expected tag on its own clock gate, so the late in_process strobe drives one cell
+  logic expected_tag_clk;
+
+  dpe_icg expected_tag_gate (
+    .clk         (clk),
+    .enable      (in_process && (in_kind == KIND_TAG)),
+    .test_enable (scan_en),
+    .gated_clk   (expected_tag_clk)
+  );
+
+  always_ff @(posedge expected_tag_clk) begin
+    expected_tag <= in_data;
   end
 
   // Payload-in ready, one beat every second cycle at most
@@ -918,23 +1121,24 @@ module dpe_staging #(
 
   always_comb begin
     final_status = current_status;
-    if (in_process && in_cancel && (current_status == 4'd0)) begin
+    if (in_cancel && (current_status == 4'd0)) begin
       final_status = 4'd9;
     end
   end
 
+  assign beat_record.check = 1'b0;
   assign beat_record.has_output = beat_pushes;
   assign beat_record.credit = current.charged;
   assign beat_record.epoch = current.epoch;
   assign beat_record.record = {5'b00000, current.stream, 1'b0, final_status, current.tag, current.iface};
 
+  assign tag_record.check = tag_checked && (active_status == 4'd0);
   assign tag_record.has_output = 1'b1;
   assign tag_record.credit = active.charged;
   assign tag_record.epoch = active.epoch;
-  assign tag_record.record = {5'b00000, active.stream, 1'b0,
-                              ((tag_mismatch && (active_status == 4'd0)) ? 4'd10 : active_status),
-                              active.tag, active.iface};
+  assign tag_record.record = {5'b00000, active.stream, 1'b0, active_status, active.tag, active.iface};
 
+  assign finish_record.check = 1'b0;
   assign finish_record.has_output = 1'b0;
   assign finish_record.credit = active.charged;
   assign finish_record.epoch = active.epoch;
@@ -942,7 +1146,8 @@ module dpe_staging #(
 
   dpe_fifo #(
     .WIDTH ($bits(retire_t)),
-    .DEPTH (RETIRE_DEPTH)
+    .DEPTH (RETIRE_DEPTH),
+    .ONE_HOT_READ (1'b1)
   ) u_retire_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -974,10 +1179,53 @@ module dpe_staging #(
 
   assign retire_current = (if_epoch[retire_head.record[5:0]] == retire_head.epoch);
   assign retire_valid = retire_pop;
-  assign retire_record = {retire_head.record[31:19], retire_credit, retire_head.record[17:0]};
+
+  // Tag check result of each retire slot
+  // The byte groups of a tag beat are reduced in the cycle after it is pushed, and written beside the
+  // slot of its record. A record read in that cycle takes the result straight from the group register.
+  localparam int SLOT_BITS = $clog2(RETIRE_DEPTH);
+
+  logic [SLOT_BITS-1:0]    retire_write_slot;
+  logic [SLOT_BITS-1:0]    retire_read_slot;
+  logic                    check_late;
+  logic [SLOT_BITS-1:0]    check_slot;
+  logic [15:0]             check_groups;
+  logic [RETIRE_DEPTH-1:0] slot_failed;
+  logic                    retire_failed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_write_slot <= '0;
+      retire_read_slot <= '0;
+      check_late <= 1'b0;
+    end else begin
+      if (retire_push) begin
+        retire_write_slot <= (retire_write_slot == SLOT_BITS'(RETIRE_DEPTH - 1)) ? '0 : retire_write_slot + 1'b1;
+      end
+      if (retire_pop) begin
+        retire_read_slot <= (retire_read_slot == SLOT_BITS'(RETIRE_DEPTH - 1)) ? '0 : retire_read_slot + 1'b1;
+      end
+      check_late <= tag_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_slot <= retire_write_slot;
+    check_groups <= tag_groups;
+    if (check_late) begin
+      slot_failed[check_slot] <= (check_groups != '0);
+    end
+  end
+
+  assign retire_failed = retire_head.check
+                      && ((check_late && (check_slot == retire_read_slot)) ? (check_groups != '0)
+                                                                           : slot_failed[retire_read_slot]);
+
+  assign retire_record = {retire_head.record[31:19], retire_credit,
+                          (retire_failed ? 4'd10 : retire_head.record[17:14]), retire_head.record[13:0]};
   assign retire_credit = retire_head.credit && retire_current;
 
   assign busy = (active_state != ACTIVE_IDLE) || (setup_state != SETUP_EMPTY) || in_valid || out_valid
-             || !retire_empty || (discard != '0) || save_late;
+             || !retire_empty || !discard_zero || save_late;
 
 endmodule
