@@ -3,6 +3,10 @@
 set bump_pitch 50.0
 set bump_offset 25.0
 set pad_size 20.0
+# Pad fingers: the deck allows M9 at most 2 um wide, with 1 um between wide shapes
+set finger_size 1.8
+set finger_space 1.0
+set fingers 7
 set block [ord::get_db_block]
 
 # Collect the M8 straps of each supply
@@ -45,24 +49,33 @@ for {set i 0} {$bump_offset + $i * $bump_pitch + $pad_size / 2 <= $die_width} {i
     set xc [ord::microns_to_dbu $x]
     set yc [ord::microns_to_dbu $y]
     set m9 [[ord::get_db_tech] findLayer M9]
-    odb::dbSBox_create $swire $m9 [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}] STRIPE
     set pin [odb::dbBPin_create $supply_pin($supply)]
-    odb::dbBox_create $pin $m9 [expr {$xc - $half}] [expr {$yc - $half}] [expr {$xc + $half}] [expr {$yc + $half}]
     $pin setPlacementStatus FIRM
     incr pads
 
-    # Fill the overlap with each M8 strap of the same net
-    foreach box $straps($supply) {
-      set low [expr {max([$box yMin], $yc - $half)}]
-      set high [expr {min([$box yMax], $yc + $half)}]
-      if {$high - $low < [ord::microns_to_dbu 0.1]} continue
-      set left [expr {max([$box xMin], $xc - $half)}]
-      set right [expr {min([$box xMax], $xc + $half)}]
-      set step [ord::microns_to_dbu $via_pitch]
-      set margin [ord::microns_to_dbu 0.05]
-      for {set vy [expr {$low + $margin}]} {$vy <= $high - $margin} {incr vy $step} {
-        for {set vx [expr {$left + $margin}]} {$vx <= $right - $margin} {incr vx $step} {
-          odb::dbSBox_create $swire $via $vx $vy STRIPE
+    # Draw the pad as fingers, since M9 may be at most 2 um wide; each finger is a pin shape
+    set finger_width [ord::microns_to_dbu $finger_size]
+    set finger_pitch [ord::microns_to_dbu [expr {$finger_size + $finger_space}]]
+    set span [expr {$fingers * $finger_pitch - [ord::microns_to_dbu $finger_space]}]
+    for {set k 0} {$k < $fingers} {incr k} {
+      set fx [expr {$xc - $span / 2 + $k * $finger_pitch}]
+      odb::dbSBox_create $swire $m9 $fx [expr {$yc - $half}] [expr {$fx + $finger_width}] [expr {$yc + $half}] STRIPE
+      odb::dbBox_create $pin $m9 $fx [expr {$yc - $half}] [expr {$fx + $finger_width}] [expr {$yc + $half}]
+
+      # Fill the overlap with each M8 strap of the same net
+      foreach box $straps($supply) {
+        set low [expr {max([$box yMin], $yc - $half)}]
+        set high [expr {min([$box yMax], $yc + $half)}]
+        if {$high - $low < [ord::microns_to_dbu 0.1]} continue
+        set left [expr {max([$box xMin], $fx)}]
+        set right [expr {min([$box xMax], $fx + $finger_width)}]
+        if {$right - $left < [ord::microns_to_dbu 0.1]} continue
+        set step [ord::microns_to_dbu $via_pitch]
+        set margin [ord::microns_to_dbu 0.05]
+        for {set vy [expr {$low + $margin}]} {$vy <= $high - $margin} {incr vy $step} {
+          for {set vx [expr {$left + $margin}]} {$vx <= $right - $margin} {incr vx $step} {
+            odb::dbSBox_create $swire $via $vx $vy STRIPE
+          }
         }
       }
     }

@@ -13,6 +13,7 @@ if {[info exists ::env(DPE_STAGE)]} {
 }
 set worst [dict create clk 1e30 ring_clk 1e30]
 set total [dict create clk 0.0 ring_clk 0.0]
+set failing [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set clock [get_property $path endpoint_clock]
   if {$clock eq ""} continue
@@ -20,9 +21,28 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   set slack [get_property $path slack]
   if {$slack < [dict get $worst $name]} { dict set worst $name $slack }
   if {$slack < 0} { dict set total $name [expr {[dict get $total $name] + $slack}] }
+
+  # Group failing endpoints by register, bits and cell suffix dropped
+  if {$slack < 0} {
+    set register [get_full_name [get_property $path endpoint]]
+    regsub {/[^/]*$} $register {} register
+    regsub {\$.*$} $register {} register
+    regsub -all {\[[0-9]+\]} $register {} register
+    if {![dict exists $failing $register]} { dict set failing $register [list 0 1e30] }
+    lassign [dict get $failing $register] count low
+    dict set failing $register [list [incr count] [expr {min($low, $slack)}]]
+  }
 }
 foreach clock {clk ring_clk} {
   puts [format "  %s WNS %.1f ps, TNS %.1f ps" $clock [dict get $worst $clock] [dict get $total $clock]]
+}
+set groups [lsort -real -index 2 [lmap {register entry} $failing {list $register {*}$entry}]]
+set endpoints 0
+foreach group $groups { incr endpoints [lindex $group 1] }
+puts "  failing endpoints $endpoints in [llength $groups] registers; worst 20:"
+foreach group [lrange $groups 0 19] {
+  lassign $group register count low
+  puts [format "    %8.1f ps %6d  %s" $low $count $register]
 }
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1

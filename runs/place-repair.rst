@@ -120,3 +120,58 @@ Picture
 
 ``runs/place.png`` is the global placement of 24f8054 on the frozen outline, from ``make ci`` on a clean clone
 (``func`` at SS before placement repair: clk WNS -508.7 ps; 150,120 cells, 56.7% of the core).
+
+Placed timing after the freeze (runs G, H)
+------------------------------------------
+
+Run G took 4f8f4d8 through ``make flow-place-timing`` on 6 threads, and run H took 47a776f on 4. Both used the
+frozen outline and the same flow. ``flow/report_place.tcl`` now groups the failing endpoints by register, which
+gives the families directly:
+
+.. code-block:: text
+
+   run G (4f8f4d8)                                     run H (47a776f)
+   clk WNS -268.1 ps, TNS -245979.8 ps                 clk WNS -110.5 ps, TNS -38088.8 ps
+   failing endpoints 1505 in 58 registers              failing endpoints 1138 in 48 registers
+     -268.1 ps    128  u_staging/u_ghash/operand         -110.5 ps     24  u_staging/u_retire_fifo/g_slot.word
+     -264.8 ps     15  u_staging/pay_out_side            -106.6 ps    126  u_staging/pay_out_data
+     -263.9 ps    128  u_staging/expected_tag            -106.2 ps      3  u_staging/active_status
+     -263.2 ps     11  u_completion/retire_seq           -103.6 ps    128  u_staging/u_ghash/operand
+     -260.2 ps     14  u_keystream/intake_block           -96.8 ps      7  u_completion/retire_seq
+     -257.1 ps      3  u_staging/active_status            -96.8 ps     15  u_staging/pay_out_side
+     -256.3 ps    128  u_staging/skid_data                -90.7 ps      1  scan_out
+     -255.2 ps     32  u_admission/result                 -88.6 ps     28  u_keystream/stage.previous_state
+     -255.0 ps      6  u_counter/outstanding              -86.9 ps      1  u_completion/record_data
+     -249.7 ps     25  u_admission/b_refill               -82.8 ps     10  u_counter/decide_ctr_blocks
+
+Run G confirmed that the same-edge retire of 4f8f4d8 cost nothing against run E (-298.8 ps); the staging unit's
+accept decision fanned out into the GHASH operand, the output queue and the expected tag, the completion unit's
+retire step followed, and the keystream intake was fed by a ripple sum after the counter's task FIFO head (the
+start block plus the issued count, then an 11-gate carry chain). The RTL changes after the freeze, each with run E
+or run G as its reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - units
+     - change
+   * - 47a776f
+     - admission, counter, GHASH, staging, completion
+     - refill product in carry-save form over two stages, registered forwarding picks, registered counter bypass
+       selects, partial tag written a cycle later, running hash kept between requests of a stream, completion
+       record registered ahead of its FIFO
+   * - b241529
+     - admission, counter
+     - the head task's counter block held in a register, stage C's checks prepared a cycle early, per-entry
+       incrementers
+   * - 35cef41
+     - staging, GHASH, completion, FIFO
+     - wide selects driven from registered state, tag compared in 16 registered byte groups against expected tag
+       XOR J0, one-hot FIFO reads
+
+Run H (the first of these) removed 158 ps of the worst slack and 85% of the total. The bench passed all 8 runs
+after each change, the mutant check passed at 47a776f (bench, coverage and mutants on 3 threads, 762 s), and the
+workload rate went from 46.29 to 45.51 Gb/s on seed 1 with 47a776f (the completion record leaves a cycle later,
+and the bench sends a new descriptor only when a record returns), then stayed at 45.51. The scan_out endpoint
+at -90.7 ps is the last scan flop's output in the functional mode, where the port's 40% budget applies.

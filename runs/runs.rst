@@ -77,7 +77,6 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
-
    * - :doc:`place-repair` E
      - 7cb2d9b
      - detailed placement legal, setup repair on the placement
@@ -90,7 +89,7 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 20,330.6 cells, 11,759.9 memories
    * - :doc:`route-first` F
      - 4bdda00 (RTL fe2e6da)
-     - detailed route clean; finishing not reached
+     - detailed route clean; GDS written from the final database
      - -318.8 after the tree (flow constraints, placement wires)
      - not recorded
      - -82.1 after the tree
@@ -98,3 +97,33 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 0 router violations
      - not counted
      - not measured
+   * - :doc:`signoff-first` F
+     - 4bdda00 (RTL fe2e6da)
+     - whole sign-off run: FAIL, 18 checks pass
+     - -343.3 (SS, extracted)
+     - -375,400
+     - -80.5 (SS), -76.9 (FF)
+     - 0 (global route)
+     - 15 (M9.W.5 on the bump pads)
+     - 169,102 placed
+     - 22,092 cells, 11,759.9 memories
+   * - :doc:`place-repair` G
+     - 4f8f4d8
+     - setup repair on the placement
+     - -268.1 (SS, ideal clocks)
+     - -245,979.8
+     - not timed
+     - no route
+     - no layout
+     - 150,372
+     - 20,272.4 cells, 11,759.9 memories
+   * - :doc:`place-repair` H
+     - 47a776f
+     - setup repair on the placement
+     - -110.5 (SS, ideal clocks)
+     - -38,088.8
+     - not timed
+     - no route
+     - no layout
+     - 147,895
+     - 20,221.4 cells, 11,759.9 memories
