@@ -19,7 +19,7 @@ FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD
 	--value "$(FLOW_ORFS) $(FLOW_SYNTH_DONT_USE)" --input flow/config.mk
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
+.PHONY: flow-eco flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
 
 flow-synth:
 	mkdir -p $(FLOW_BUILD)
@@ -88,7 +88,8 @@ flow-resize: flow-place
 # Setup repair on the legalized placement, then timing of both modes at SS
 flow-place-timing: flow-resize
 	$(FLOW_STAGE) --name place_timing --output $(FLOW_RESULTS)/3_7_place_timing.odb \
-		--after $(FLOW_RESULTS)/3_place.odb.inputs --input flow/place_timing.tcl --input constraints/dpe_flow.sdc \
+		--after $(FLOW_RESULTS)/3_place.odb.inputs --input flow/place_timing.tcl --input flow/port_buffers.tcl \
+		--input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) flow/place_timing.tcl
 	for mode in func shift; do \
 	  $(FLOW_ENV) DPE_MODE=$$mode DPE_STAGE=3_7_place_timing $(FLOW_OPENROAD) flow/report_place.tcl \
@@ -110,20 +111,29 @@ FLOW_LATE = --input flow/late.mk
 flow-cts: flow-resize
 	$(FLOW_STAGE) --name cts --output $(FLOW_RESULTS)/4_cts.odb \
 		--after $(FLOW_RESULTS)/3_place.odb.inputs $(FLOW_LATE) \
-		--input flow/pre_cts.tcl --input flow/post_cts.tcl --input constraints/dpe_flow.sdc \
+		--input flow/pre_cts.tcl --input flow/post_cts.tcl --input flow/port_buffers.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ORFS) do-4_1_cts do-4_cts
 
 flow-grt: flow-cts
 	$(FLOW_STAGE) --name grt --output $(FLOW_RESULTS)/5_1_grt.odb \
-		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) \
+		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/post_grt.tcl --input flow/port_buffers.tcl \
 		-- $(FLOW_ORFS) do-5_1_grt
 
 flow-route: flow-grt
-	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_route.odb \
+	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_3_fillcell.odb \
 		--after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
-		-- $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+		-- $(FLOW_ORFS) do-5_2_route do-5_3_fillcell
 
-flow-final: flow-route
+# Timing ECO on the routed database: hold and setup repair with extracted parasitics at both corners,
+# then an incremental route of the touched nets
+flow-eco: flow-route
+	$(FLOW_STAGE) --name eco --output $(FLOW_RESULTS)/5_route.odb \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/port_buffers.tcl \
+		--input constraints/dpe_flow.sdc \
+		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+
+flow-final: flow-eco
 	$(FLOW_STAGE) --name final --output $(FLOW_RESULTS)/6_final.gds \
 		--after $(FLOW_RESULTS)/5_route.odb.inputs $(FLOW_LATE) --input flow/pre_final_report.tcl \
 		-- $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -10,6 +10,11 @@ puts "place_timing: before repair"
 report_wns
 report_tns
 repair_timing -setup -repair_tns 10 -verbose
+
+# Put back the port buffers that repair removed, and repair the slew that their long wires leave
+source $::env(DPE_ROOT)/flow/port_buffers.tcl
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 estimate_parasitics -placement

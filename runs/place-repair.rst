@@ -175,3 +175,34 @@ after each change, the mutant check passed at 47a776f (bench, coverage and mutan
 workload rate went from 46.29 to 45.51 Gb/s on seed 1 with 47a776f (the completion record leaves a cycle later,
 and the bench sends a new descriptor only when a record returns), then stayed at 45.51. The scan_out endpoint
 at -90.7 ps is the last scan flop's output in the functional mode, where the port's 40% budget applies.
+
+Placed timing at the limit (run I)
+----------------------------------
+
+Run I took 35cef41 (all three changes) through ``make flow-place-timing`` on 4 threads. Its first report put
+``scan_out[0]`` at -85.5 ps in the functional mode: the flop ``u_counter/check_read[120]`` drove the port's
+63.9 fF wire directly, with a 781 ps slew. Setup repair had taken out the port buffers that the resize step puts
+in, since a port buffer lies in a path. ``flow/place_timing.tcl`` now puts them back after the repair
+(``flow/port_buffers.tcl``, 21 ports) and repairs slew once more; the same script runs after the clock tree and
+after global routing. With that, from a rerun of the stage (the power grid and placement were redone too, since
+the bump pads changed):
+
+.. code-block:: text
+
+   mode func, corner SS, database 3_7_place_timing
+     clk WNS -34.0 ps, TNS -1309.7 ps
+     ring_clk WNS 393.5 ps, TNS 0.0 ps
+     failing endpoints 127 in 24 registers; worst 20:
+          -34.0 ps     18  u_keyload/substituted_held
+          -30.1 ps      1  u_staging/u_ghash/fresh_pending
+          -29.2 ps      1  u_counter/lookup_open
+          -27.0 ps      1  u_staging/u_ghash/operand_gate
+          -25.9 ps     45  u_staging/pay_out_data
+   mode shift, corner SS, database 3_7_place_timing
+     clk WNS 750.9 ps, TNS 0.0 ps
+     cells 142028, cell area 19825.5 um2, memories 11759.9 um2, core 56425.8 um2
+     utilization 56.0% of the core, 44.4% of the area left by the memories, SLVT 1.9% of cells
+
+The worst slack at SS with ideal clocks is -34.0 ps, inside the -47 ps (5% of 943 ps) that the placed netlist is
+held to, at ``STAGES`` = 16. The clock tree and routed parasitics are still to come. On nearly the same RTL, run E placed at -298.8 ps and
+run F's routed database read -343.3 ps in sign-off, and hold repair after the tree added 10,757 buffers.

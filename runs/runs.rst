@@ -127,3 +127,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 147,895
      - 20,221.4 cells, 11,759.9 memories
+   * - :doc:`place-repair` I
+     - 35cef41, flow of this record
+     - setup repair on the placement, port buffers put back
+     - -34.0 (SS, ideal clocks)
+     - -1,309.7
+     - not timed
+     - no route
+     - no layout
+     - 142,028
+     - 19,825.5 cells, 11,759.9 memories
