@@ -9,9 +9,10 @@ export DPE_FLOW_SDC = $(DPE_ROOT)/constraints/dpe_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
-# Global route: no repair in the stock step, whose setup repair is unbounded; setup and hold are
-# repaired after the tree, and what remains is left to the ECO stage on the routed database
+# Global route: no repair in the stock step, whose setup repair is unbounded. post_grt.tcl repairs slew and
+# hold with global-route parasitics instead; setup that remains is left to the ECO stage on the routed database
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DPE_ROOT)/flow/post_grt.tcl
 
 # Finishing: the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
 export PRE_FINAL_REPORT_TCL = $(DPE_ROOT)/flow/pre_final_report.tcl

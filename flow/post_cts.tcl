@@ -89,6 +89,7 @@ report_wns
 # Bound the setup passes: at 150,000 cells an unbounded run gained 70 ps in 20 minutes
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 600 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+source $::env(DPE_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,0 +1,18 @@
+# After global routing: repair slew, capacitance and hold with global-route parasitics, put back any port
+# buffer, legalize and route the touched nets again. Setup is left to the ECO stage, since an unbounded setup
+# repair at 150,000 cells did not end.
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design -verbose
+repair_timing -hold -hold_margin 10 -verbose
+source $::env(DPE_ROOT)/flow/port_buffers.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_guides $::env(RESULTS_DIR)/route.guide
