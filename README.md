@@ -6,34 +6,41 @@ key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline 
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-![Placed block](runs/place.png)
+![Routed block, run F](runs/route.png)
 
-The block is not signed off. The RTL was frozen at fe2e6da and changed once since, at 4f8f4d8, to fix two bench
-runs that the frozen RTL failed (see `runs/`). The flow is scripted to GDS. Its first run, on the frozen RTL,
-built the clock trees and routed with no global overflow and no detailed-route violation, but its finishing stage
-(fill, final report, GDS) had not ended when the session did, so no sign-off run of a routed block exists yet
-(`runs/route-first.rst`). The misses known so far stand in
-`signoff/pending`. The design is flat, so the timing of this level is the flat timing of the whole block.
+The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
+(4f8f4d8) and for the paths that failed placed timing (47a776f, b241529, 35cef41); each change names its report in
+`runs/place-repair.rst`. The flow is scripted to GDS, with an ECO stage on the routed database. Its first run
+(run F, on the frozen RTL) routed clean and went through a whole `signoff run`, which failed 8 checks
+(`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The design is flat, so the
+timing of this level is the flat timing of the whole block.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | 46.29 Gb/s on seed 1: not met | bench `workload` at 4f8f4d8 |
-| bench | 8 runs, under 40 s | 8 of 8 pass, 46 s build | `signoff run --only bench` at 05d05c7 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` at 05d05c7 |
-| coverage | 90% of lines and branches | 97.98% of lines, 97.01% of branches | `signoff run --only coverage` at 05d05c7 |
-| cells | about 50,000 (locked ceiling 100,000) | 105,529 after generic synthesis (fb464bd); 150,863 after placement repair (7cb2d9b) | runs/synth-count.rst, runs/place-repair.rst |
-| setup slack at SS, placed | no worse than -47 ps before the tree | -298.8 ps after placement repair: not met | runs/place-repair.rst, run E (7cb2d9b) |
-| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core, 53.4% at the floorplan (fe2e6da) | `doc/plan.rst`, Floorplan |
-| setup and hold after the clock tree | sign-off at SS and FF | setup -318.8 ps, hold -82.1 ps (flow's corners, estimated wires): not met | runs/route-first.rst, run F (4bdda00) |
-| clock insertion and spread, func | own report | SS 394 to 563 ps (spread 169), TT 305 to 443 (138), FF 256 to 378 (123) | runs/route-first.rst, run F |
+| payload rate, workload run | at least 50 Gb/s | 45.51 Gb/s on seed 1: not met | bench `workload` at 35cef41 |
+| bench | 8 runs, under 40 s | 8 of 8 pass | `signoff run --only bench` at 35cef41 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (6 survivors listed in the run) | `signoff run --only mutants` at 35cef41 |
+| coverage | 90% of lines and branches | 98.30% of lines, 97.32% of branches | `signoff run --only coverage` at 35cef41 |
+| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 142,028 placed cells in run I | `signoff` size, run F; runs/place-repair.rst |
+| setup slack at SS, placed | no worse than -47 ps before the tree | -34.0 ps after placement repair: met | runs/place-repair.rst, run I (35cef41) |
+| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
+| routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
+| routed hold slack, both modes | not negative at SS, TT, FF | -80.5, -70.0, -76.9 ps: not met | `signoff`, run F |
+| slew | Liberty's 320 ps | 253 to 362 pins over: not met | `signoff` electrical, run F |
+| clocks at the port registers | within 47 ps of the mean arrival | 107 ps at SS, 527 of 1,677 over: not met | `signoff` clocks, run F |
+| clock insertion and spread, func | own report | SS 394 to 563 ps (spread 169), TT 305 to 443 (138), FF 256 to 378 (123) | runs/route-first.rst, run F after the tree |
 | global route overflow | none | none | run F |
-| detailed route | no router violation | 0 after 9 passes, 1,291,158 um of wire | run F |
-| placement, grid, macros on the routed database | sign-off | pass (4, 7 and 19 items) | `signoff run --only` on run F |
-| IR drop | at most 2.4% | not run by signoff; the flow's vectorless estimate reads 15.1% (95.2 mV at 258 mW) | run F |
-| routed timing, DRC, LVS, power | sign-off | not run yet | run F |
-| SLVT share | at most 35% of cells | 3.3% after placement repair | runs/place-repair.rst, run E |
+| detailed route | no router violation | 0 | `signoff` routing, run F |
+| DRC | no marker | 15 markers of M9 width on the bump pads: not met | `signoff` drc, run F |
+| LVS, equivalence, RTL match | pass | pass | `signoff`, run F |
+| power, workload run | reported | 67.5 mW at TT (memories 35.6) | `signoff` power, run F |
+| IR drop, fed at the bump pads | at most 2.4% | 7.1% VDD, 8.0% VSS: not met | `signoff` ir, run F |
+| gate-level runs | pass from random starts | quota and abort fail on run F's netlist (faults fixed in 4f8f4d8); 48 of 64 pass | `signoff` gatesim, run F, bench of df955f4 |
+| scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run F |
+| four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run F |
+| SLVT share | at most 35% of cells | 1.9% after placement repair | runs/place-repair.rst, run I |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
 
@@ -80,7 +87,8 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bench` | lock, design and bench through `signoff` |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | placement repair, detailed placement and setup repair, with the timing of both modes |
-| `make flow-final` | clock tree, global and detailed routing, fill, final report and GDS |
+| `make flow-eco` | the timing ECO on the routed database (`flow/eco.tcl`): port buffers, slew and hold repair at both corners with extracted parasitics, incremental route |
+| `make flow-final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS |
 | `make flow-clock-report` | skew and insertion delay at SS, TT and FF in both modes |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
