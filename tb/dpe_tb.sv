@@ -196,6 +196,9 @@ module dpe_tb;
   int retired_count = 0, beats_checked = 0;
   int stat_count [16];
   int credit_bound_checks = 0, credit_reuse_seen = 0, stream_reject_credit = 0;
+  // Requests aborted by the leave-run sweep. The count is cleared only here, because Verilator folded a clear
+  // inside the sweep task into the value read after its loop.
+  int sweep_aborts = 0;
   longint window_start = -1, window_end = -1, window_bytes = 0;
 
   // Core reset tracking
@@ -1963,6 +1966,13 @@ module dpe_tb;
       // Cancel beat in place of the expected tag
       send(make_request(4, 21, 4, 1, 1, 1, 0, 2, 5, 2), 9);
       drain();
+
+      load_key(8, random_block());
+      configure(8, 8, 255, 4000, 32);
+      cancel_shapes();
+      load_key(9, random_block());
+      abort_sweep();
+      empty_pipeline(8, 8, 9);
       progress($sformatf("%0d descriptors checked", retired_count));
     endtask
 
@@ -2185,8 +2195,136 @@ module dpe_tb;
         if (!value[16] || value[17] || value[9:0] != 0) fail($sformatf("BIST reads %h at the end", value));
         wait_key_ready();
       end
+
+      // Run BIST on one macro at a time, each over contents that traffic left behind
+      for (int macro = 0; macro < 10; macro++) begin
+        int slot = 16 + 5 * macro;
+        load_key(slot, random_block());
+        configure(slot, slot, 255, 4000, 8);
+        for (int k = 0; k < 3; k++) send(make_request(slot, 16 + macro + 32 * k, slot, k[0], 1, 1, 16 * k, 1 + k), 0);
+        drain();
+        wr(8'h40 + slot, 32'h0, 0);
+        desc_rate_check = 0;
+        reg_write(8'h02, 32'h8000_0000 | (1 << macro), 0, status);
+        if (status == 0) model_bist();
+        bist_sweep_polls();
+        reg_read(8'h02, value);
+        if (!value[16] || value[17] || value[9:0] != 0)
+          fail($sformatf("BIST of macro %0d alone reads %h at the end", macro, value));
+        wait_key_ready();
+      end
+      progress("BIST passed on each of the 10 macros alone");
       check_if_table("after the last BIST", 0);
       progress($sformatf("%0d descriptors checked", retired_count));
+    endtask
+
+    // Cancel beats on AAD-only, last-of-stream and expected-tag beats of interface 8, each followed at once by a whole
+    // request on another stream, then the cancelled streams opened again
+    static task automatic cancel_shapes();
+      for (int pass = 0; pass < 2; pass++) begin
+        out_ready_mode = pass ? 0 : 2;
+        in_gap_pct = pass ? 30 : 0;
+        send(make_request(8, 200, 8, 0, 1, 1, 40, 0, 16, 1), 9);
+        send(make_request(8, 210, 8, 0, 1, 1, 16, 2, 11), 0);
+        send(make_request(8, 201, 8, 0, 1, 1, 40, 0, 16, 0), 9);
+        send(make_request(8, 211, 8, 1, 1, 1, 16, 2, 3), 0);
+        send(make_request(8, 202, 8, 0, 1, 0, 20, 0, 16, 1), 9);
+        send(make_request(8, 212, 8, 0, 1, 1, 0, 1, 16), 0);
+        send(make_request(8, 203, 8, 0, 1, 0, 16, 1), 0);
+        send(make_request(8, 203, 8, 0, 0, 1, 0, 3, 7, 2), 9);
+        send(make_request(8, 213, 8, 1, 1, 1, 32, 1, 5), 0);
+        send(make_request(8, 204, 8, 0, 1, 0, 0, 2), 0);
+        send(make_request(8, 204, 8, 0, 0, 1, 0, 2, 16, 0), 9);
+        send(make_request(8, 214, 8, 0, 1, 1, 0, 0), 0);
+        send(make_request(8, 205, 8, 0, 1, 1, 16, 2, 9, 2), 9);
+        send(make_request(8, 215, 8, 0, 1, 1, 16, 1, 2), 0);
+        send(make_request(8, 206, 8, 1, 1, 1, 32, 0, 16, 2), 9);
+        send(make_request(8, 216, 8, 1, 1, 1, 0, 2, 13), 0);
+        send(make_request(8, 207, 8, 1, 1, 1, 0, 1, 16, 1), 9);
+        send(make_request(8, 217, 8, 0, 1, 1, 8, 0), 0);
+        send(make_request(8, 208, 8, 0, 1, 1, 0, 1, 16, 0), 9);
+        send(make_request(8, 218, 8, 1, 1, 1, 0, 1, 4), 0);
+        drain();
+        for (int k = 0; k < 9; k++) send(make_request(8, 200 + k, 8, k[0], 1, 1, 8 * (k % 3), k % 3, 1 + k), 0);
+        drain();
+      end
+      out_ready_mode = 0;
+      in_gap_pct = 0;
+      progress("cancels on AAD-only, last-of-stream and tag beats, each followed by a checked request");
+    endtask
+
+    // Take interface 9 out of run at one point around one of its requests, with requests of interface 8 right
+    // behind it. A negative offset starts the ring write after the victim is sent. The victim's payload or output
+    // is held in some passes, so that it is aborted before any output.
+    static task automatic abort_point(int hold, int offset, int shape);
+      req_c victim;
+      configure(9, 9, 255, 4000, 16);
+      case (shape)
+        0: victim = make_request(9, 90, 9, 0, 1, 1, 0, 0);
+        1: victim = make_request(9, 90, 9, 0, 1, 1, 16, 6, 7);
+        2: victim = make_request(9, 90, 9, 1, 1, 1, 0, 3, 5);
+        default: victim = make_request(9, 90, 9, 0, 1, 0, 16, 3);
+      endcase
+      in_gap_pct = (hold == 1) ? 100 : 0;
+      out_ready_mode = (hold == 2) ? 1 : 2;
+      fork
+        begin
+          if (offset < 0) cycles(-offset);
+          wr(8'h49, 32'h0, 0);
+        end
+        begin
+          if (offset > 0) cycles(offset);
+          send(victim);
+          send(make_request(8, 91 + shape, 8, shape[0], 1, 0, 30, 7, 9), 0);
+          send(make_request(8, 95, 8, 0, 1, 1, 0, 0), 0);
+        end
+      join
+      in_gap_pct = 0;
+      out_ready_mode = 0;
+      drain();
+      if (victim.status == 8) sweep_aborts++;
+    endtask
+
+    // Sweep the leave-run write in single edges across the admission and keystream issue of the victim while its
+    // payload or its output is held, so that it is aborted before any output. With +abort_overlap the ports also
+    // run freely and the write also starts after the victim, so that the leave meets its output beats.
+    static task automatic abort_sweep();
+      bit overlap = $test$plusargs("abort_overlap");
+      for (int hold = 1; hold < 3; hold++)
+        for (int offset = 0; offset <= 44; offset++) abort_point(hold, offset, offset % 4);
+      if (overlap)
+        for (int offset = -40; offset <= 44; offset++)
+          for (int shape = 0; shape < 4; shape++) abort_point(0, offset, shape);
+      progress($sformatf("interface 9 left run at %0d points around its request, %0d of them aborted it",
+                         overlap ? 430 : 90, sweep_aborts));
+      if (sweep_aborts < 40) fail($sformatf("only %0d requests aborted by the sweep", sweep_aborts));
+    endtask
+
+    // Requests that meet an empty keystream pipeline: each is sent alone after the block drained, right after a key
+    // load of its slot, or while another slot's key load runs
+    static task automatic empty_pipeline(int iface, int slot, int other_slot);
+      for (int pass = 0; pass < 3; pass++)
+        for (int shape = 0; shape < 5; shape++) begin
+          req_c r;
+          out_ready_mode = 2;
+          if (pass == 1) load_key(slot, random_block());
+          case (shape)
+            0: r = make_request(iface, 230, slot, 0, 1, 1, 0, 0);
+            1: r = make_request(iface, 230, slot, 0, 1, 1, 16, 0);
+            2: r = make_request(iface, 230, slot, 1, 1, 1, 0, 0);
+            3: r = make_request(iface, 230, slot, 0, 1, 1, 0, 1, 6);
+            default: r = make_request(iface, 230, slot, 1, 1, 1, 0, 2, 16);
+          endcase
+          if (pass == 2) begin
+            bench_key[other_slot] = random_block();
+            key_q.push_back({2'd0, other_slot[5:0], bench_key[other_slot]});
+          end
+          send(r, 0);
+          drain();
+          wait_key_ready();
+        end
+      out_ready_mode = 0;
+      progress("requests alone in the keystream pipeline, after a key load of their slot and beside another slot's load");
     endtask
 
     // A descriptor and a ring read offered in the first cycle after a reset ends
@@ -2271,17 +2409,18 @@ module dpe_tb;
     // request byte moved before rst_n fell, and whose response was not offered before the reset took effect, was in
     // flight. It must end with status 0x01, except that a response offered within 4 ring edges of the reset taking
     // effect may still carry the result from before the reset.
-    static task automatic core_reset_in_flight(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data);
+    static task automatic core_reset_in_flight(input logic [7:0] command, input logic [7:0] address, input logic [31:0] data,
+                                               input int step = 3, input int edges = 64, input bit check_link = 0);
       int length, in_flight = 0, ended = 0, steps = 0;
       logic [7:0] status;
       logic [31:0] value;
       realtime last_in, effect_time;
       int frame_bytes = command[0] ? 6 : 2;
       frame_length(command, address, data, length);
-      for (int k = 0; k < 5 * length; k += 3) begin
+      for (int k = 0; k < 5 * length; k += step) begin
         ring_start(command, address, data);
         cycles(k);
-        core_reset_pulse(64);
+        core_reset_pulse(edges);
         ring_collect(command, status, value);
         last_in = (ring_in_times.size() >= frame_bytes) ? ring_in_times[frame_bytes - 1] : -1;
         effect_time = rst_fall_time + 2.0 * period_ns;
@@ -2295,9 +2434,15 @@ module dpe_tb;
           fail($sformatf("frame %h completed after a core reset gives status %h", command, status));
         steps++;
         wait_key_ready();
+
+        // Check that the next frame is answered normally
+        if (check_link) begin
+          reg_read(8'h00, value);
+          if (value != ID_VALUE) fail($sformatf("ID reads %h after a core reset at step %0d of a frame %h", value, k, command));
+        end
       end
-      progress($sformatf("core reset at %0d points of a frame %h, %0d of them with the frame in flight, %0d ended with 0x01",
-                         steps, command, in_flight, ended));
+      progress($sformatf("core reset of %0d edges at %0d points of a frame %h, %0d of them with the frame in flight, %0d ended with 0x01",
+                         edges, steps, command, in_flight, ended));
       if (ended == 0) fail($sformatf("no frame %h in flight ended with 0x01 at a core reset", command));
     endtask
 
@@ -2454,6 +2599,7 @@ module dpe_tb;
       check_if_table("with interfaces 5 and 37 in run", 1);
       exact_tag_limit(5, 5, 3, 200);
       exact_tag_limit(37, 37, 2, 210);
+      empty_pipeline(37, 37, 5);
 
       // Every interface's tag count after the reset
       all_in_run(0);
@@ -2467,6 +2613,12 @@ module dpe_tb;
       check_if_table("after the core resets of the sweep", 1);
       core_reset_in_flight(8'h00, 8'h41, '0);
       core_reset_in_flight(8'h01, 8'h12, 32'h15);
+
+      // Repeat at every clock step with the shortest reset, while the response port stalls
+      ring_out_ready_pct = 40;
+      core_reset_in_flight(8'h00, 8'h41, '0, 1, 16, 1);
+      core_reset_in_flight(8'h01, 8'h12, 32'h15, 1, 16, 1);
+      ring_out_ready_pct = 100;
       quiet_traffic(4, 800);
       progress($sformatf("ring_in_ready checked low on %0d ring edges of core reset", ring_reset_low_checks));
       if (ring_reset_low_checks == 0) fail("ring_in_ready never checked during a core reset");
