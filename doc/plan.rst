@@ -221,11 +221,15 @@ Power
 -----
 
 Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps and
-an M8 and M9 mesh. Supply enters from flip-chip bumps at (25 + 50\ *i*, 25 + 50\ *j*) um from the die's lower-left
+an M8 and M9 mesh. A pair of M8 straps runs under each bump row, and M9 pairs run between the pad columns up to the
+top pad row. The band above it is covered by six pairs of 2 um M8 straps 1 um apart, fed by M9 fingers that run up
+from each top-row pad and by M9 teeth over the straps; VDD fingers stop at y = 156 um so that the upper VSS teeth
+can cross them. The two register files, which draw about 8 mA each through their M4 pins, get their own M5 straps
+at 1.08 um pitch and extra M7 straps. Supply enters from flip-chip bumps at (25 + 50\ *i*, 25 + 50\ *j*) um from the die's lower-left
 corner, VDD where *i* + *j* is even and VSS where it is odd. Each bump is a 20 um square pad on M9, drawn as seven
 fingers 1.8 um wide and 1 um apart because the rule deck allows M9 at most 2 um wide, and the drop is computed with
 the feed points inside those fingers only. No bump row fits above y = 125 um, so the band between the top pad row
-and the core's top edge is fed sideways and from below, and the grid must carry that current. The limit is 3% per rail at 1.25 times the peak-load power.
+and the core's top edge is fed from below, which is what the band straps are for. The limit is 3% per rail at 1.25 times the peak-load power.
 Static drop scales with current, so the limit at the workload's peak load is 3% / 1.25 = 2.4%. Peak load is the
 bench's workload run. The kit's macro Liberty states 1.345 pJ per clock edge, about 2.9 mW for a macro clocked
 every cycle, which covers the 2 mW per macro of the requirements, so the power run adds nothing for the macros. IR

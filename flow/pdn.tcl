@@ -17,6 +17,9 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
+set pad_rows [expr {int(($die_height - $bump_offset - $pad_size / 2) / $bump_pitch) + 1}]
 
 # Rails and lower straps
 define_pdn_grid -name core -voltage_domains CORE
@@ -31,7 +34,18 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 set strap_width 1.6
 set pair_spacing 6.4
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $pair_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_offset - $core_bottom - $pair_spacing / 2 - $strap_width}]
+  -offset [expr {$bump_offset - $core_bottom - $pair_spacing / 2 - $strap_width}] -number_of_straps $pad_rows
+
+# Band above the top bump row. No pad feeds it from above, so it gets pairs of 2 um M8 straps
+# 1 um apart (the M8.S.8 minimum), which bumps.tcl ties to M9 fingers and teeth from the top pads.
+# Note that pdngen takes -offset as the centre of the first strap.
+set band_width 2.0
+set band_spacing 1.0
+set band_pitch [expr {2 * ($band_width + $band_spacing)}]
+set band_bottom [expr {$bump_offset + ($pad_rows - 1) * $bump_pitch + $pad_size / 2 + $band_spacing}]
+add_pdn_stripe -grid core -layer M8 -width $band_width -spacing $band_spacing -pitch $band_pitch -starts_with POWER \
+  -offset [expr {$band_bottom + $band_width / 2 - $core_bottom}] \
+  -number_of_straps [expr {int(($core_top - $band_bottom) / $band_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing -pitch $bump_pitch \
   -offset [expr {$bump_pitch - $core_left - $pair_spacing / 2 - $strap_width}]
 
@@ -42,6 +56,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Register files, with denser M5 and M7 over them
+# Each draws about 8 mA through its M4 pins, which the core's M5 straps cross only once or
+# twice, so their vias and the single M7 strap above set most of the drop there.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.544 -pitch 4.352 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8}
 
 # Memories, joined from their M4 pins to the M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
