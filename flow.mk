@@ -19,7 +19,7 @@ FLOW_STAGE = python3 scripts/flow_stage.py --root $(CURDIR) --times $(FLOW_BUILD
 	--value "$(FLOW_ORFS) $(FLOW_SYNTH_DONT_USE)" --input flow/config.mk
 FLOW_OPENROAD = openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-eco flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
+.PHONY: flow-eco flow-eco-repair flow-synth flow-floorplan flow-macros flow-tapcell flow-pdn flow-place flow-report flow-checks flow-checks-fail ci-flow
 
 flow-synth:
 	mkdir -p $(FLOW_BUILD)
@@ -119,18 +119,27 @@ flow-grt: flow-cts
 		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/post_grt.tcl --input flow/port_buffers.tcl \
 		-- $(FLOW_ORFS) do-5_1_grt
 
-flow-route: flow-grt
-	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_3_fillcell.odb \
-		--after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
-		-- $(FLOW_ORFS) do-5_2_route do-5_3_fillcell
+# The detailed router's memory grows with its threads: at 150,000 cells it took 47.8 GB on 10 threads, and the
+# ECO's route was stopped for memory at 42.8 GB on 8
+FLOW_ROUTE_THREADS ?= 4
 
-# Timing ECO on the routed database: hold and setup repair with extracted parasitics at both corners,
-# then an incremental route of the touched nets
-flow-eco: flow-route
-	$(FLOW_STAGE) --name eco --output $(FLOW_RESULTS)/5_route.odb \
-		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/port_buffers.tcl \
-		--input constraints/dpe_flow.sdc \
+flow-route: flow-grt
+	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_3_fillcell.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
+		--after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
+		-- $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database: port buffers, slew and hold repair with extracted parasitics at both
+# corners and an incremental global route of the touched nets, then their detailed route in a session of its own
+flow-eco-repair: flow-route
+	$(FLOW_STAGE) --name eco_repair --output $(FLOW_RESULTS)/5_4_eco_grt.odb \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl \
+		--input flow/port_buffers.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
+
+flow-eco: flow-eco-repair
+	$(FLOW_STAGE) --name eco_route --output $(FLOW_RESULTS)/5_route.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
+		--after $(FLOW_RESULTS)/5_4_eco_grt.odb.inputs --input flow/eco_route.tcl --input flow/eco_common.tcl \
+		-- $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_5_eco_route.log flow/eco_route.tcl
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 
 flow-final: flow-eco

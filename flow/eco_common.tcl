@@ -1,0 +1,52 @@
+# ECO sessions: both repair corners, the database named by eco_db, the flow's constraints and the
+# extraction and report procedures
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(FLOW_RESULTS)
+
+# Load both repair corners; the memories have one view
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1212
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach library {AO INVBUF OA SEQ SIMPLE} {
+      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${library}_${vt}VT_${tag}_nldm_*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+  foreach memory {fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
+  }
+}
+read_db $results/$eco_db
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Time the built tree with the flow's constraints
+set ::clock_tree_built 1
+read_sdc $::env(DPE_ROOT)/constraints/dpe_flow.sdc
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Extract once and give the parasitics to each corner; one read would leave the fast corner on the
+# slow corner's values
+proc extract_both {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef $::env(FLOW_RESULTS)/$name.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  file delete $spef
+}
+proc report_both {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  puts "eco: setup endpoints failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
+  puts "eco: hold endpoints failing [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
+}

@@ -1,0 +1,36 @@
+# Timing ECO on the routed database, routing part
+#
+# Routes the nets that eco.tcl touched in detail, fills, and times the result at both corners with extracted
+# parasitics. Writes 5_route.odb. Runs in a session of its own, so that the router's memory starts from a clean
+# process and a failed route can start again from 5_4_eco_grt.odb.
+
+set eco_db 5_4_eco_grt.odb
+set started [clock seconds]
+source $::env(DPE_ROOT)/flow/eco_common.tcl
+set block [ord::get_db_block]
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+
+# Detailed route with the flow's settings; nets that kept their wires are left as they are
+detailed_route -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: detailed route left $violations violations"
+if {$violations > 0} {
+  error "eco: detailed route left $violations violations"
+}
+
+# Fill and supplies again
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+extract_both eco_after
+report_both "after repair"
+write_db $results/5_route.odb
+puts "eco: wrote 5_route.odb in [expr {[clock seconds] - $started}] s"
