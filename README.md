@@ -87,7 +87,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bench` | lock, design and bench through `signoff` |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | placement repair, detailed placement and setup repair, with the timing of both modes |
-| `make flow-eco` | the timing ECO on the routed database (`flow/eco.tcl`): port buffers, slew and hold repair at both corners with extracted parasitics, incremental route |
+| `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, repairs slew and hold (and setup with `DPE_ECO_SETUP_PASSES`) at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own |
 | `make flow-final` | clock tree, global and detailed routing, the ECO stage, fill, final report and GDS |
 | `make flow-clock-report` | skew and insertion delay at SS, TT and FF in both modes |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
@@ -95,4 +95,5 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `scripts/count_cells.sh` | the cell count at both pipeline sizes |
 
 `build/` holds every result. Each flow stage keeps a hash of its inputs and is redone only when their content
-changes. Flow runs repeat exactly at a fixed thread count (`FLOW_THREADS`, 8 by default).
+changes. Flow runs repeat exactly at a fixed thread count (`FLOW_THREADS`, 8 by default; the detailed router
+uses `FLOW_ROUTE_THREADS`, 4 by default, since its memory grows with its threads).
