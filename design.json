@@ -71,6 +71,7 @@
       "+test=kat",
       "+test=quota",
       "+test=abort",
+      "+test=abort +abort_overlap",
       "+test=bist",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",

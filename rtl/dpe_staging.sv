@@ -964,6 +964,15 @@ module dpe_staging #(
         chain_stream <= chain_stream_now;
       end
 
+      // Stop output for good once the interface has left run
+      // A beat pushed in this cycle still carries data and counts as started output, so the rest must follow it
+      // as zero beats. A start in the same cycle overrides both flags below, because the old request has sent its
+      // last beat or record by then.
+      if (abort_now) begin
+        aborted <= 1'b1;
+        dropping <= dropping || !(out_started || out_push);
+      end
+
       // Start the next request, counting a beat already taken ahead for it
       if (activate) begin
         active_state <= ACTIVE_BEATS;
@@ -987,12 +996,6 @@ module dpe_staging #(
         dropping <= !setup_pass || setup_stale;
         aborted <= setup_pass && setup_stale;
         cancelled <= ahead_taken && ahead_cancel;
-      end
-
-      // Stop output for good once the interface has left run
-      if (abort_now) begin
-        aborted <= 1'b1;
-        dropping <= dropping || !out_started;
       end
 
       // Apply last cycle's close and open to the stream flags; an open of the same stream wins
