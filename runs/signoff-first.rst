@@ -91,7 +91,8 @@ Each miss is in ``signoff/pending`` with its figure.
   every start: these are the two faults of the frozen RTL that 4f8f4d8 fixed, and the netlist predates that fix.
 * ``structure`` and ``crossings``: the configuration of 4bdda00 listed no crossing and no reserved port bit. With
   the entries of 7bcc35e both checks pass on this netlist (``--only crossings,structure``).
-* ``mutants``: 23 of 30 with the bench of 4bdda00. The bench of 05d05c7 and later catches 27 of 30 and 20 of 20.
+* ``mutants``: 23 of 30 with the bench of 4bdda00. On the RTL and bench of d7c86d8 the check passes with 27 of 30
+  and 18 of 20 (a different draw, since the RTL changed).
 * ``goals``: payload 44.8 Gb/s on this RTL (50 wanted).
 
 What was not judged

@@ -9,8 +9,8 @@ returns each request's credits once its tag has left the block. The block is fla
 ![Routed block, run F](runs/route.png)
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
-(4f8f4d8) and for the paths that failed placed timing (47a776f, b241529, 35cef41); each change names its report in
-`runs/place-repair.rst`. The flow is scripted to GDS, with an ECO stage on the routed database. Its first run
+(4f8f4d8, d7c86d8) and for the paths that failed placed timing (47a776f, b241529, 35cef41); each change names its
+report or test in its commit and in `runs/place-repair.rst`. The flow is scripted to GDS, with an ECO stage on the routed database. Its first run
 (run F, on the frozen RTL) routed clean and went through a whole `signoff run`, which failed 8 checks
 (`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The design is flat, so the
 timing of this level is the flat timing of the whole block.
@@ -19,10 +19,10 @@ timing of this level is the flat timing of the whole block.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | 45.51 Gb/s on seed 1: not met | bench `workload` at 35cef41 |
-| bench | 8 runs, under 40 s | 8 of 8 pass | `signoff run --only bench` at 35cef41 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (6 survivors listed in the run) | `signoff run --only mutants` at 35cef41 |
-| coverage | 90% of lines and branches | 98.30% of lines, 97.32% of branches | `signoff run --only coverage` at 35cef41 |
+| payload rate, workload run | at least 50 Gb/s | 45.51 Gb/s on seed 1: not met | bench `workload` at d7c86d8 |
+| bench | at most 12 runs, under 40 s | 9 of 9 pass, 7.3 s of simulation | `signoff run --only bench` in the CI run of d7c86d8 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 10, 15, 25, 99 and 107 are open | `signoff run --only mutants` in the CI run of d7c86d8 |
+| coverage | 90% of lines and branches | 98.87% of lines, 98.37% of branches | `signoff run --only coverage` in the CI run of d7c86d8 |
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 142,028 placed cells in run I | `signoff` size, run F; runs/place-repair.rst |
 | setup slack at SS, placed | no worse than -47 ps before the tree | -34.0 ps after placement repair: met | runs/place-repair.rst, run I (35cef41) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
@@ -45,6 +45,27 @@ timing of this level is the flat timing of the whole block.
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
 
 The figures name the commit and the run that made them; `runs/runs.rst` has the table of runs.
+
+## Open items and known weaknesses
+
+- No routed database of the current RTL exists. Run F (frozen RTL) is the only routed block; its misses are in
+  `signoff/pending`, and the fixes since (grid and pads, slew and hold repair after global routing, port
+  buffers, the ECO stage, the RTL timing changes) have been tried on run F's database or on placement only.
+- The workload's payload rate (45.51 Gb/s) is below the 50 Gb/s goal. GHASH with its 64-bit digit is busy about
+  88% of the time; each stream also costs its AAD blocks, a length block and about one idle multiplier cycle
+  per request.
+- The registers at the ports are not clocked within 47 ps of the mean arrival (run F), and the tree builder has
+  no setting that holds them there; a port-register balancing step after the tree is not written.
+- Mutant survivors 99 (the J0 block of an aborted request) and 107 (a request start that does not wait for its
+  keystream block) change port timing but are not caught. Survivors 10, 15 and 25 showed no difference at the
+  ports in any run or probe; this rests on reasoning, not on a proof.
+- The bench's reference model mispredicts a request that is both cancelled and aborted (it leaves out the final
+  zero beat), and a status 7 for a later request whose interface leaves run after it was accepted; neither case
+  occurs in the 9 runs. Its cancel, empty-pipeline and core-reset-sweep checks have not been seen to fail on a
+  bad input.
+- While `pay_out_valid` is low, `pay_out_data` and `pay_out_side` hold old values (35cef41).
+- The own clock report on run F's finished tree gives a mean clk insertion of 275.5 ps at SS, and the sign-off
+  command's mean arrival is 391.9 ps; the difference has not been examined.
 
 ## Documents
 
