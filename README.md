@@ -54,8 +54,8 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
 - The workload's payload rate (45.51 Gb/s) is below the 50 Gb/s goal. GHASH with its 64-bit digit is busy about
   88% of the time; each stream also costs its AAD blocks, a length block and about one idle multiplier cycle
   per request.
-- The registers at the ports are not clocked within 47 ps of the mean arrival (run F), and the tree builder has
-  no setting that holds them there; a port-register balancing step after the tree is not written.
+- The registers at the ports are not clocked within 47 ps of the mean arrival (run F); no step of the flow
+  balances them yet.
 - Mutant survivors 99 (the J0 block of an aborted request) and 107 (a request start that does not wait for its
   keystream block) change port timing but are not caught. Survivors 10, 15 and 25 showed no difference at the
   ports in any run or probe; this rests on reasoning, not on a proof.
