@@ -31,8 +31,11 @@ proc pad_supply {i j} {
   expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}
 }
 
+# The flow sources this file inside a procedure, so the via array takes nothing from outside
 proc via_array {swire box x0 y0 x1 y1 step} {
-  global via via_pitch via_margin
+  set via [[ord::get_db_tech] findVia VIA89]
+  set via_pitch [ord::microns_to_dbu 0.114]
+  set via_margin [ord::microns_to_dbu 0.05]
   set low [expr {max([$box yMin], $y0)}]
   set high [expr {min([$box yMax], $y1)}]
   set left [expr {max([$box xMin], $x0)}]
