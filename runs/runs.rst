@@ -137,3 +137,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 142,028
      - 19,825.5 cells, 11,759.9 memories
+   * - :doc:`eco-first` F
+     - 0572497 flow on run F's database
+     - ECO repair and incremental global route; detailed route stopped for memory
+     - -343.3 before (no setup repair)
+     - -388,987.2 before
+     - -80.5 before, +10.0 estimated after hold repair
+     - 0 (incremental global route)
+     - not routed
+     - 10,125 cells added
+     - +2.1% over run F
