@@ -206,3 +206,23 @@ the bump pads changed):
 The worst slack at SS with ideal clocks is -34.0 ps, inside the -47 ps (5% of 943 ps) that the placed netlist is
 held to, at ``STAGES`` = 16. The clock tree and routed parasitics are still to come. On nearly the same RTL, run E placed at -298.8 ps and
 run F's routed database read -343.3 ps in sign-off, and hold repair after the tree added 10,757 buffers.
+
+Run J took 4c9fc1e (the leave-run fix of d7c86d8 and the new power grid) through the same stages on 4 threads:
+
+.. code-block:: text
+
+   mode func, corner SS, database 3_7_place_timing
+     clk WNS -18.2 ps, TNS -333.0 ps
+     ring_clk WNS 357.0 ps, TNS 0.0 ps
+     failing endpoints 58 in 13 registers; worst 20:
+          -18.2 ps     25  u_staging/pay_out_data
+          -13.8 ps      2  u_staging/u_ghash/operand
+          -12.6 ps      6  u_staging/skid_groups
+          -12.6 ps      1  u_counter/lookup_open
+          -12.6 ps      3  u_staging/u_retire_fifo/count
+   mode shift, corner SS, database 3_7_place_timing
+     clk WNS 759.5 ps, TNS 0.0 ps
+     cells 142734, cell area 19888.2 um2, memories 11759.9 um2, core 56425.8 um2
+     utilization 56.1% of the core, 44.5% of the area left by the memories, SLVT 2.0% of cells
+
+The RTL of d7c86d8 places 18.2 ps short at SS with ideal clocks, inside the -47 ps limit.

@@ -147,3 +147,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - not routed
      - 10,125 cells added
      - +2.1% over run F
+   * - :doc:`place-repair` J
+     - 4c9fc1e (RTL of d7c86d8)
+     - setup repair on the placement, port buffers put back
+     - -18.2 (SS, ideal clocks)
+     - -333.0
+     - not timed
+     - no route
+     - no layout
+     - 142,734
+     - 19,888.2 cells, 11,759.9 memories

@@ -23,8 +23,8 @@ timing of this level is the flat timing of the whole block.
 | bench | at most 12 runs, under 40 s | 9 of 9 pass, 7.3 s of simulation | `signoff run --only bench` in the CI run of d7c86d8 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 10, 15, 25, 99 and 107 are open | `signoff run --only mutants` in the CI run of d7c86d8 |
 | coverage | 90% of lines and branches | 98.87% of lines, 98.37% of branches | `signoff run --only coverage` in the CI run of d7c86d8 |
-| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 142,028 placed cells in run I | `signoff` size, run F; runs/place-repair.rst |
-| setup slack at SS, placed | no worse than -47 ps before the tree | -34.0 ps after placement repair: met | runs/place-repair.rst, run I (35cef41) |
+| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 142,734 placed cells in run J | `signoff` size, run F; runs/place-repair.rst |
+| setup slack at SS, placed | no worse than -47 ps before the tree | -18.2 ps after placement repair: met | runs/place-repair.rst, run J (4c9fc1e) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
 | routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
 | routed hold slack, both modes | not negative at SS, TT, FF | -80.5, -70.0, -76.9 ps: not met | `signoff`, run F |
@@ -40,7 +40,7 @@ timing of this level is the flat timing of the whole block.
 | gate-level runs | pass from random starts | quota and abort fail on run F's netlist (faults fixed in 4f8f4d8); 48 of 64 pass | `signoff` gatesim, run F, bench of df955f4 |
 | scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run F |
 | four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run F |
-| SLVT share | at most 35% of cells | 1.9% after placement repair | runs/place-repair.rst, run I |
+| SLVT share | at most 35% of cells | 2.0% after placement repair | runs/place-repair.rst, run J |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
 
