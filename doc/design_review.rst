@@ -91,7 +91,8 @@ named by their ``+test`` argument (see the README for how to run them).
      - Withholding the last beats of a request aborted in mid-output frames the next request's beats into it.
      - minor
      - A started request finishes with zeroed data and the abort flag on its last beat.
-     - bench ``abort``
+     - bench ``abort``, and ``abort`` with ``+abort_overlap`` (the interface leaves run at every edge around a
+       request while a request of another interface follows; it found two faults, fixed in d7c86d8)
    * - 12
      - BIST overwrites the keys of a valid slot, and the slot stays valid, so payload leaves under a known key.
        A key load in progress at the BIST start is lost.
