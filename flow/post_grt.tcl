@@ -7,7 +7,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Bound the hold repair: on run I it fixed all but a few scan inputs by 1,700 iterations and then added 20
+# buffers an iteration for nothing, at -20 ps on one SI pin
+repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
 source $::env(DPE_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
