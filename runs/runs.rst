@@ -157,3 +157,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 142,734
      - 19,888.2 cells, 11,759.9 memories
+   * - :doc:`tree-second` I
+     - 35cef41 RTL, 0572497 flow
+     - clock tree and global route; hold repair after global routing stopped
+     - -57.5 after the tree (placement wires), -313.7 at global route
+     - -12,795.2 after the tree
+     - -50.2 after the tree, -20.0 during repair at global route
+     - 0 (global route)
+     - no layout
+     - not counted
+     - not measured
