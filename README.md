@@ -26,6 +26,7 @@ timing of this level is the flat timing of the whole block.
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 142,734 placed cells in run J | `signoff` size, run F; runs/place-repair.rst |
 | setup slack at SS, placed | no worse than -47 ps before the tree | -18.2 ps after placement repair: met | runs/place-repair.rst, run J (4c9fc1e) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
+| setup and hold after the clock tree | flow's estimate, before routing | setup -57.5 ps, hold -50.2 ps (13,817 hold buffers); -313.7 ps at global route | runs/tree-second.rst, run I (35cef41) |
 | routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
 | routed hold slack, both modes | not negative at SS, TT, FF | -80.5, -70.0, -76.9 ps: not met | `signoff`, run F |
 | slew | Liberty's 320 ps | 253 to 362 pins over: not met | `signoff` electrical, run F |
