@@ -10,10 +10,11 @@ returns each request's credits once its tag has left the block. The block is fla
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
 (4f8f4d8, d7c86d8) and for the paths that failed placed timing (47a776f, b241529, 35cef41); each change names its
-report or test in its commit and in `runs/place-repair.rst`. The flow is scripted to GDS, with an ECO stage on the routed database. Its first run
-(run F, on the frozen RTL) routed clean and went through a whole `signoff run`, which failed 8 checks
-(`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The design is flat, so the
-timing of this level is the flat timing of the whole block.
+report or test in its commit and in `runs/place-repair.rst`. The flow is scripted to GDS, with an ECO stage on
+the routed database. Its first run (run F, on the frozen RTL) routed clean and went through a whole `signoff run`,
+which failed 8 checks (`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The
+current RTL places at -18.2 ps at SS (run J) and has not been routed. The design is flat, so the timing of this
+level is the flat timing of the whole block.
 
 ## Targets and results
 
