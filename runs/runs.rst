@@ -167,3 +167,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`tree-second` J
+     - 4c9fc1e RTL, 0497878 flow
+     - clock tree step, stopped during setup repair
+     - -255.6 before repair, -93.1 when stopped (placement wires)
+     - -30,688.7 when stopped
+     - not reached
+     - no route
+     - no layout
+     - not counted
+     - not measured
