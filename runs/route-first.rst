@@ -171,7 +171,7 @@ This is not the sign-off figure (which uses the workload's activity and the bump
 six times the 2.4% limit, so the grid and the power estimate in the plan need a closer look before the
 sign-off run.
 
-The finishing stage (final report, GDS) was still running when the session ended, so no sign-off run of
+The finishing stage (final report, GDS) was still running when the run was stopped, so no sign-off run of
 the routed block exists yet, and the routed timing, DRC, LVS, power and IR drop are not known. The next run
 should give the router fewer threads, since its memory grows with them, and starts from the RTL of 4f8f4d8,
 which differs from the frozen RTL in the staging unit.

@@ -3,7 +3,7 @@ First whole sign-off run (run F)
 
 The whole sign-off command ran once on the routed block of run F, from a checkout of 4bdda00, the commit that run F
 was made from (frozen RTL fe2e6da). Its GDS was written by the flow's ``do-gds`` step after the final report; the
-flow had routed the block in the previous session. The configuration was that commit's ``signoff/dpe.toml`` with
+flow had routed the block before (``runs/route-first.rst``). The configuration was that commit's ``signoff/dpe.toml`` with
 ``patience = 4`` added, as main has since 7bcc35e. It ran on 6 threads next to other work and took 91 minutes.
 
 .. code-block:: text

@@ -64,6 +64,6 @@ Run J's clock tree
 Run J's placement (the RTL of d7c86d8) went into the clock tree step on 4 threads with the flow of 0497878. Before
 the repair in ``post_cts.tcl``, setup read -255.6 ps (TNS -71.1 ns); the repair had brought it to -93.1 ps
 (TNS -30.7 ns) after 3,250 iterations and 55 minutes, on ``u_staging`` ``pay_out_data``, ``skid_groups`` and
-``out_groups``, when the run was stopped at the end of the session's time for runs. Hold repair, global routing
+``out_groups``, when the run was stopped for lack of time. Hold repair, global routing
 and routing were not reached. The staging unit's output queue, which also led run J's placement report at -18.2 ps,
 is where the next RTL or placement work on timing should start.
