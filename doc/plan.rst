@@ -67,6 +67,11 @@ stay high in consecutive cycles and a beat is waiting whenever the multiplier ta
 request has all its beats, the first beat of the next request is taken as soon as that request's record is read.
 The next record is taken from the counter unit in the cycle that the ready one starts.
 
+A request that admission rejected needs neither keystream nor the multiplier. Once the active request has all its
+beats, the rejected request's beats are taken and dropped at the port, one per cycle, without entering the two
+input entries, while the multiplier is still busy with the active request. When every beat of the rejected
+request has been dropped, it sends its completion record in the cycle that it starts.
+
 Main sizes
 ----------
 

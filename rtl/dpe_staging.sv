@@ -209,9 +209,14 @@ module dpe_staging #(
     end
   end
 
-  logic [8:0]   setup_aad_beats;
+  // Beats of the setup request still to come at the port
+  logic [8:0]   setup_aad_left;
+  logic [9:0]   setup_data_left;
+  logic         setup_tag_left;
+  logic         setup_cancelled;
+  logic [8:0]   head_aad_beats;
 
-  assign setup_aad_beats = 9'(setup_record.aad_bytes[11:4]) + 9'(setup_record.aad_bytes[3:0] != 4'd0);
+  assign head_aad_beats = 9'(head_record.aad_bytes[11:4]) + 9'(head_record.aad_bytes[3:0] != 4'd0);
 
   // Status of the request being started
   logic [3:0]   setup_status;
@@ -334,9 +339,9 @@ module dpe_staging #(
   logic         source_last;
 
   assign in_accept = pay_in_valid && pay_in_ready;
-  assign source_aad_left = ready_ahead ? setup_aad_beats : aad_left;
-  assign source_data_left = ready_ahead ? setup_record.data_blocks : data_left;
-  assign source_tag_left = ready_ahead ? (setup_record.decrypt && setup_record.last) : tag_left;
+  assign source_aad_left = ready_ahead ? setup_aad_left : aad_left;
+  assign source_data_left = ready_ahead ? setup_data_left : data_left;
+  assign source_tag_left = ready_ahead ? setup_tag_left : tag_left;
   assign source_aad_bytes = ready_ahead ? setup_record.aad_bytes : active.aad_bytes;
   assign source_last = ready_ahead ? setup_record.last : active.last;
   assign next_kind = (source_aad_left != '0) ? KIND_AAD : ((source_data_left != '0) ? KIND_DATA : KIND_TAG);
@@ -370,9 +375,16 @@ module dpe_staging #(
   // Move a beat into the register when it is empty or its beat is processed, from the spare entry first
   // The spare entry lets the port take a beat in every cycle, so a beat is waiting whenever the multiplier
   // frees up. Beats of one request stay in order, and beats of the next request follow the active one's.
+  // Beats of a request that admission rejected are dropped at the port once the active request has all its
+  // beats, so that they pass while the multiplier still works on the active one.
+  logic         sink_beat;
+  logic         stored_accept;
+
+  assign sink_beat = in_accept && ready_ahead && !setup_accepted;
+  assign stored_accept = in_accept && !sink_beat;
   assign head_free = !in_valid || in_process;
-  assign head_load = head_free && (spare_valid || in_accept);
-  assign spare_load = in_accept && (spare_valid || !head_free);
+  assign head_load = head_free && (spare_valid || stored_accept);
+  assign spare_load = stored_accept && (spare_valid || !head_free);
   assign load_next = spare_valid ? spare_next : ready_ahead;
   assign active_held = (in_valid && !in_next) || (spare_valid && !spare_next);
 
@@ -384,7 +396,7 @@ module dpe_staging #(
       spare_next <= 1'b0;
     end else begin
       if (head_free) begin
-        in_valid <= spare_valid || in_accept;
+        in_valid <= spare_valid || stored_accept;
       end
       if (head_load) begin
         in_next <= load_next && !activate;
@@ -414,9 +426,10 @@ module dpe_staging #(
     end
   end
 
-  // Take every accepted beat into the spare entry; it only counts while spare_valid is set
+  // Take every stored beat into the spare entry; it only counts while spare_valid is set
+  // A dropped beat can arrive while the spare entry holds a beat, so it must not be written then.
   always_ff @(posedge clk) begin
-    if (in_accept) begin
+    if (stored_accept) begin
       spare_data <= pay_in_data;
       spare_kind <= next_kind;
       spare_cancel <= pay_in_side[5];
@@ -707,6 +720,17 @@ module dpe_staging #(
 
   assign finish_retire = (active_state == ACTIVE_FINISH) && !finish_wait && !out_started && !retired;
 
+  // A rejected request whose beats were all dropped sends its record as it starts, unless the old one pushes
+  logic    sunk_slot;
+  logic    sunk_start;
+  retire_t sunk_record;
+
+  assign sunk_slot = ((active_state == ACTIVE_IDLE) || (active_state == ACTIVE_FINISH))
+                  && (setup_state == SETUP_READY) && !setup_accepted
+                  && (setup_aad_left == '0) && (setup_data_left == '0) && !setup_tag_left
+                  && !finish_slot && !tag_slot && !deferred_valid;
+  assign sunk_start = activate && sunk_slot;
+
   // Push and pop strobes
   always_comb begin
     out_push = 1'b0;
@@ -737,6 +761,9 @@ module dpe_staging #(
       retire_push = 1'b1;
     end
     if (finish_retire) begin
+      retire_push = 1'b1;
+    end
+    if (sunk_start) begin
       retire_push = 1'b1;
     end
   end
@@ -780,6 +807,8 @@ module dpe_staging #(
       retire_push_data = deferred_record;
     end else if (tag_slot) begin
       retire_push_data = tag_record;
+    end else if (sunk_slot) begin
+      retire_push_data = sunk_record;
     end else begin
       retire_push_data = beat_record;
     end
@@ -903,12 +932,57 @@ module dpe_staging #(
 
   // The beat taken ahead for the request being started
   logic       ahead_taken;
-  logic [1:0] ahead_kind;
+  logic       ahead_accept;
   logic       ahead_cancel;
+  logic [8:0] setup_aad_next;
+  logic [9:0] setup_data_next;
+  logic       setup_tag_next;
+  logic       setup_cancel_next;
+  logic       setup_more_next;
 
   assign ahead_taken = (in_valid && in_next) || (spare_valid && spare_next) || (in_accept && ready_ahead);
-  assign ahead_kind = (in_valid && in_next) ? in_kind : ((spare_valid && spare_next) ? spare_kind : next_kind);
-  assign ahead_cancel = (in_valid && in_next) ? in_cancel : ((spare_valid && spare_next) ? spare_cancel : pay_in_side[5]);
+  assign ahead_accept = in_accept && ready_ahead;
+  assign ahead_cancel = ahead_accept && pay_in_side[5];
+
+  // Count the beats taken for the setup request, this cycle's included
+  always_comb begin
+    setup_aad_next = setup_aad_left;
+    setup_data_next = setup_data_left;
+    setup_tag_next = setup_tag_left;
+    if (ahead_cancel) begin
+      setup_aad_next = '0;
+      setup_data_next = '0;
+      setup_tag_next = 1'b0;
+    end else if (ahead_accept && (next_kind == KIND_AAD)) begin
+      setup_aad_next = setup_aad_left - 1'b1;
+    end else if (ahead_accept && (next_kind == KIND_DATA)) begin
+      setup_data_next = setup_data_left - 1'b1;
+    end else if (ahead_accept) begin
+      setup_tag_next = 1'b0;
+    end
+  end
+
+  assign setup_cancel_next = setup_cancelled || ahead_cancel;
+  assign setup_more_next = (setup_aad_next != '0) || (setup_data_next != '0) || setup_tag_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_aad_left <= '0;
+      setup_data_left <= '0;
+      setup_tag_left <= 1'b0;
+      setup_cancelled <= 1'b0;
+    end else if (stage_pop) begin
+      setup_aad_left <= head_aad_beats;
+      setup_data_left <= head_record.data_blocks;
+      setup_tag_left <= head_record.decrypt && head_record.last;
+      setup_cancelled <= 1'b0;
+    end else begin
+      setup_aad_left <= setup_aad_next;
+      setup_data_left <= setup_data_next;
+      setup_tag_left <= setup_tag_next;
+      setup_cancelled <= setup_cancel_next;
+    end
+  end
 
   // Interface left run since the request was admitted
   logic abort_now;
@@ -1040,27 +1114,17 @@ module dpe_staging #(
 
       // Start the next request, counting a beat already taken ahead for it
       if (activate) begin
-        active_state <= ACTIVE_BEATS;
-        aad_left <= setup_aad_beats;
-        data_left <= setup_record.data_blocks;
-        tag_left <= setup_record.decrypt && setup_record.last;
-        if (ahead_taken && ahead_cancel) begin
-          aad_left <= '0;
-          data_left <= '0;
-          tag_left <= 1'b0;
-        end else if (ahead_taken && (ahead_kind == KIND_AAD)) begin
-          aad_left <= setup_aad_beats - 1'b1;
-        end else if (ahead_taken && (ahead_kind == KIND_DATA)) begin
-          data_left <= setup_record.data_blocks - 1'b1;
-        end else if (ahead_taken) begin
-          tag_left <= 1'b0;
-        end
+        // A rejected request whose beats were all dropped at the port only sends its record
+        active_state <= (!setup_accepted && !setup_more_next) ? ACTIVE_FINISH : ACTIVE_BEATS;
+        aad_left <= setup_aad_next;
+        data_left <= setup_data_next;
+        tag_left <= setup_tag_next;
         ks_left <= (start_go && start_need_ks) ? (setup_ks_blocks - 1'b1) : setup_ks_blocks;
         out_started <= start_beat && beat_pushes;
-        retired <= start_beat && beat_retire;
+        retired <= (start_beat && beat_retire) || sunk_slot;
         dropping <= !setup_pass || setup_stale;
         aborted <= setup_pass && setup_stale;
-        cancelled <= ahead_taken && ahead_cancel;
+        cancelled <= setup_cancel_next;
       end
 
       // Apply last cycle's close and open to the stream flags; an open of the same stream wins
@@ -1134,26 +1198,19 @@ module dpe_staging #(
 
   // Payload-in ready, while the request expects beats and the two input entries have room
   logic       more_beats;
-  logic       setup_has_beats;
   logic       ready_normal;
-  logic [10:0] setup_beat_count;
-  logic       setup_more_beats;
   logic       ready_early;
+  logic       ready_sink;
 
-  // Take the next request's first beat while the active one finishes its tag
-  assign setup_beat_count = 11'(setup_aad_beats) + 11'(setup_record.data_blocks) + 11'((setup_record.decrypt && setup_record.last));
-  assign setup_more_beats = ahead_taken ? (!ahead_cancel && (setup_beat_count > 11'd1)) : setup_has_beats;
-  assign ready_normal = activate ? setup_more_beats
+  // Take the next request's first beat while the active one finishes its tag, or every beat of a rejected one
+  assign ready_normal = activate ? setup_more_next
                       : ((active_state != ACTIVE_IDLE) && (active_state != ACTIVE_FINISH) && more_beats);
   assign ready_early = !activate
                     && (active_state != ACTIVE_IDLE)
                     && !beats_remaining
                     && (setup_state != SETUP_EMPTY)
-                    && setup_has_beats
-                    && !ahead_taken;
-
-  assign setup_has_beats = (setup_aad_beats != '0) || (setup_record.data_blocks != '0)
-                        || (setup_record.decrypt && setup_record.last);
+                    && setup_more_next;
+  assign ready_sink = ready_early && !setup_accepted;
 
   // Beats still expected after this cycle's accept
   always_comb begin
@@ -1166,7 +1223,7 @@ module dpe_staging #(
   // Room for one more beat after this cycle
   logic input_full_next;
 
-  assign input_full_next = head_free ? (spare_valid && in_accept) : (spare_valid || in_accept);
+  assign input_full_next = head_free ? (spare_valid && stored_accept) : (spare_valid || stored_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1174,8 +1231,7 @@ module dpe_staging #(
       ready_ahead <= 1'b0;
     end else begin
       pay_in_ready <= !hold
-                   && (ready_normal || ready_early)
-                   && !input_full_next;
+                   && (((ready_normal || (ready_early && !ahead_taken)) && !input_full_next) || ready_sink);
       ready_ahead <= !ready_normal;
     end
   end
@@ -1209,6 +1265,12 @@ module dpe_staging #(
   assign tag_record.credit = active.charged;
   assign tag_record.epoch = active.epoch;
   assign tag_record.record = {5'b00000, active.stream, 1'b0, active_status, active.tag, active.iface};
+
+  assign sunk_record.check = 1'b0;
+  assign sunk_record.has_output = 1'b0;
+  assign sunk_record.credit = setup_record.charged;
+  assign sunk_record.epoch = setup_record.epoch;
+  assign sunk_record.record = {5'b00000, setup_record.stream, 1'b0, setup_record.status, setup_record.tag, setup_record.iface};
 
   assign finish_record.check = 1'b0;
   assign finish_record.has_output = 1'b0;
