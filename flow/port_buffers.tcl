@@ -15,14 +15,15 @@ foreach bterm [$block getBTerms] {
   if {[llength $others] == 1 && [string match BUF* [[[[lindex $others 0] getInst] getMaster] getName]]} continue
 
   # Name the buffer and its net after the port
+  # The two names must differ, because a Verilog module holds instances and nets in one name space.
   set name [$bterm getName]
   set stem "port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]"
   set suffix ""
-  for {set k 1} {[$block findInst $stem$suffix] ne "NULL" || [$block findNet $stem$suffix] ne "NULL"} {incr k} {
+  for {set k 1} {[$block findInst $stem$suffix] ne "NULL" || [$block findNet ${stem}${suffix}_net] ne "NULL"} {incr k} {
     set suffix "_$k"
   }
   set inst [odb::dbInst_create $block $buffer_master $stem$suffix]
-  set side [odb::dbNet_create $block $stem$suffix]
+  set side [odb::dbNet_create $block ${stem}${suffix}_net]
 
   # Inputs drive the old loads through the buffer; outputs are fed from the old net through it
   if {[$bterm getIoType] eq "INPUT"} {
