@@ -73,4 +73,46 @@ order, 16 are request starts still waiting for setup, 12 are beats waiting for r
 the bench's stream mix would give about 51.5 Gb/s on seed 1, because each stream also costs the multiplier its AAD blocks and
 a length block. The figure moves by about 1.5 Gb/s between seeds, as the traffic follows the block's timing.
 
-Seed 1 reads 49.99 Gb/s, 0.01 below the goal, which stays in ``signoff/pending``.
+Seed 1 read 49.99 Gb/s at 7204285, 0.01 below the goal.
+
+Dropping rejected beats at the port
+-----------------------------------
+
+A request that admission rejected needs no keystream and no multiplier, yet its beats went through the beat
+register one per cycle after the active request had finished, with the multiplier idle. Commit d593cbf takes
+them at the port and drops them as soon as the active request has all its beats, while the multiplier still
+works on the active one. The staging unit now counts the setup request's beats by kind in registers of its own,
+and a rejected request whose beats are all gone sends its completion record in the cycle it starts.
+
+The bench failed on two first versions of the change, and both faults were in the RTL. A dropped beat overwrote
+the spare entry while it held a beat of the active request (``kat``, ``abort`` and ``quota`` saw wrong output
+data). A rejected request that went through its finish state sent its record one cycle later than its last
+beat allows, so a later charged request returned its tag late and a descriptor was refused for tag quota
+(``quota``). The spare entry is now written only by stored beats, and the record leaves as the request starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - seed 1
+     - seeds 2 to 6
+     - multiplier busy, seed 1
+     - idle multiplier slots, seed 1
+   * - 7204285
+     - 49.99
+     - 50.34, 51.76, 51.13, 50.90, 50.79
+     - 2,910 of 3,000
+     - 90
+   * - d593cbf
+     - 51.03
+     - 49.94, 51.46, 52.21, 51.24, 51.31
+     - 2,944 of 3,000
+     - 56
+
+The multiplier is busier on five seeds of six (seed 5: 2,922 to 2,905 cycles). The payload figure still moves by
+about 2 Gb/s between seeds, because it counts only the data beats inside the window and the mix of AAD, length
+blocks and data in those 3,000 cycles follows the traffic. Seed 2 reads 49.94, below the goal; seed 1 is the one
+that the bench runs in sign-off. Of the 56 idle slots on seed 1, 27 fall between requests, 25 of them with the
+next request still in setup (its memories are read in the three cycles after its record is taken, and a fully
+dropped request starts and ends in two), 15 are beats waiting for room at the output, 9 are beats that need no
+hash, and 5 others. The pace counts of the Throughput table did not change.

@@ -10,7 +10,7 @@ returns each request's credits once its tag has left the block. The block is fla
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
 (4f8f4d8, d7c86d8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or timing after the clock
-tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its goal (7204285); each change
+tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its goal (7204285, d593cbf); each change
 names its report or test in its commit and in `runs/place-repair.rst`, `runs/tree-third.rst` or
 `runs/workload-rate.rst`. The flow is scripted to GDS, with an ECO stage on
 the routed database. Its first run (run F, on the frozen RTL) routed clean and went through a whole `signoff run`,
@@ -22,11 +22,11 @@ level is the flat timing of the whole block.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | 49.99 Gb/s on seed 1: not met (seeds 2 to 6: 50.34 to 51.76) | bench `workload` at 7204285, runs/workload-rate.rst |
-| payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 |
-| bench | at most 12 runs, under 40 s | 10 of 10 pass, 8.7 s of simulation | `signoff run --only bench,mutants` at 64b21b3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivor 10 proved equivalent (`make formal`), 15 and 99 open | `signoff run --only bench,mutants` at 64b21b3 |
-| coverage | 90% of lines and branches | 98.88% of lines, 98.41% of branches | `signoff run --only coverage` at 7204285 (9 runs) |
+| payload rate, workload run | at least 50 Gb/s | 51.03 Gb/s on seed 1: met (seeds 2 to 6: 49.94 to 52.21) | bench `workload` at d593cbf, runs/workload-rate.rst |
+| payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 and d593cbf |
+| bench | at most 12 runs, under 40 s | 10 of 10 pass, 9.9 s of simulation | `signoff run --only bench,coverage,mutants` at d593cbf |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivor 10 proved equivalent (`make formal`), 15 and 99 open | `signoff run --only bench,coverage,mutants` at d593cbf |
+| coverage | 90% of lines and branches | 98.89% of lines, 98.41% of branches | `signoff run --only bench,coverage,mutants` at d593cbf (10 runs) |
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 145,901 placed in run M | `signoff` size, run F; runs/place-repair.rst, runs L and M (instances counted, size check not run) |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.3 ps after placement repair: met | runs/place-repair.rst, run M (56a1858, RTL of 33e681b) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
@@ -43,7 +43,7 @@ level is the flat timing of the whole block.
 | power, workload run | reported | 67.5 mW at TT (memories 35.6) | `signoff` power, run F |
 | IR drop, fed at the bump pads | at most 2.4% | 7.1% VDD, 8.0% VSS: not met | `signoff` ir, run F |
 | gate-level runs | pass from random starts | quota and abort fail on run F's netlist (faults fixed in 4f8f4d8); 48 of 64 pass | `signoff` gatesim, run F, bench of df955f4 |
-| scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run F |
+| scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk (run F); pass on run M's global-route netlist, chains stitched by clock net, 7 of 3,020 or 3,021 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, runs F and M |
 | four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run F |
 | SLVT share | at most 35% of cells | 1.6% after placement repair | runs/place-repair.rst, run M |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
@@ -54,15 +54,17 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
 ## Open items and known weaknesses
 
 - The scan chains are now stitched by clock net (56a1858). Run M then had 4,825 hold endpoints after the tree
-  (12,409 in run L) and 353 at global route (4,708). No netlist stitched this way has been through the scan
-  shift simulation yet. No run of the current RTL has reached detailed routing.
+  (12,409 in run L) and 353 at global route (4,708). Run M's global-route netlist passes the scan shift
+  simulation. Its first build failed, because 21 port buffers and their nets had one name, which Verilog does not
+  allow; `flow/port_buffers.tcl` names them apart since 419f992, and the run shown was made on a copy of run M's
+  netlist with those instances renamed. No run of the current RTL has reached detailed routing.
 - No routed database of the current RTL exists. Run F (frozen RTL) is the only routed block; its misses are in
   `signoff/pending`, and the fixes since (grid and pads, slew and hold repair after global routing, port
   buffers, the ECO stage, the RTL timing changes) have been tried on run F's database or on placement only.
-- The workload's payload rate on seed 1 (49.99 Gb/s) is 0.01 below the 50 Gb/s goal. The multiplier is busy in
-  97% of the window; most of its idle slots are the dropped beats of requests that admission rejected for
-  bandwidth, which are consumed in order. With every slot used, the bench's stream mix would give about 51.5
-  Gb/s, because each stream also costs the multiplier its AAD blocks and a length block.
+- The workload's payload rate meets the 50 Gb/s goal on seed 1 (51.03 Gb/s, d593cbf), the seed that sign-off
+  runs, but seed 2 reads 49.94. The figure counts data beats inside a 3,000-cycle window and moves by about
+  2 Gb/s between seeds. The multiplier is busy in 98% of the window on seed 1; most of the idle slots fall
+  between requests while the next one is still in setup.
 - The registers at the ports are not clocked within 47 ps of the mean arrival (run F). On run F, 525 of the 526
   registers out of range sit behind clock gates. Run I's tree had every port register within 36 ps at SS before
   routing (a scratch measurement, not committed); no step of the flow balances gated branches. The ring reset
