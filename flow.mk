@@ -147,11 +147,23 @@ flow-eco-repair: flow-route
 		--input flow/port_buffers.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
 
+# FLOW_ECO=0 passes the routed database on unchanged. The ECO's detailed route needs about the memory and time
+# of a first route on this block, so a run that cannot afford both leaves it out and says so in its record.
+FLOW_ECO ?= 1
+
+ifeq ($(FLOW_ECO),1)
 flow-eco: flow-eco-repair
 	$(FLOW_STAGE) --name eco_route --output $(FLOW_RESULTS)/5_route.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
 		--after $(FLOW_RESULTS)/5_4_eco_grt.odb.inputs --input flow/eco_route.tcl --input flow/eco_common.tcl \
 		-- $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_5_eco_route.log flow/eco_route.tcl
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+else
+flow-eco: flow-route
+	$(FLOW_STAGE) --name eco_skipped --output $(FLOW_RESULTS)/5_route.odb --value eco=0 \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs \
+		-- cp $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+endif
 
 flow-final: flow-eco
 	$(FLOW_STAGE) --name final --output $(FLOW_RESULTS)/6_final.gds \

@@ -129,7 +129,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | setup repair from the global placement, slew repair, legalization and a second setup pass, with the timing of both modes |
 | `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, repairs slew and hold (and setup with `DPE_ECO_SETUP_PASSES`) at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own |
-| `make flow-final` | clock tree (from the repaired placement), global and detailed routing, the ECO stage, fill, final report and GDS |
+| `make flow-final` | clock tree (from the repaired placement), global and detailed routing, the ECO stage, fill, final report and GDS; `FLOW_ECO=0` leaves the ECO stage out, since its detailed route costs as much memory and time as the first |
 | `make flow-clock-report` | skew and insertion delay at SS, TT and FF in both modes |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
