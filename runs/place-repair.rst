@@ -296,3 +296,24 @@ clock nets. The picture below was made by ``flow/save_image.py`` from the DEF of
 (the commands of ``scripts/flow_report.sh``, run by hand on that database).
 
 .. image:: place-m.png
+
+Run N took the RTL of d593cbf (beats of admission-rejected requests dropped at the port) with the flow of
+419f992, whose port buffers name their nets apart from themselves, on 8 threads from a clean build folder:
+
+.. code-block:: text
+
+   mode func, corner SS, database 3_7_place_timing
+     clk WNS 0.0 ps, TNS 0.0 ps
+     ring_clk WNS 488.1 ps, TNS 0.0 ps
+     failing endpoints 0 in 0 registers
+     u_staging/pay_out_data[36]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  886.62  886.58    0.05 (MET)
+   mode shift, corner SS, database 3_7_place_timing
+     clk WNS 750.8 ps, TNS 0.0 ps
+     cells 147047, cell area 20594.4 um2, memories 11759.9 um2, core 56425.8 um2
+     utilization 57.3% of the core, 46.1% of the area left by the memories, SLVT 1.1% of cells
+
+The current RTL meets 943 ps at SS with ideal clocks after placement repair, by 0.05 ps on the output data
+register of the staging unit. The new beat counters added 1,146 cells against run M. The picture was made the same
+way as run M's, from ``3_7_place_timing.odb`` of run N.
+
+.. image:: place-n.png

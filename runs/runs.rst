@@ -197,6 +197,16 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 145,901
      - 20,473.5 cells, 11,759.9 memories
+   * - :doc:`place-repair` N
+     - 419f992 (RTL of d593cbf)
+     - setup repair on the placement, twice, scan chains by clock net
+     - +0.0 (SS, ideal clocks)
+     - 0.0
+     - not timed
+     - no route
+     - no layout
+     - 147,047
+     - 20,594.4 cells, 11,759.9 memories
    * - :doc:`grt-gap` I, copy
      - 35cef41 RTL, 6128bf0 settings
      - global route of run I's tree again, stock and with the new settings
