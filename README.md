@@ -15,7 +15,7 @@ names its report or test in its commit and in `runs/place-repair.rst`, `runs/tre
 `runs/workload-rate.rst`. The flow is scripted to GDS, with an ECO stage on
 the routed database. Its first run (run F, on the frozen RTL) routed clean and went through a whole `signoff run`,
 which failed 8 checks (`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The
-current RTL places at +0.3 ps at SS (run M) and has not been routed. The design is flat, so the timing of this
+current RTL places at +0.0 ps at SS (run N, RTL of d593cbf) and has not been routed. The design is flat, so the timing of this
 level is the flat timing of the whole block.
 
 ## Targets and results
@@ -27,8 +27,8 @@ level is the flat timing of the whole block.
 | bench | at most 12 runs, under 40 s | 10 of 10 pass, 9.9 s of simulation | `signoff run --only bench,coverage,mutants` at d593cbf |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivor 10 proved equivalent (`make formal`), 15 and 99 open | `signoff run --only bench,coverage,mutants` at d593cbf |
 | coverage | 90% of lines and branches | 98.89% of lines, 98.41% of branches | `signoff run --only bench,coverage,mutants` at d593cbf (10 runs) |
-| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 145,901 placed in run M | `signoff` size, run F; runs/place-repair.rst, runs L and M (instances counted, size check not run) |
-| setup slack at SS, placed | no worse than -47 ps before the tree | +0.3 ps after placement repair: met | runs/place-repair.rst, run M (56a1858, RTL of 33e681b) |
+| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 147,047 placed in run N | `signoff` size, run F; runs/place-repair.rst, runs L and N (instances counted, size check not run) |
+| setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
 | setup and hold after the clock tree | flow's estimate, before routing | setup -43.7 ps, hold +9.8 ps (11,792 hold buffers); at global route -63.1 and -19.9 ps, no overflow, hold +6.0 ps after its repair | runs/tree-third.rst, run M (56a1858) |
 | routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
@@ -45,7 +45,7 @@ level is the flat timing of the whole block.
 | gate-level runs | pass from random starts | quota and abort fail on run F's netlist (faults fixed in 4f8f4d8); 48 of 64 pass | `signoff` gatesim, run F, bench of df955f4 |
 | scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk (run F); pass on run M's global-route netlist, chains stitched by clock net, 7 of 3,020 or 3,021 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, runs F and M |
 | four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run F |
-| SLVT share | at most 35% of cells | 1.6% after placement repair | runs/place-repair.rst, run M |
+| SLVT share | at most 35% of cells | 1.1% after placement repair | runs/place-repair.rst, run N |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
 
