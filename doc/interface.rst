@@ -214,6 +214,10 @@ its owner interface, the owner's run epoch, the slot, the slot's key generation 
   completes. When the stream checks also reject it, either status 7 or status 8 may be reported. A charged
   request with status 7 returns its tag like any other.
 - A broken stream rejects every request until the owner's next first-of-stream request.
+- The stream checks are made some cycles after the descriptor is accepted, when the request reaches the counter
+  unit, and they see the run state of that later cycle. If an interface leaves run in between, a request that
+  depends on it may see either state: a later request of the owner fails with status 7 or is aborted with status 8,
+  and another interface's first-of-stream request for the owner's stream passes or fails with status 7.
 - The stream closes after a last-of-stream request that passed every check. A rejected last-of-stream request
   does not close it.
 - A stream may be reopened by a first-of-stream request while older requests of it are still in the block. Those
@@ -316,6 +320,9 @@ one carries the abort flag. A ring write that leaves run has no fixed timing aga
 request's output has started is free. A cancel beat
 ends its request with status 9: if beats had left, the cancel beat produces one last output beat with zero data and
 the abort flag, and otherwise there is no output. A cancelled or aborted request breaks its stream.
+
+A request that is both cancelled and aborted completes with status 8 or status 9, since the ring write has no fixed
+timing against its cancel beat.
 
 Completion
 ----------
