@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench cases model-test formal early signoff-ci own-checks own-checks-selftest signoff clean
+.PHONY: all ci bench cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
 
 all: ci
 
@@ -17,9 +17,17 @@ cases:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
-# Ring slave: dropping link_reset from the WAIT exit is equivalent once the core reset has its minimum length
+# Ring slave: dropping link_reset from the WAIT exit is equivalent once the core reset has its minimum length.
+# Record FIFO: slot 7's clock gate passing the latched enable as the clock is invisible at the FIFO's ports in
+# functional mode.
 formal:
 	formal/ring_slave_equiv.sh
+	formal/record_fifo_equiv.sh
+
+# Staging: bounded search for a trace that tells the J0 pop edit apart, and that the unchanged unit never pops an
+# empty keystream FIFO (8 minutes on 4 threads on an idle machine, up to 30 allowed; outside CI)
+formal-staging:
+	formal/staging_equiv.sh
 
 # Bench, lock and design checks through the sign-off command
 bench:
