@@ -106,6 +106,7 @@ module dpe_tb;
     int  want_status = -1;
     int  status = -1;
     bit  credit, done;
+    bit  aborted;
     longint return_lo = NEVER, return_hi = NEVER;
     longint cpl_edge = -1;
     longint in_edges [$];
@@ -179,7 +180,8 @@ module dpe_tb;
   bit      desc_iv_phase = 0;
 
   // Port behaviour knobs
-  int out_ready_mode = 0;          // 0 random, 1 low, 2 high
+  int out_ready_mode = 0;          // 0 random, 1 low, 2 high, 3 release out_release beats
+  int out_release = 0;
   int out_ready_pct = 90;
   int cpl_ready_pct = 95;
   int in_gap_pct = 0;
@@ -199,6 +201,13 @@ module dpe_tb;
   // Requests aborted by the leave-run sweep. The count is cleared only here, because Verilator folded a clear
   // inside the sweep task into the value read after its loop.
   int sweep_aborts = 0;
+
+  // Cancelled requests of the cancel-and-abort sweep that were aborted, by status
+  int cancel_abort_status [16];
+
+  // Non-first requests met by a leave after acceptance
+  int late_leaves = 0, late_leave_status [16];
+  int owner_leaves = 0, owner_leave_status [16];
   longint window_start = -1, window_end = -1, window_bytes = 0;
   longint last_out_edge = -1;
 
@@ -432,6 +441,14 @@ module dpe_tb;
     return (f.epoch != r.epoch_seen);
   endfunction
 
+  // Did the interface leave run in the given epoch, with the ring write begun by the given edge
+  function automatic bit left_by(int iface, int epoch, longint limit);
+    iface_c f = ifaces[iface];
+    foreach (f.leave_epoch[k])
+      if (f.leave_epoch[k] == epoch) return f.leave_start[k] <= limit;
+    return f.pending && f.state == 2 && f.pending_state != 2 && f.epoch == epoch && f.pending_edge <= limit;
+  endfunction
+
   function automatic void pop_out();
     void'(out_data_q.pop_front());
     void'(out_side_q.pop_front());
@@ -485,7 +502,8 @@ module dpe_tb;
     bit admitted = !(status inside {[1:6]});
     int result_bit = admitted ? 1 : (1 << status);
     int mask;
-    bit left;
+    bit left, late_leave, both;
+    bit abort_seen = 0;
     longint leave_start, leave_end;
     longint last_out = -1;
     string who;
@@ -580,8 +598,23 @@ module dpe_tb;
     left = left_run(r, leave_start, leave_end);
     check = stream_check(r);
 
+    // The stream checks have no fixed edge, so a non-first request whose interface leaves run after it was accepted
+    // may see the leave there and end with status 7 instead of 8
+    late_leave = check == 0 && !r.first && left && leave_start <= cpl_edge;
+    if (late_leave && (status == 7 || status == 8)) begin
+      late_leaves++;
+      late_leave_status[status]++;
+    end
+
+    // For the same reason a first-of-stream request may open a stream whose owner leaves run after the acceptance
+    if (check == 7 && r.first && left_by(streams[r.stream].owner, streams[r.stream].owner_epoch, cpl_edge)) begin
+      check = 2;
+      owner_leaves++;
+      owner_leave_status[status]++;
+    end
+
     if (status == 7) begin
-      if (check == 0) fail($sformatf("%s: status 7 but the stream checks pass", who));
+      if (check == 0 && !late_leave) fail($sformatf("%s: status 7 but the stream checks pass", who));
       if (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge)
         fail($sformatf("%s: status 7 record before its input was consumed", who));
       stream_reject(r);
@@ -596,19 +629,42 @@ module dpe_tb;
         expected_beats(r, exp_data, exp_side, mismatch);
       end
 
-      if (status == 8) begin
+      // A request both cancelled and aborted may report either status, so a cancelled request of an interface that
+      // has left run is held to the abort rules with status 9 as well
+      both = r.cancel_at >= 0 && left;
+      if (status == 8 || (status == 9 && both)) begin
         int k = 0;
         bit zeroed = 0, ended = 0;
+        bit cancel_end = r.cancel_at > 0 && exp_data.size() > 0;
         if (!left) fail($sformatf("%s: status 8 but its interface has not left run", who));
+
+        // Add the zero beat of the cancel beat, which stays the last beat of a cancelled request
+        if (cancel_end) begin
+          logic [15:0] sd = '0;
+          sd[15:10] = r.iface[5:0];
+          sd[1] = 1'b1;
+          sd[9] = 1'b1;
+          exp_data.push_back('0);
+          exp_side.push_back(sd);
+        end
+
         // Expect correct beats and then zero beats with their own byte counts. The output may also be all zero or absent.
         while (out_data_q.size() > 0 && !ended && k < exp_data.size()) begin
-          if (!zeroed && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
+          if (cancel_end && k == exp_data.size() - 1) begin
+            // No byte count is given for the output of a cancel beat, so it is not compared
+            if (out_data_q[0] !== '0 || out_side_q[0][15:10] != r.iface[5:0] || !out_side_q[0][1] || !out_side_q[0][9])
+              fail($sformatf("%s: aborted request gives %h side %h for its cancel beat, expected zero data with abort and last",
+                             who, out_data_q[0], out_side_q[0]));
+            zeroed = 1;
+            ended = 1;
+          end else if (!zeroed && out_data_q[0] === exp_data[k] && out_side_q[0] === exp_side[k]) begin
             if (exp_side[k][1]) begin
               fail($sformatf("%s: status 8 after its whole output left", who));
               ended = 1;
             end
           end else if (out_data_q[0] === '0 && out_side_q[0][15:10] == r.iface[5:0]) begin
             zeroed = 1;
+            abort_seen = 1;
             if (out_side_q[0][7:3] != exp_side[k][7:3])
               fail($sformatf("%s: aborted beat %0d has byte count %0d, expected %0d", who, k, out_side_q[0][7:3],
                              exp_side[k][7:3]));
@@ -623,6 +679,7 @@ module dpe_tb;
             fail($sformatf("%s: aborted request gives beat %0d %h side %h, neither correct nor zero", who, k,
                            out_data_q[0], out_side_q[0]));
           end else break;
+          beats_checked++;
           last_out = out_edge_q[0];
           k++;
           pop_out();
@@ -630,7 +687,17 @@ module dpe_tb;
         if (k > 0 && !ended)
           fail($sformatf("%s: aborted request's record came after %0d of its %0d output beats", who, k,
                          exp_data.size()));
-        if (credit) fail($sformatf("%s: aborted request returns a credit", who));
+        if (k == 0 && exp_data.size() > 0) abort_seen = 1;
+        if (status == 8) abort_seen = 1;
+        if (both && k == 0 && (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge))
+          fail($sformatf("%s: status %0d record of a cancelled request without output before its input was consumed", who,
+                         status));
+
+        // A request that had left the block before the leave-run write began cannot be aborted
+        if (abort_seen && last_out >= 0 && leave_start != NEVER && last_out < leave_start)
+          fail($sformatf("%s: status %0d with an aborted output though its last output beat left at edge %0d, before the leave-run write began at %0d",
+                         who, status, last_out, leave_start));
+        if (abort_seen && credit) fail($sformatf("%s: aborted request returns a credit", who));
         if (streams[r.stream].open && streams[r.stream].owner == r.iface) streams[r.stream].broken = 1;
       end else begin
         int want = 0;
@@ -669,13 +736,14 @@ module dpe_tb;
 
     depart(r, last_out, cpl_edge);
 
-    // A request still in the block when its interface leaves run must end with status 8 (or 7)
-    if (left && leave_end < r.return_lo && status != 7 && status != 8)
+    // A request still in the block when its interface leaves run must end with status 8, 7 or, if cancelled, 9
+    if (abort_seen || (left && leave_end < r.return_lo)) r.aborted = 1;
+    if (r.aborted && status != 7 && status != 8 && !(status == 9 && r.cancel_at >= 0))
       fail($sformatf("%s: status %0d though its interface left run by edge %0d and the request left at %0d", who,
                      status, leave_end, r.return_lo));
 
     // Credit bit set only when the tag came back before the interface left run
-    if (status != 8) begin
+    if (!abort_seen) begin
       bit want_credit = !left || r.return_hi < leave_start;
       bit either = left && r.return_hi >= leave_start && r.return_lo <= leave_end;
       if (!either && credit != want_credit)
@@ -683,8 +751,8 @@ module dpe_tb;
                        want_credit, r.return_lo, r.return_hi, leave_start, leave_end));
     end
     ifaces[r.iface].charged_epoch.push_back(r.epoch_seen);
-    ifaces[r.iface].charged_lo.push_back((status == 8) ? NEVER : r.return_lo);
-    ifaces[r.iface].charged_hi.push_back((status == 8) ? NEVER : r.return_hi);
+    ifaces[r.iface].charged_lo.push_back(abort_seen ? NEVER : r.return_lo);
+    ifaces[r.iface].charged_hi.push_back(abort_seen ? NEVER : r.return_hi);
 
     // Data bytes of completed requests taken in during the throughput window
     if (status == 0 || status == 10) begin
@@ -923,9 +991,11 @@ module dpe_tb;
       pay_in_side <= '0;
     end
 
+    if (out_fire && out_ready_mode == 3 && out_release > 0) out_release--;
     case (out_ready_mode)
       1: pay_out_ready <= 1'b0;
       2: pay_out_ready <= 1'b1;
+      3: pay_out_ready <= (out_release > 0);
       default: pay_out_ready <= ($urandom_range(99) < out_ready_pct);
     endcase
     cpl_ready <= ($urandom_range(99) < cpl_ready_pct);
@@ -1908,6 +1978,119 @@ module dpe_tb;
       progress($sformatf("%0d descriptors checked", retired_count));
     endtask
 
+    // Take interface 9 out of run around the output of a lone one-block request, with a request of interface 8 right
+    // behind it and two more after it. The leave-run write always starts at the same ring edge and the request is
+    // sent one edge later in each trial, so the write lands from a few edges after its tag beat to before its data
+    // beat. The write's response comes some edges after it takes effect, so the sweep starts slack edges further out
+    // and stops after four trials in a row aborted before the data beat.
+    static task automatic abort_output_sweep();
+      int slack = 20;
+      req_c victim;
+      logic [127:0] beat_data [$];
+      logic [15:0] beat_side [$];
+      longint beat_edge [$];
+      longint fork_edge, send_edge = -1, write_edges = -1;
+      int data_after = 0, tag_after = 0, ring_wait = 0, low = 0, planned = 0;
+      int trials = 0, early = 0, between = 0, late = 0, early_run = 0;
+      configure(9, 9, 255, 4000, 16);
+      out_ready_mode = 2;
+      in_gap_pct = 0;
+
+      // Step 0 times the request alone, step 1 times the write alone, later steps sweep
+      for (int step = 0; step < 2 + planned && early_run < 4; step++) begin
+        bit leave, request;
+        int offset;
+        leave = (step != 0);
+        request = (step != 1);
+        offset = (step < 2) ? 0 : low + step - 2;
+
+        // Return the interface to run, then let the pipeline empty
+        if (ifaces[9].state != 2) begin
+          wr(8'h49, 32'h1 | (9 << 8), 0);
+          wr(8'h49, 32'h2, 0);
+        end
+        cycles(16);
+
+        victim = make_request(9, 96, 9, 0, 1, 1, 0, 1, 1 + step % 16);
+        beat_data.delete();
+        beat_side.delete();
+        beat_edge.delete();
+        @(negedge ring_clk);
+        @(negedge clk);
+        fork_edge = edge_count;
+        fork
+          if (leave) begin
+            repeat (ring_wait) @(negedge ring_clk);
+            wr(8'h49, 32'h0, 0);
+            write_edges = edge_count - fork_edge;
+          end
+          if (request) begin
+            cycles(offset);
+            send_edge = edge_count;
+            send(victim, leave ? -1 : 0);
+            send(make_request(8, 97, 8, 0, 1, 1, 0, 1, 16), 0);
+          end
+          // Note the victim's beats one cycle ahead, while they wait on the port
+          if (request) begin
+            int waited = 0;
+            while (!victim.done && waited < 4000) begin
+              @(negedge clk);
+              waited++;
+              if (pay_out_valid && pay_out_ready && pay_out_side[15:10] == 6'd9) begin
+                beat_data.push_back(pay_out_data);
+                beat_side.push_back(pay_out_side);
+                beat_edge.push_back(edge_count + 1);
+              end
+            end
+          end
+        join
+
+        // Follow with more requests of interface 8
+        if (request) begin
+          send(make_request(8, 98, 8, 1, 1, 1, 16, 2, 7), 0);
+          send(make_request(8, 99, 8, 0, 1, 1, 0, 3, 16), 0);
+        end
+        drain();
+
+        // Time the request and the write
+        if (step == 0) begin
+          if (victim.status != 0 || beat_edge.size() != 2) begin
+            fail($sformatf("lone request of interface 9 gives status %0d and %0d beats, expected 0 and 2", victim.status,
+                           beat_edge.size()));
+            break;
+          end
+          data_after = beat_edge[0] - send_edge;
+          tag_after = beat_edge[1] - send_edge;
+          ring_wait = (tag_after + slack + 11) / 4;
+        end else if (step == 1) begin
+          low = write_edges - slack - tag_after - 4;
+          if (low < 0) low = 0;
+          planned = write_edges - data_after + 4 - low + 1;
+        end else begin
+          trials++;
+          if (victim.status == 0) begin
+            late++;
+            early_run = 0;
+          end else if (beat_edge.size() == 2 && beat_data[0] !== '0 && beat_data[1] === '0) begin
+            between++;
+            early_run = 0;
+            // Check every side bit of the zeroed tag beat: interface, last, tag, 16 bytes and abort
+            if (beat_side[1] !== 16'h2686)
+              fail($sformatf("aborted tag beat of interface 9 has side %h, expected 2686", beat_side[1]));
+          end else begin
+            early++;
+            early_run++;
+          end
+        end
+      end
+
+      out_ready_mode = 0;
+      progress($sformatf("leave-run write at %0d points around a lone request's data beat (%0d edges after sending) and tag beat (%0d): %0d aborted between the two, %0d before the data beat, %0d after the tag beat",
+                         trials, data_after, tag_after, between, early, late));
+      if (between == 0) fail("no leave-run write landed between the data beat and the tag beat");
+      if (early == 0 || late == 0) fail("leave-run sweep does not span the request's output");
+    endtask
+
     static task automatic test_abort();
       req_c ra [$];
       req_c rb;
@@ -2026,8 +2209,15 @@ module dpe_tb;
       cancel_shapes();
       load_key(9, random_block());
       abort_sweep();
+
+      // The overlap run repeats only the leave-run sweep, since these two sweeps give the same points in both runs
+      if (!$test$plusargs("abort_overlap")) begin
+        cancel_abort_sweep();
+        late_leave_sweep();
+      end
       empty_pipeline(8, 8, 9);
       progress($sformatf("%0d descriptors checked", retired_count));
+      abort_output_sweep();
     endtask
 
     // Poll STATUS until BIST and the sweep after it have ended. A poll that sees BIST running was sampled after its
@@ -2352,6 +2542,106 @@ module dpe_tb;
       progress($sformatf("interface 9 left run at %0d points around its request, %0d of them aborted it",
                          overlap ? 430 : 90, sweep_aborts));
       if (sweep_aborts < 40) fail($sformatf("only %0d requests aborted by the sweep", sweep_aborts));
+    endtask
+
+    // Take interface 9 out of run once a given number of output beats of its cancelled request have left, with the
+    // rest of its output held. With hold_input the payload also stops after those beats, so the cancel beat comes
+    // in after the leave. A request of interface 8 follows on the same ports. The request is still in the block when
+    // the ring response arrives, so it is both cancelled and aborted and may end with status 8 or 9.
+    static task automatic cancel_abort_point(int shape, int released, bit hold_input);
+      req_c victim;
+      int waited = 0;
+      configure(9, 9, 255, 4000, 16);
+      case (shape)
+        0: victim = make_request(9, 96, 9, 0, 1, 1, 16, 6, 7, 4);
+        1: victim = make_request(9, 96, 9, 1, 1, 1, 0, 3, 5, 3);
+        2: victim = make_request(9, 96, 9, 0, 1, 0, 32, 4, 16, 2);
+        default: victim = make_request(9, 96, 9, 0, 1, 1, 0, 2, 16, 1);
+      endcase
+      out_release = released;
+      out_ready_mode = 3;
+      in_gap_pct = (hold_input && released == 0) ? 100 : 0;
+      send(victim);
+      send(make_request(8, 97, 8, shape[0], 1, 1, 16, 2, 9), 0);
+
+      // Stop the payload once the released beats have gone in
+      while (hold_input && victim.in_sent < released && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (hold_input) in_gap_pct = 100;
+      while (out_data_q.size() < released && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (out_data_q.size() < released)
+        fail($sformatf("only %0d of %0d output beats of request %0d left before the leave", out_data_q.size(), released,
+                       victim.id));
+      cycles(4);
+      wr(8'h49, 32'h0, 0);
+      in_gap_pct = 0;
+      out_ready_mode = 2;
+      drain();
+      out_ready_mode = 0;
+      if (victim.aborted) cancel_abort_status[victim.status]++;
+    endtask
+
+    // Abort cancelled requests of four shapes after 0 to all of their output beats before the cancel
+    static task automatic cancel_abort_sweep();
+      int cancel_at [4] = '{4, 3, 2, 1};
+      int points = 0, aborted = 0;
+      for (int hold_input = 0; hold_input < 2; hold_input++)
+        foreach (cancel_at[shape])
+          for (int released = 0; released <= cancel_at[shape]; released++)
+            cancel_abort_point(shape, released, hold_input[0]);
+
+      // Count after the loop, because Verilator lost a local counter across the timed calls inside it
+      foreach (cancel_at[shape]) points += 2 * (cancel_at[shape] + 1);
+      foreach (cancel_abort_status[status]) aborted += cancel_abort_status[status];
+      progress($sformatf("%0d of %0d cancelled requests were also aborted: %0d ended with status 8, %0d with 9, %0d with another status",
+                         aborted, points, cancel_abort_status[8], cancel_abort_status[9],
+                         aborted - cancel_abort_status[8] - cancel_abort_status[9]));
+      if (aborted < 20) fail($sformatf("only %0d cancelled requests were also aborted", aborted));
+    endtask
+
+    // Open a stream of interface 9 and let its first request finish, then send the next request of the stream with
+    // its payload or output held, and take the interface out of run at a given offset. A negative offset starts
+    // the ring write after the request is sent.
+    static task automatic late_leave_point(int hold, int offset, bit foreign);
+      req_c later;
+      configure(9, 9, 255, 4000, 16);
+      send(make_request(9, 98, 9, hold[0], 1, 0, 16, 2), 0);
+      drain();
+      if (foreign) later = make_request(8, 98, 8, hold[0], 1, 1, 0, 3, 11);
+      else later = make_request(9, 98, 9, hold[0], 0, 1, 0, 3, 11);
+      in_gap_pct = (hold == 1) ? 100 : 0;
+      out_ready_mode = (hold == 2) ? 1 : 2;
+      fork
+        begin
+          if (offset < 0) cycles(-offset);
+          wr(8'h49, 32'h0, 0);
+        end
+        begin
+          if (offset > 0) cycles(offset);
+          send(later);
+          send(make_request(8, 99, 8, 0, 1, 1, 0, 2, 6), 0);
+        end
+      join
+      in_gap_pct = 0;
+      out_ready_mode = 0;
+      drain();
+    endtask
+
+    static task automatic late_leave_sweep();
+      for (int foreign = 0; foreign < 2; foreign++)
+        for (int hold = 1; hold < 3; hold++)
+          for (int offset = -30; offset <= 44; offset += 2) late_leave_point(hold, offset, foreign[0]);
+      progress($sformatf("%0d non-first requests met a leave from run after acceptance: %0d ended with status 7, %0d with 8",
+                         late_leaves, late_leave_status[7], late_leave_status[8]));
+      progress($sformatf("%0d first-of-stream requests met their stream owner's leave from run after acceptance: %0d ended with status 0, %0d with 7",
+                         owner_leaves, owner_leave_status[0], owner_leave_status[7]));
+      if (late_leaves < 20) fail($sformatf("only %0d non-first requests met a leave from run after acceptance", late_leaves));
+      if (owner_leaves < 20) fail($sformatf("only %0d first-of-stream requests met their owner's leave after acceptance", owner_leaves));
     endtask
 
     // Requests that meet an empty keystream pipeline: each is sent alone after the block drained, right after a key
