@@ -24,9 +24,9 @@ level is the flat timing of the whole block.
 |---|---|---|---|
 | payload rate, workload run | at least 50 Gb/s | 51.03 Gb/s on seed 1: met (seeds 2 to 6: 49.94 to 52.21) | bench `workload` at d593cbf, runs/workload-rate.rst |
 | payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 and d593cbf |
-| bench | at most 12 runs, under 40 s | 10 of 10 pass, 9.9 s of simulation | `signoff run --only bench,coverage,mutants` at d593cbf |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivor 10 proved equivalent (`make formal`), 15 and 99 open | `signoff run --only bench,coverage,mutants` at d593cbf |
-| coverage | 90% of lines and branches | 98.89% of lines, 98.41% of branches | `signoff run --only bench,coverage,mutants` at d593cbf (10 runs) |
+| bench | at most 12 runs, under 40 s | 10 of 10 pass, 11.7 s of simulation | `signoff run --only bench,coverage,mutants` at 8cd09c4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 10 and 15 proved invisible at the ports (`make formal`), 99 listed | `signoff run --only bench,coverage,mutants` at 8cd09c4 |
+| coverage | 90% of lines and branches | 98.89% of lines, 98.50% of branches | `signoff run --only bench,coverage,mutants` at 8cd09c4 (10 runs) |
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 147,047 placed in run N | `signoff` size, run F; runs/place-repair.rst, runs L and N (instances counted, size check not run) |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
@@ -71,15 +71,26 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   synchronizer's clock wire is now buffered after the tree (`flow/ring_clock.tcl`, 98 to 37 ps slew at TT on
   run I's tree).
 - Mutant survivor 10 (the ring slave's WAIT state without link_reset) is proved equivalent by `make formal`
-  once a core reset lasts its minimum length; with a one-edge core reset the check tells them apart. Survivor
-  15 (a clock gate of the completion FIFO's slot 7 that passes the latched enable as the clock) writes the slot
-  half a cycle early with the same data, and survivor 99 (the J0 block of a finishing request popped by the
-  discard step a cycle later) showed no difference at the ports in any run; both rest on reasoning, not on a
-  proof.
-- The bench's reference model mispredicts a request that is both cancelled and aborted (it leaves out the final
-  zero beat), and a status 7 for a later request whose interface leaves run after it was accepted; neither case
-  occurs in the 9 runs. Its cancel, empty-pipeline and core-reset-sweep checks have not been seen to fail on a
-  bad input.
+  once a core reset lasts its minimum length; with a one-edge core reset the check tells them apart.
+- Survivor 15 (a clock gate of the completion FIFO's slot 7 that passes the latched enable as the clock) is
+  proved invisible at the FIFO's ports by `make formal` (`formal/record_fifo_equiv.sh`), in functional mode
+  only: with `scan_en` low, and with no push while full, which the same check proves inside the completion unit
+  given that a record retires only for a request reserved earlier (assumed, not proved). The FIFO's head does
+  differ while it is empty, and the completion unit never reads it then. In scan mode the edit is visible.
+  In a gate netlist it would be a half-cycle path, which the proof does not cover.
+- Survivor 99 (the J0 block of an aborted request popped with its zero tag beat, and that of a normal one left to
+  the discard step) is not equivalent. `make formal-staging` finds the staging unit alone popping an empty
+  keystream FIFO with it, and the unchanged unit never doing so to depth 24. In the whole block, port traces of
+  the new leave-run sweep around a lone request's output (+test=abort) showed only the next request leaving one
+  edge earlier, with the same data, order and records. The specification bounds no latency there, so a bench run
+  written from it cannot catch this mutant. It stays a listed survivor.
+- The bench's model now handles a request that is both cancelled and aborted (status 8 or 9, 28 points in
+  +test=abort) and a leave from run between a request's acceptance and its stream checks (66 and 26 points). The
+  cancel, empty-pipeline and core-reset-sweep checks were each seen to fail on a deliberately wrong expectation in
+  a scratch copy of the bench. Points the interface document still leaves open: the side bits of zeroed output
+  beats, the byte count of a cancel beat's zero beat, when zeroing must start for beats already offered, the
+  status when a stream-check reject, a cancel and an abort all meet, and whether "completes" means the last beat
+  or the record.
 - While `pay_out_valid` is low, `pay_out_data` and `pay_out_side` hold old values (35cef41).
 - The own clock report on run F's finished tree gives a mean clk insertion of 275.5 ps at SS, and the sign-off
   command's mean arrival is 391.9 ps; the difference has not been examined.
@@ -114,15 +125,17 @@ Python 3 with `pytest`.
 Only `SIGNOFF PASS` from `signoff run` signs the block off. The project's own scripts give the figures that the
 command does not make: clock skew and insertion delay at every corner and mode (`flow/clock_report.tcl`), the scan
 chains (`scripts/scan_shift.sh`), a four-state reset simulation of the netlist (`scripts/reset_xcheck.sh`) and
-the proof that one surviving mutant of the ring slave is equivalent (`formal/ring_slave_equiv.sh`).
+the proofs that two surviving mutants cannot be seen at the ports (`formal/ring_slave_equiv.sh`,
+`formal/record_fifo_equiv.sh`).
 The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the ring slave proof, `signoff run` of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make formal` | the ring slave proof: the edit of mutant survivor 10 against the RTL by k-induction, which must pass with the minimum core reset and fail without it and on a faulty edit |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
+| `make formal-staging` | a bounded search that tells survivor 99 apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, the project's netlist and clock checks, then `signoff run` of every check (several hours on 8 threads) |
 | `make own-checks-selftest` | the netlist checks on the faults they plant, each of which must fail |
 | `make bench` | lock, design and bench through `signoff` |
