@@ -247,6 +247,16 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`tree-third` N
+     - 419f992 (RTL of d593cbf)
+     - clock tree, global route and its repair
+     - -42.4 after the tree, -64.0 at global route
+     - -2,405.0 after the tree
+     - +9.6 after the tree, -4.7 at global route (234 endpoints), +9.6 after its repair
+     - none
+     - no layout
+     - not counted
+     - not measured
    * - :doc:`tree-third` M
      - 56a1858 (RTL of 33e681b)
      - clock tree, global route and its repair

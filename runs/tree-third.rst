@@ -117,3 +117,33 @@ The repair in ``post_grt.tcl`` inserted 346 hold buffers and ended the stage (25
 Run M's ``5_1_grt.odb`` is the first database of the current RTL that is ready for detailed routing, with setup
 63.1 ps short at SS on global-route parasitics and hold met. Detailed routing, the ECO stage and sign-off of it
 were not run.
+
+Run N
+-----
+
+Run N (RTL of d593cbf, flow of 419f992, placed at +0.0 ps) went through the same steps, the tree in 20 minutes and
+the global route in 25:
+
+.. code-block:: text
+
+   after the tree, before repair    wns max -193.04    tns max -33477.03
+   [INFO RSZ-0046] Found 6706 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13082 hold buffers.
+   after the tree and its repair    wns max -42.36     tns max -2405.04     worst slack min 9.60
+
+The global route had no overflow and 1,542,832 um of wire. With global-route parasitics, before and after the
+repair in ``post_grt.tcl``:
+
+.. code-block:: text
+
+   worst slack max -64.0
+   worst slack min -4.7
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0046] Found 234 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 235 hold buffers.
+   worst slack max -64.0
+   worst slack min 9.6
+
+The figures are within 2 ps of run M's at every step, so the dropped-beat counters of d593cbf cost no timing.
+Setup lost 21.6 ps between the tree and the global route. Run N's ``5_1_grt.odb`` went on to detailed routing.
+

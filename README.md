@@ -30,7 +30,7 @@ level is the flat timing of the whole block.
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 147,047 placed in run N | `signoff` size, run F; runs/place-repair.rst, runs L and N (instances counted, size check not run) |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
-| setup and hold after the clock tree | flow's estimate, before routing | setup -43.7 ps, hold +9.8 ps (11,792 hold buffers); at global route -63.1 and -19.9 ps, no overflow, hold +6.0 ps after its repair | runs/tree-third.rst, run M (56a1858) |
+| setup and hold after the clock tree | flow's estimate, before routing | setup -42.4 ps, hold +9.6 ps (13,082 hold buffers); at global route -64.0 and -4.7 ps, no overflow, hold +9.6 ps after its repair | runs/tree-third.rst, run N (419f992, RTL of d593cbf) |
 | routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
 | routed hold slack, both modes | not negative at SS, TT, FF | -80.5, -70.0, -76.9 ps: not met | `signoff`, run F |
 | slew | Liberty's 320 ps | 253 to 362 pins over: not met | `signoff` electrical, run F |
