@@ -130,14 +130,16 @@ flow-grt: flow-cts
 		--input flow/port_buffers.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 
-# The detailed router's memory grows with its threads: at 150,000 cells it took 47.8 GB on 10 threads, and the
-# ECO's route was stopped for memory at 42.8 GB on 8
+# The detailed router's memory: at 150,000 cells it took 47.8 GB on 10 threads in run F, and run N's first
+# route was killed for memory at 48.9 GB, 80% into its first pass. The router's resident size only grows, so
+# glibc's arenas are limited to two, to keep memory freed by one thread for the others.
 FLOW_ROUTE_THREADS ?= 4
+FLOW_ROUTE_ARENAS ?= 2
 
 flow-route: flow-grt
 	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_3_fillcell.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
-		--after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
-		-- $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+		--value malloc_arenas=$(FLOW_ROUTE_ARENAS) --after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
+		-- env MALLOC_ARENA_MAX=$(FLOW_ROUTE_ARENAS) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database: port buffers, slew and hold repair with extracted parasitics at both
 # corners and an incremental global route of the touched nets, then their detailed route in a session of its own
