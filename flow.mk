@@ -130,17 +130,15 @@ flow-grt: flow-cts
 		--input flow/port_buffers.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 
-# The detailed router's memory: at 150,000 cells it took 47.8 GB on 10 threads in run F, and run N's first
-# route was killed for memory at 48.9 GB, 80% into its first pass, on a machine of 48 GB. Blocks of 128 kB and
-# more are mapped apart, so that the router's large per-worker arrays go back to the system when freed. Two
-# malloc arenas did the same job too slowly: pin access ran at a third of its speed on 10 threads.
+# The detailed router's memory on this block grew in steps to 47.8 GB in run F's first pass (10 threads) and to
+# 48.9 GB in run N's, where the kernel stopped it on a 48 GB machine. Limiting malloc's arenas or mapping large
+# blocks apart did not change the growth (runs/route-memory.rst).
 FLOW_ROUTE_THREADS ?= 4
-FLOW_ROUTE_MALLOC ?= MALLOC_MMAP_THRESHOLD_=131072 MALLOC_TRIM_THRESHOLD_=131072
 
 flow-route: flow-grt
 	$(FLOW_STAGE) --name route --output $(FLOW_RESULTS)/5_3_fillcell.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
-		--value "$(FLOW_ROUTE_MALLOC)" --after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
-		-- env $(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
+		--after $(FLOW_RESULTS)/5_1_grt.odb.inputs $(FLOW_LATE) \
+		-- $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database: port buffers, slew and hold repair with extracted parasitics at both
 # corners and an incremental global route of the touched nets, then their detailed route in a session of its own
