@@ -247,6 +247,16 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-memory` N
+     - 419f992 to 2c76567 (RTL of d593cbf)
+     - detailed route, killed for memory 80% into the first pass (48.9 GB)
+     - -64.0 at global route
+     - not timed
+     - +9.6 at global route
+     - none
+     - 34,980 router violations when stopped
+     - not counted
+     - not measured
    * - :doc:`tree-third` N
      - 419f992 (RTL of d593cbf)
      - clock tree, global route and its repair

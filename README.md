@@ -58,6 +58,10 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   simulation. Its first build failed, because 21 port buffers and their nets had one name, which Verilog does not
   allow; `flow/port_buffers.tcl` names them apart since 419f992, and the run shown was made on a copy of run M's
   netlist with those instances renamed. No run of the current RTL has reached detailed routing.
+- The detailed route of the current RTL (run N) does not fit this machine: the router's first pass grew to
+  48.9 GB of the 48 GB and was stopped by the kernel 80% in (`runs/route-memory.rst`). Run F's peaked at 47.8 GB
+  and finished. Two malloc settings did not change the growth. Routing the block needs a smaller footprint in the
+  router's first passes or a larger machine.
 - No routed database of the current RTL exists. Run F (frozen RTL) is the only routed block; its misses are in
   `signoff/pending`, and the fixes since (grid and pads, slew and hold repair after global routing, port
   buffers, the ECO stage, the RTL timing changes) have been tried on run F's database or on placement only.
