@@ -41,6 +41,20 @@ The growth is therefore memory in use, not memory that malloc keeps, and it grow
 run F's ECO route, on a fully routed database with 17,570 nets ripped up, held 37.5 GB at 10% of its first pass
 on 4 threads (``runs/eco-first.rst``). The flow keeps neither setting.
 
-Not done: a detailed route, the ECO stage, GDS and sign-off of the current RTL. A route of this block needs a
-smaller footprint in the router's first passes (for example smaller workers through its single-step mode) or a
-machine with more memory. Run N's ``5_1_grt.odb`` with its stage stamp stays in the build folder.
+A probe in a scratch session then read run N's ``5_1_grt.odb`` and ran only the first pass with workers of 3
+GCells instead of 7 (GCells of 0.57 um), through the router's single-step mode on 10 threads:
+
+.. code-block:: text
+
+   detailed_route -single_step_dr -verbose 1
+   drt::detailed_route_step_drt 3 0 3 8 0 8 0.95 1 1
+       Completing 10% with 8196 violations.
+       elapsed time = 00:03:18, memory = 27720.36 (MB).
+
+Its cost values are not the router's own, so only the memory counts: 27.7 GB at 10%, against 15.9 GB with the
+default workers. Smaller workers make it worse, as if the router held a fixed number of workers at a time, each
+with its own margin. It was stopped there.
+
+Not done: a detailed route, the ECO stage, GDS and sign-off of the current RTL. The next tries are larger workers
+in the first passes through the same single-step mode, with the router's own schedule after them, or a machine
+with more memory. Run N's ``5_1_grt.odb`` with its stage stamp stays in the build folder.
