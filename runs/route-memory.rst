@@ -52,9 +52,54 @@ GCells instead of 7 (GCells of 0.57 um), through the router's single-step mode o
        elapsed time = 00:03:18, memory = 27720.36 (MB).
 
 Its cost values are not the router's own, so only the memory counts: 27.7 GB at 10%, against 15.9 GB with the
-default workers. Smaller workers make it worse, as if the router held a fixed number of workers at a time, each
-with its own margin. It was stopped there.
+default workers. Smaller workers make it worse. It was stopped there.
 
-Not done: a detailed route, the ECO stage, GDS and sign-off of the current RTL. The next tries are larger workers
-in the first passes through the same single-step mode, with the router's own schedule after them, or a machine
-with more memory. Run N's ``5_1_grt.odb`` with its stage stamp stays in the build folder.
+The same probe with workers of 14 GCells ran the whole first pass, next to a CI run on the same machine:
+
+.. code-block:: text
+
+   drt::detailed_route_step_drt 14 0 3 8 0 8 0.95 1 1
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:21, memory = 10524.01 (MB).
+       Completing 50% with 8359 violations.
+       elapsed time = 00:15:43, memory = 19256.98 (MB).
+       Completing 80% with 23946 violations.
+       elapsed time = 00:26:55, memory = 25017.46 (MB).
+   [INFO DRT-0199]   Number of violations = 40942.
+   [INFO DRT-0267] cpu time = 05:48:18, elapsed time = 00:36:49, memory = 23751.54 (MB), peak = 27806.55 (MB)
+
+.. list-table:: First pass on 10 threads
+   :header-rows: 1
+
+   * - workers
+     - memory at 10% / 50% / 80%
+     - peak
+     - time
+     - violations after the pass
+   * - 7 GCells (router's schedule), run N
+     - 15.9 / 40.4 / 47.5 GB
+     - killed at 48.9 GB
+     - not reached
+     - not reached
+   * - 7 GCells (router's schedule), run F
+     - 15.8 / 39.9 / 47.0 GB
+     - 47.8 GB
+     - 34 min
+     - 65,440
+   * - 3 GCells (probe)
+     - 27.7 GB at 10%
+     - stopped
+     - not reached
+     - not reached
+   * - 14 GCells (probe)
+     - 10.5 / 19.3 / 25.0 GB
+     - 27.8 GB
+     - 37 min
+     - 40,942
+
+Larger workers cut the first pass's memory by about 40%, at about the same time. The probe's cost values are not
+the router's own, and run F's later passes also held 40 to 47 GB, so a usable route needs larger workers in every
+pass that rips up all nets, with a schedule written out in the router's single-step mode. That is the next step.
+
+Not done: a detailed route, the ECO stage, GDS and sign-off of the current RTL. Run N's ``5_1_grt.odb`` with its
+stage stamp stays in the build folder.

@@ -60,8 +60,9 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   netlist with those instances renamed. No run of the current RTL has reached detailed routing.
 - The detailed route of the current RTL (run N) does not fit this machine: the router's first pass grew to
   48.9 GB of the 48 GB and was stopped by the kernel 80% in (`runs/route-memory.rst`). Run F's peaked at 47.8 GB
-  and finished. Two malloc settings did not change the growth. Routing the block needs a smaller footprint in the
-  router's first passes or a larger machine.
+  and finished. Two malloc settings did not change the growth. A probe of the first pass alone with workers of 14
+  GCells instead of 7 peaked at 27.8 GB in about the same time, so the next step is a route stage with larger
+  workers in the router's single-step mode.
 - No routed database of the current RTL exists. Run F (frozen RTL) is the only routed block; its misses are in
   `signoff/pending`, and the fixes since (grid and pads, slew and hold repair after global routing, port
   buffers, the ECO stage, the RTL timing changes) have been tried on run F's database or on placement only.
