@@ -138,7 +138,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the flow through global placement with its checks, and `signoff run --early` on the placed database; about 45 minutes on this machine (44 min 20 s for 2c76567), over the 20 minutes it aims at, most of it in synthesis and global placement |
 | `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
 | `make formal-staging` | a bounded search that tells survivor 99 apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, the project's netlist and clock checks, then `signoff run` of every check (several hours on 8 threads) |
