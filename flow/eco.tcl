@@ -70,12 +70,12 @@ if {$setup_passes > 0} {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Legalize new and resized cells only
+# Legalize new, resized and moved cells only (port_buffers.tcl moves its own buffers back to their ports)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && $place_of($name) eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
