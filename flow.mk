@@ -90,7 +90,7 @@ flow-resize: flow-place
 # Setup repair from the global placement, legalization, then timing of both modes at SS
 flow-place-timing: flow-resize
 	$(FLOW_STAGE) --name place_timing --output $(FLOW_RESULTS)/3_7_place_timing.odb \
-		--after $(FLOW_RESULTS)/3_place.odb.inputs --input flow/place_timing.tcl --input flow/port_buffers.tcl \
+		--after $(FLOW_RESULTS)/3_place.odb.inputs --input flow/place_timing.tcl --input flow/port_buffers.tcl --input flow/port_names.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) flow/place_timing.tcl
 	for mode in func shift; do \
@@ -116,7 +116,7 @@ flow-cts: flow-place-timing
 	cp $(FLOW_RESULTS)/3_7_place_timing.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_STAGE) --name cts --output $(FLOW_RESULTS)/4_cts.odb \
 		--after $(FLOW_RESULTS)/3_7_place_timing.odb.inputs $(FLOW_LATE) \
-		--input flow/pre_cts.tcl --input flow/post_cts.tcl --input flow/ring_clock.tcl --input flow/port_buffers.tcl \
+		--input flow/pre_cts.tcl --input flow/post_cts.tcl --input flow/ring_clock.tcl --input flow/port_buffers.tcl --input flow/port_names.tcl \
 		--input flow/clock_balance.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- $(FLOW_ORFS) do-4_1_cts do-4_cts
@@ -128,7 +128,7 @@ FLOW_GRT_SETTINGS = ENABLE_RESISTANCE_AWARE=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flo
 flow-grt: flow-cts
 	$(FLOW_STAGE) --name grt --output $(FLOW_RESULTS)/5_1_grt.odb --value "$(subst $(CURDIR),.,$(FLOW_GRT_SETTINGS))" \
 		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl \
-		--input flow/port_buffers.tcl \
+		--input flow/port_buffers.tcl --input flow/port_names.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 
 # The detailed router's memory on this block grew in steps to 47.8 GB in run F's first pass (10 threads) and to
@@ -150,7 +150,7 @@ flow-route: flow-grt
 flow-eco-repair: flow-route
 	$(FLOW_STAGE) --name eco_repair --output $(FLOW_RESULTS)/5_4_eco_grt.odb \
 		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl \
-		--input flow/port_buffers.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input constraints/dpe_flow.sdc \
+		--input flow/port_buffers.tcl --input flow/port_names.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
 
 # FLOW_ECO=0 passes the routed database on unchanged, for a run that leaves the ECO out and says so in its
@@ -174,7 +174,7 @@ endif
 
 flow-final: flow-eco
 	$(FLOW_STAGE) --name final --output $(FLOW_RESULTS)/6_final.gds \
-		--after $(FLOW_RESULTS)/5_route.odb.inputs $(FLOW_LATE) --input flow/pre_final_report.tcl \
+		--after $(FLOW_RESULTS)/5_route.odb.inputs $(FLOW_LATE) --input flow/pre_final_report.tcl --input flow/port_names.tcl \
 		-- $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Clock skew and insertion delay at every corner and mode, after the tree and on the finished block

@@ -81,15 +81,16 @@ foreach bterm [$block getBTerms] {
   set inst [odb::dbInst_create $block $buffer_master $stem$suffix]
   set side [odb::dbNet_create $block ${stem}${suffix}_net]
 
-  # Inputs drive the old loads through the buffer; outputs are fed from the old net through it
+  # Inputs drive the old loads through the buffer; outputs are fed through it from the old driver, which moves
+  # to the new net. The port stays on its own net either way, so that the net keeps the port's name.
   if {$input} {
     foreach it $others { $it connect $side }
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $side
   } else {
-    $bterm connect $side
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $side
+    foreach it $others { $it connect $side }
+    [$inst findITerm A] connect $side
+    [$inst findITerm Y] connect $net
   }
 
   # Place it at the port, inside the core; legalization moves it to a site
@@ -103,3 +104,6 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 puts "port_buffers: $added added, $removed older ones removed, $moved moved back to their port"
+
+# Outputs buffered before this script kept the port on a new net; give each port net its port's name
+source $::env(DPE_ROOT)/flow/port_names.tcl
