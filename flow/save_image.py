@@ -1,4 +1,4 @@
-# Layout picture from the placed DEF
+# Layout picture from a DEF (the placed one in the flow's report; -rd width=N for a smaller picture)
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -8,5 +8,6 @@ view = pya.LayoutView()
 view.load_layout(design, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1600, 860)
+width = int(globals().get("width", 1600))
+view.save_image(picture, width, width * 860 // 1600)
 print(f"save_image: {picture}")
