@@ -16,7 +16,14 @@ if {$::env(DPE_MODE) eq "shift"} {
 }
 set_propagated_clock [all_clocks]
 if {[string match 5_* $::env(DPE_STAGE)] || [string match 6_* $::env(DPE_STAGE)]} {
+  # The timer sees extracted parasitics only once they are read back as SPEF. Without that read, the report on
+  # run F's and run P's finished blocks timed the clock with no wire load at all (run P at TT: 193.4 ps arrival and
+  # 9.2 ps slew at a keystream clock pin, against 305.2 and 69.7 with the SPEF read).
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $::env(FLOW_REPORTS)/clock_$::env(DPE_STAGE)_$::env(DPE_MODE)_$::env(DPE_CORNER).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
