@@ -387,3 +387,43 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 0 router violations after 8 passes
      - not counted
      - not measured
+   * - :doc:`route-p` Q
+     - 48d5321 (RTL of d593cbf; stages from the tree on)
+     - clock tree and its repair, five clock nets split by ``flow/clock_slew.tcl``
+     - -146.0 before the repair, -34.7 after it
+     - -4,298.7 after the repair
+     - +6.44 (5,394 hold buffers)
+     - no route
+     - no layout
+     - not counted
+     - not measured
+   * - :doc:`route-p` Q
+     - 48d5321 (RTL of d593cbf)
+     - global route and its repair; detailed route stopped by hand after 63 min for the sign-off run's memory
+     - -46.1 at global route, -10.0 at the end of the stage (17 port buffers added, 38 moved)
+     - not read
+     - +1.1 at global route, +6.7 at the end (314 buffers)
+     - none (1,513,075 um)
+     - no layout
+     - not counted
+     - not measured
+   * - :doc:`eco-p` P, ECO
+     - d6c952f (ECO scripts) on run P's routed database
+     - ECO repair; its detailed route stopped after 37 min at 37.3 GB
+     - -26.0 before, +0.2 by the resizer's estimate after
+     - -366.6 before
+     - +5.0 before, 299 hold buffers added
+     - not routed
+     - no layout
+     - 307 cells added
+     - not measured
+   * - :doc:`signoff-p` P, final
+     - 1dc7a12 to routing, final report with 2cf9599, sign-off from d6c952f
+     - GDS without the ECO stage, whole sign-off run: 21 checks pass, ``rtl`` fails, slack, clocks and electrical open
+     - -26.0 (43 of 44,448 endpoints); TT and FF met
+     - -362.1
+     - +19.5, +14.6, +5.0 at SS, TT, FF
+     - none
+     - pass
+     - 145,787 synthesized
+     - 21,723.3 cells in a 62,007.8 die

@@ -6,55 +6,58 @@ key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline 
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-![Routed block, run O](runs/route-o.png)
+![Routed block, run P](runs/route-p.png)
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
 (4f8f4d8, d7c86d8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or timing after the clock
 tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its goal (7204285, d593cbf); each change
 names its report or test in its commit and in `runs/place-repair.rst`, `runs/tree-third.rst` or
-`runs/workload-rate.rst`. The flow is scripted to GDS, with an ECO stage on
-the routed database. Its first run (run F, on the frozen RTL) routed clean and went through a whole `signoff run`,
-which failed 8 checks (`runs/signoff-first.rst`). Every miss stands in `signoff/pending` with its figure. The
-current RTL places at +0.0 ps at SS (runs N and O, RTL of d593cbf). Run O, with the designed clock tree, reached
-global route with no overflow at -1.4 ps setup and +7.3 ps hold, and routed in detail with no router violation
-at a peak of 36.5 GB (`runs/route-o.rst`); that database was lost with its machine before its timing and
-sign-off were run. Run P rebuilt the same RTL from an empty build folder with the memory clock buffers: 5,344 hold
-buffers after the tree, global route with no overflow, and setup of -7.0 ps after its repair and -25.2 ps after a
-port buffer fault since fixed (`runs/route-p.rst`). It routed in detail with no router violation in 4 h 24 min on 10 threads, at a peak of 36.7 GiB;
-its ECO stage, timing and sign-off are not yet run. The design is flat, so the timing of this level
-is the flat timing of the whole block.
+`runs/workload-rate.rst`. The flow is scripted to GDS, with an ECO stage on the routed database.
+
+Run P is the first routed block of the current RTL (flow of 1dc7a12, RTL of d593cbf). It routed in detail with
+no router violation in 4 h 24 min on 10 threads at a peak of 36.7 GiB (`runs/route-p.rst`). Its ECO stage
+repaired setup by its own estimate, but the ECO's detailed route did not finish within the session and held
+37.3 GB when it was stopped (`runs/eco-p.rst`), so the block went to GDS without it. The whole `signoff run` on
+that block passes 21 checks and fails on one real miss, `rtl` (the RTL comparison leaves the admission unit's
+arrays unpaired), with three open items: setup -26.0 ps at SS on 43 endpoints, six clock pins at up to 69.7 ps of
+slew at TT, and nine pins over the slew limit. `gatesim`, `ir` and `drc` pass and fail only on their stale pending
+rows (`runs/signoff-p.rst`). The project's own checks on the same database pass, except the clock skew budget
+(104.5 ps against 50 at SS). Every miss stands in `signoff/pending` with its figure. Run Q (main of 48d5321: the
+grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached global route with no overflow at
+-10.0 ps setup and +6.7 ps hold; its detailed route was stopped for memory while the sign-off run held the machine.
+The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | 50.47 Gb/s on seed 1 over 120,000 cycles: met (seeds 1 to 8: 50.02 to 50.55, mean 50.33) | bench `workload` at 3236133 (RTL of d593cbf), runs/workload-rate.rst |
+| payload rate, workload run | at least 50 Gb/s | 50.47 Gb/s on seed 1 over 120,000 cycles: met (seeds 1 to 8: 50.02 to 50.55, mean 50.33); 50.47 in run P's sign-off run | bench `workload` at 3236133 (RTL of d593cbf), runs/workload-rate.rst; `signoff` goals, run P |
 | payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 and d593cbf |
-| bench | at most 12 runs, under 40 s | 10 of 10 pass, 16.2 s of simulation | `signoff run --only lock,design,bench,coverage,mutants` at 9790c55 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors 10 and 15 proved invisible at the ports (`make formal`), 99 listed | `signoff run --only lock,design,bench,coverage,mutants` at 9790c55 |
-| coverage | 90% of lines and branches | 98.89% of lines, 98.50% of branches | `signoff run --only lock,design,bench,coverage,mutants` at 9790c55 (10 runs) |
-| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 147,202 (run F); 146,022 in run L's synthesized netlist; 147,047 placed in run N | `signoff` size, run F; runs/place-repair.rst, runs L and N (instances counted, size check not run) |
+| bench | at most 12 runs, under 40 s | pass | `signoff` bench, run P |
+| mutants | 26 of 30, 14 of 20 in control | pass; survivors 10 and 15 proved invisible at the ports (`make formal`), 99 listed | `signoff` mutants, run P |
+| coverage | 90% of lines and branches | pass | `signoff` coverage, run P |
+| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 145,787 | `signoff` size, run P |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
-| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die, 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan |
-| setup and hold after the clock tree | flow's estimate, before routing | setup -34.7 ps, hold +9.55 ps (7,034 hold buffers, against 13,082 in run N); at global route -47.3 ps, -1.4 ps after its repair, hold +7.3 ps, no overflow | runs/tree-design.rst and runs/route-o.rst, run O (399c8ab, RTL of d593cbf) |
-| routed setup slack, func | not negative at SS, TT, FF | -343.3, +4.2, +133.7 ps: not met | `signoff`, run F |
-| routed hold slack, both modes | not negative at SS, TT, FF | -80.5, -70.0, -76.9 ps: not met | `signoff`, run F |
-| slew | Liberty's 320 ps | 253 to 362 pins over: not met | `signoff` electrical, run F |
-| clocks at the port registers | within 47 ps of the mean arrival | 107 ps at SS, 527 of 1,677 over, on the routed run F: not met; 0 of 1,785 over (worst 44.6 ps at SS) after run O's tree, not yet routed | `signoff` clocks, run F; `flow/clock_report.tcl`, run O at 4_cts |
-| clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | SS 415.7 to 552.5 ps (skew 136.7), TT 322.0 to 441.3 (119.3), FF 270.1 to 379.6 (109.5): skew not met | `flow/clock_report.tcl`, run O at 4_cts |
-| clock-pin slew at TT | 60 ps | 32 pins over, worst 140.4 ps on the memories' clock pins: not met | `flow/clock_report.tcl`, run O at 4_cts |
-| global route overflow | none | none | run F |
-| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 (run F); 0 after 10 passes, peak 36.5 GB (run O); 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P) | `signoff` routing, run F; router, runs O (399c8ab) and P (1dc7a12), RTL of d593cbf, runs/route-o.rst, runs/route-p.rst |
-| DRC | no marker | 15 markers of M9 width on the bump pads: not met | `signoff` drc, run F |
-| LVS, equivalence, RTL match | pass | pass | `signoff`, run F |
-| power, workload run | reported | 67.5 mW at TT (memories 35.6) | `signoff` power, run F |
-| IR drop, fed at the bump pads | at most 2.4% | 7.1% VDD, 8.0% VSS: not met | `signoff` ir, run F |
+| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die (62,007.8 um2), 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan; `signoff` goals, run P |
+| setup and hold after the clock tree | flow's estimate, before routing | run P: setup -41.6 ps, hold +6.44 ps (5,344 hold buffers, against 13,082 in run N); at global route -7.0 ps after its repair; run Q: -34.7 after the tree, -10.0 ps and +6.7 ps at the end of global route, no overflow | runs/route-p.rst; run Q's stage logs (48d5321) |
+| routed setup slack, func | not negative at SS, TT, FF | -26.0 ps at SS (43 of 44,448 endpoints), `key_ready` output -8.1 ps; TT and FF met: not met | `signoff` slack, run P (no ECO) |
+| routed hold slack, both modes | not negative at SS, TT, FF | +19.5, +14.6, +5.0 ps: met | `signoff` slack, run P |
+| slew | Liberty's 320 ps | 9 pins over at SS (worst 397 ps), 7 at TT and FF: not met | `signoff` electrical, run P |
+| clocks at the port registers | within 47 ps of the mean arrival | every port register within the window at SS, TT and FF: met | `signoff` clocks, run P |
+| clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | routed: insertion 337.8 to 442.4 ps at SS, skew 104.5 ps: not met (`runs/tree-skew-p.rst` finds the late tail in the trunk) | `flow/clock_report.tcl` of 085f923, run P at 6_final |
+| clock-pin slew at TT | 60 ps | 6 pins over, worst 69.7 ps (keystream stage 15): not met | `signoff` clocks, run P |
+| global route overflow | none | none | runs P and Q |
+| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P); the ECO stage's route did not finish (37.3 GB when stopped) | router, run P (1dc7a12, RTL of d593cbf), runs/route-p.rst, runs/eco-p.rst |
+| DRC | no marker beyond a stock block's | pass, with the bump pads drawn as 2 um fingers | `signoff` drc, run P |
+| LVS, equivalence, RTL match | pass | LVS and equivalence pass; the RTL comparison fails (admission unit's arrays unpaired): not met | `signoff` lvs, equiv and rtl, run P |
+| power, workload run | reported | 96.1 mW at TT | `signoff` power, run P |
+| IR drop, fed at the bump pads | at most 2.4% | VDD 2.32%, VSS 2.23% (grid of run P, before the M8 straps of cbfb978): met | `signoff` ir, run P |
 | IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | old grid: VDD 3.36%, VSS 3.18% on run O's global-route database, not met; grid of cbfb978 (M8 straps every 6.25 um): VDD 1.74%, VSS 2.47% on the placed database (old grid there: 2.43%, 3.15%), not yet through routing | `make ir-peak`, runs/ir-peak.rst, runs/ir-grid-peak.rst (macros at 2 mW and typical-only views: estimates) |
-| memory BIST on the netlist | every macro passes; a planted fault is reported | all ten pass on the synthesized and the placed netlists of 373bc3c; a stuck cell in any one macro fails that macro alone; routed netlist not yet | `make bist-netlist`, runs/bist-netlist.rst |
-| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | LEF pins pass; the model reads `key_ready` and `ring_out_valid` 5.6 to 6.9 ps early on run O's tree: not met | `make views views-check`, run O at 4_cts |
-| gate-level runs | pass from random starts | quota and abort fail on run F's netlist (faults fixed in 4f8f4d8); 48 of 64 pass | `signoff` gatesim, run F, bench of df955f4 |
-| scan chains | 8 chains shift | pass: 7 of 2,802 or 2,803 flops on clk, 1 of 65 on ring_clk (run F); pass on run M's global-route netlist, chains stitched by clock net, 7 of 3,020 or 3,021 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, runs F and M |
-| four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run F |
+| memory BIST on the netlist | every macro passes; a planted fault is reported | all ten pass on run P's routed netlist; a stuck cell in macro 7 fails that macro alone | `make bist-netlist`, run P, runs/signoff-p.rst |
+| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | pass: 605 LEF pins in order; the SS model within 0.0 ps (setup, hold) and 1.3 ps (clock to output) | `make views views-check`, run P at 6_final |
+| gate-level runs | pass from random starts | pass | `signoff` gatesim, run P |
+| scan chains | 8 chains shift | pass: 7 of 3,022 or 3,023 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run P's routed netlist |
+| four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run P's routed netlist |
 | SLVT share | at most 35% of cells | 1.1% after placement repair | runs/place-repair.rst, run N |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
@@ -67,17 +70,25 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   (12,409 in run L) and 353 at global route (4,708). Run M's global-route netlist passes the scan shift
   simulation. Its first build failed, because 21 port buffers and their nets had one name, which Verilog does not
   allow; `flow/port_buffers.tcl` names them apart since 419f992, and the run shown was made on a copy of run M's
-  netlist with those instances renamed. No run of the current RTL has reached detailed routing.
+  netlist with those instances renamed.
 - The detailed route of run N did not fit this machine: the router's first pass grew to 48.9 GB of the 48 GB
   and was stopped by the kernel 80% in (`runs/route-memory.rst`). The route stage now runs the router in
-  single-step mode with workers of 14 GCells in the passes that rip up every net (`flow/route_steps.tcl`). Run
-  O routed with no violation in 2 h 52 min on 10 threads, at a peak of 36.5 GB, reached in the first repair
-  pass with workers of 7 (`runs/route-o.rst`). Where the first pass's 39,865 violations lay, and how memory
-  grows with the thread count, has not been measured. The ECO stage's detailed route now uses the same
-  schedule, and has not been run.
-- No routed database of the current RTL exists. Run F (frozen RTL) is the only routed block; its misses are in
-  `signoff/pending`, and the fixes since (grid and pads, slew and hold repair after global routing, port
-  buffers, the ECO stage, the RTL timing changes) have been tried on run F's database or on placement only.
+  single-step mode with workers of 14 GCells in the passes that rip up every net (`flow/route_steps.tcl`). Runs
+  O and P routed with no violation at peaks of 36.5 GB and 36.7 GiB. Where the first pass's violations lay, and
+  how memory grows with the thread count, has not been measured.
+- The ECO stage has no routed result. On run P its repair took 11 min 50 s, but its detailed route, which runs
+  the route stage's schedule with the full rip-ups turned into routes of the unrouted nets, ran about four times
+  slower than the route stage's own first pass and was stopped after 37 min at 37.3 GB (`runs/eco-p.rst`). Why,
+  with 529 nets to route, is not known. Until it is fixed, `FLOW_ECO=0` is the only way to a finished block.
+- The RTL comparison (`signoff` rtl) fails on run P: the admission unit's two-dimensional arrays and the
+  `bist_clear` register find no partner in the netlist, which synthesis names by other indices. Run F passed the
+  same check with the same synthesis settings; equivalence of the synthesized and final netlists and every
+  gate-level run pass. The cause is not settled (`runs/signoff-p.rst`).
+- Run P's own clock report first gave 82.3 ps of skew on the routed block: `flow/clock_report.tcl` had never read
+  the extracted parasitics back as SPEF, so on routed databases it timed the clock with no wire load. Fixed in
+  085f923 (104.5 ps); figures of the report on routed databases before that, run F's included, are void. This
+  also accounts for most of the gap between run F's own mean insertion (275.5 ps) and the command's mean arrival
+  (391.9 ps): on run P one clock pin read 193.4 ps without the SPEF and 305.2 ps with it at TT.
 - The workload's payload rate meets the 50 Gb/s goal by a small margin. Over the 120,000-cycle window that the
   bench now uses, seeds 1 to 8 read 50.02 to 50.55 Gb/s (seed 1, which sign-off runs, 50.47). The old
   3,000-cycle window read about 0.9 Gb/s higher on average and moved by 2 Gb/s with the seed.
@@ -85,14 +96,19 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   gates two to a leaf, register leaves of 16 within 30 um, early gated branches delayed to the mean, and each
   memory clock pin on a BUFx12 of its own. Run P's tree has every port register within 45.1 ps of the mean at SS
   and took 5,344 hold buffers (7,034 in run O, 13,082 in run N), but its skew is 137.6 ps against the 50 ps
-  budget, and 7 register clock pins far from their leaf buffers stand over the 60 ps slew limit at TT
-  (`runs/route-p.rst`). Late gated branches are left as built. `flow/clock_slew.tcl` splits such clock nets
-  after the tree and in the ECO stage; it has been tried on run P's tree database only.
+  budget with placement estimates and 104.5 ps routed, and six register clock pins far from their leaf buffer
+  stand over the 60 ps slew limit at TT on the routed block. 99.2% of the sinks lie within 70 ps; the late tail
+  comes from one overloaded trunk net and the memory clock feeds, which trims at the leaves only moved to a
+  neighbour (`runs/tree-skew-p.rst`). `flow/clock_slew.tcl` splits slow leaves after the tree and in the ECO
+  stage; it has been through run Q's tree only (five nets split), not a routed block.
 - `flow/port_buffers.tcl` of f51e7af added a buffer at a port each stage where the last one had been legalized
   more than 15 um from a crowded pin group, and run P reached detailed routing with chains of up to four on 55
   ports (setup -25.2 ps at the end of global routing, from -7.0 after the repair). Since 1749ab0 the script
   removes such chains and moves its own buffer back to the port; the legalizer still cannot put the buffers of
-  the key and completion pin groups within 15 um of their pins.
+  the key and completion pin groups within 15 um of their pins. The script also put a buffer in front of an
+  output by moving the port to a new net, which left the port's name on the inner net, so that the final netlist
+  wrote 99 port bits twice; `flow/port_names.tcl` (2cf9599) renames them in the final report and after each port
+  buffer step.
 - Mutant survivor 10 (the ring slave's WAIT state without link_reset) is proved equivalent by `make formal`
   once a core reset lasts its minimum length; with a one-edge core reset the check tells them apart.
 - Survivor 15 (a clock gate of the completion FIFO's slot 7 that passes the latched enable as the clock) is
@@ -127,8 +143,6 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   The edge at which a leave takes effect cannot be seen at the ports, so the bench bounds the unchanged beats by
   the write's ring response only.
 - While `pay_out_valid` is low, `pay_out_data` and `pay_out_side` hold old values (35cef41).
-- The own clock report on run F's finished tree gives a mean clk insertion of 275.5 ps at SS, and the sign-off
-  command's mean arrival is 391.9 ps; the difference has not been examined.
 
 ## Documents
 
