@@ -6,8 +6,9 @@ payload with SM4-GCM. Its die is 346.8 by 178.8 um with the long edge north, fac
 and registers do is specified in the DPE interface specification, and the reasons behind the sizes are in the DPE
 plan.
 
-The block is not signed off. Figures taken from a routed block come from run F, which was made from an earlier
-RTL, and the current RTL has been placed but not routed. Each such figure below says where it comes from.
+The block is not signed off. Figures taken from a routed block come from run P, the first routed block of the
+current RTL (flow of 1dc7a12, finished without the ECO stage), or from run F, which was made from an earlier RTL.
+Each such figure below says where it comes from.
 
 Clocks and modes
 ----------------
@@ -329,10 +330,12 @@ M9 straps run between the pad columns up to the top pad row. The M8 and M9 mesh 
 173 um is fed from below by M9 fingers and teeth on pairs of 2 um M8 straps. Signals use M2 to M7, and M8 and M9
 carry supply only.
 
-The limit on static drop is 2.4% at the workload's peak load. Run F's routed block drew 67.5 mW at TT (35.6 mW in
-the memories) and read 7.1% on VDD and 8.0% on VSS with its older grid. The present grid read 1.61% and 1.75%
-when rebuilt on run F's routed database (record Power grid for the drop limit). No routed block of the current RTL
-has been measured.
+The limit on static drop is 2.4% at the workload's peak load. Run P's routed block drew 96.1 mW at TT and read 16.3
+mV (2.32%) on VDD and 15.6 mV (2.23%) on VSS in the sign-off command's drop analysis, fed at the bump pads alone,
+with the grid that run P was built with, from before the M8 straps of the bump rows were set to alternate every
+6.25 um (cbfb978) (record Whole sign-off run on run P's routed block). The present grid has not yet been through a
+routed run; on a placed database it lowered the drop at 1.25 times peak load from 2.43% to 1.74% on VDD and from
+3.15% to 2.47% on VSS (record Power grid at peak load).
 
 Views
 -----
@@ -465,20 +468,18 @@ optimistic by that much. Move the driver to the pin.
 Open items
 ----------
 
-- No routed database of the current RTL exists, so its timing, slew, clock skew, insertion delay, DRC and drop are
-  not measured. With the router's default workers its detailed route needs more memory than the 48 GB build
-  machine has. The route stage now uses larger workers, which has not yet been tried on this block.
-- Run F, on the earlier RTL, missed setup at SS by 343.3 ps and hold by up to 80.5 ps, had 253 to 362 pins over
-  the 320 ps slew limit, clocked 527 port registers more than 47 ps from the mean arrival and left 15 M9 width
-  markers on the pads. The pads are now drawn as fingers, which has not been through a routed GDS.
-- Run F's clock insertion after the tree was 394 to 563 ps at SS, 305 to 443 ps at TT and 256 to 378 ps at FF.
-  The current block's insertion has not been measured.
-- The gate-level bench runs of run F's netlist failed two tests whose faults were fixed later. Neither the bench
-  nor BIST has run on a routed netlist of the current RTL.
+- Run P, the first routed block of the current RTL, misses setup at SS by 26.0 ps on 43 endpoints (the keystream
+  round stages and the GHASH operand into the staging unit's output groups) and by 8.1 ps on ``key_ready``; TT
+  and FF meet setup, and hold is met at every corner in both modes. Nine pins stand over the 320 ps slew limit
+  at SS (worst 397 ps). The ECO stage that would repair them has not yet routed on a block of this size.
+- Run P's clock skew is 104.5 ps at SS (insertion 337.8 to 442.4 ps) against the plan's 50 ps, and six register
+  clock pins see up to 69.7 ps of slew at TT against 60. Every register on a port path is within 47 ps of the
+  mean arrival at every corner, so the port budgets hold.
+- The sign-off command's comparison of the final netlist with the RTL fails on the admission unit's arrays, which
+  synthesis names by other indices; the netlist's equivalence with the synthesized netlist and all gate-level
+  runs pass.
+- The present power grid has not been through a routed run.
 - The payload rate meets its 50 Gb/s goal by a small margin, 50.02 to 50.55 Gb/s over eight seeds of the workload
   run.
 - While ``pay_out_valid`` is low, ``pay_out_data`` and ``pay_out_side`` hold old values, so you must not read them
   without the valid.
-- The interface specification still leaves open the side bits of zeroed output beats, the byte count of a cancel
-  beat's zero beat, when zeroing starts for beats already offered, and the status when a stream-check reject, a
-  cancel and an abort all meet.

@@ -70,10 +70,27 @@ By class
   two-dimensional arrays (``if_epoch``, ``returned``, ``slot_generation`` 512 each, ``if_slot`` 384, ``if_state``
   88), which the synthesized netlist names by other indices (``u_admission/if_epoch[0..1][0..255]`` for the RTL's
   ``if_epoch[0..63][0..7]``), and the core's ``bist_clear`` register, of which the synthesized netlist has no
-  register by that name. The equivalence of the synthesized and the final netlists (``equiv``) passes, and so do
-  all gate-level runs. The same check passed on run F with the same synthesis settings and the frozen RTL. The
-  command's help names keeping the flip-flops' names in synthesis as the way to quicker and clearer proofs; that
-  has not been tried, and the cause is not settled.
+  register by that name. Synthesis had inferred these arrays as memories and mapped them to flip-flops named by
+  memory word. Its ``mem.json`` after the coarse step lists, besides the S-box tables:
+
+  .. code-block:: text
+
+     u_admission/if_epoch         2 words x 256 bits,  2 read ports,  3 write ports
+     u_admission/if_slot          2 words x 192 bits,  2 read ports,  3 write ports
+     u_admission/if_state        64 words x   2 bits, 65 read ports, 96 write ports
+     u_admission/result           4 words x  82 bits,  5 read ports, 14 write ports
+     u_admission/returned         2 words x 256 bits,  5 read ports,  3 write ports
+     u_admission/slot_generation  2 words x 256 bits,  2 read ports,  3 write ports
+
+  so that 64 entries of 8 bits became two words of 256. The equivalence of the synthesized and the final netlists
+  (``equiv``) passes, and so do all gate-level runs. The same check passed on run F with the same synthesis settings and the frozen RTL. The
+  command's help names keeping the flip-flops' names in synthesis as the way to quicker and clearer proofs.
+  In a scratch elaboration of the RTL (``read_slang``, ``proc``, then yosys's ``memory -nowiden -nomap``), the
+  same arrays stay 64 words deep: ``if_epoch`` 64 x 8, ``if_slot`` 64 x 6, ``if_state`` 64 x 2, ``returned`` and
+  ``slot_generation`` 64 x 8, so that mapped flip-flops would carry the RTL's indices. The widening most likely came
+  with the timing changes of 47a776f and b241529, which replaced indexed reads of these arrays by reductions over every
+  entry, so that every port has a constant address. Mapping them without widening is not yet in the flow's
+  synthesis, and whether the 46 bits that differ are more than a pairing fault is not settled.
 
 The project's own checks on the same final database
 ---------------------------------------------------
