@@ -89,8 +89,11 @@ By class
   same arrays stay 64 words deep: ``if_epoch`` 64 x 8, ``if_slot`` 64 x 6, ``if_state`` 64 x 2, ``returned`` and
   ``slot_generation`` 64 x 8, so that mapped flip-flops would carry the RTL's indices. The widening most likely came
   with the timing changes of 47a776f and b241529, which replaced indexed reads of these arrays by reductions over every
-  entry, so that every port has a constant address. Mapping them without widening is not yet in the flow's
-  synthesis, and whether the 46 bits that differ are more than a pairing fault is not settled.
+  entry, so that every port has a constant address. ad5af93 maps the admission unit's arrays without widening
+  in the canonicalize step of synthesis, before the memory pass: a synthesis of the RTL with it names the flip-flops
+  ``u_admission/if_epoch[0..63][0..7]`` and counts 145,944 cells (145,797 for run P's synthesis, both from the
+  flow's ``synth_stat``). Whether the check then passes, and whether the 46 bits that differ are more than a pairing
+  fault, waits for a routed run.
 
 The project's own checks on the same final database
 ---------------------------------------------------
@@ -113,6 +116,9 @@ Run from the same checkout, each on run P's ``6_final``:
    make views views-check                     check_lef_pins: PASS (605 pins, 562 north and 41 south in order)
                                               check_timing_model: PASS (tolerance 3.0 ps): setup and hold
                                               within 0.0 ps, clock to output within 1.3 ps, 585 ports
+   make ir-peak                               FAIL: VDD 22.69 mV (3.24%), VSS 21.55 mV (3.08%) against
+                                              21.00 mV (3%), at 114.51 mW (1.25 times 91.61 mW), worst at a
+                                              keystream clock buffer near (170, 48) um; grid from before cbfb978
 
 The first clock report on this database gave 82.3 ps of skew at SS and 26.0 ps of clock-pin slew. It had timed
 the clock with no wire load: ``extract_parasitics`` leaves the timer without the parasitics until they are read

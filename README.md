@@ -22,7 +22,8 @@ that block passes 21 checks and fails on one real miss, `rtl` (the RTL compariso
 arrays unpaired), with three open items: setup -26.0 ps at SS on 43 endpoints, six clock pins at up to 69.7 ps of
 slew at TT, and nine pins over the slew limit. `gatesim`, `ir` and `drc` pass and fail only on their stale pending
 rows (`runs/signoff-p.rst`). The project's own checks on the same database pass, except the clock skew budget
-(104.5 ps against 50 at SS). Every miss stands in `signoff/pending` with its figure. Run Q (main of 48d5321: the
+(104.5 ps against 50 at SS) and the drop at 1.25 times peak load (3.24% and 3.08% against 3%, with the grid
+from before cbfb978). Every miss stands in `signoff/pending` with its figure. Run Q (main of 48d5321: the
 grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached global route with no overflow at
 -10.0 ps setup and +6.7 ps hold; its detailed route was stopped for memory while the sign-off run held the machine.
 The design is flat, so the timing of this level is the flat timing of the whole block.
@@ -52,7 +53,7 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 | LVS, equivalence, RTL match | pass | LVS and equivalence pass; the RTL comparison fails (admission unit's arrays unpaired): not met | `signoff` lvs, equiv and rtl, run P |
 | power, workload run | reported | 96.1 mW at TT | `signoff` power, run P |
 | IR drop, fed at the bump pads | at most 2.4% | VDD 2.32%, VSS 2.23% (grid of run P, before the M8 straps of cbfb978): met | `signoff` ir, run P |
-| IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | old grid: VDD 3.36%, VSS 3.18% on run O's global-route database, not met; grid of cbfb978 (M8 straps every 6.25 um): VDD 1.74%, VSS 2.47% on the placed database (old grid there: 2.43%, 3.15%), not yet through routing | `make ir-peak`, runs/ir-peak.rst, runs/ir-grid-peak.rst (macros at 2 mW and typical-only views: estimates) |
+| IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | older grid: VDD 3.24%, VSS 3.08% on run P's routed block, not met; grid of cbfb978 (M8 straps every 6.25 um): VDD 1.74%, VSS 2.47% on the placed database (old grid there: 2.43%, 3.15%), not yet through routing | `make ir-peak`, run P, runs/signoff-p.rst, runs/ir-grid-peak.rst (macros at 2 mW and typical-only views: estimates) |
 | memory BIST on the netlist | every macro passes; a planted fault is reported | all ten pass on run P's routed netlist; a stuck cell in macro 7 fails that macro alone | `make bist-netlist`, run P, runs/signoff-p.rst |
 | hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | pass: 605 LEF pins in order; the SS model within 0.0 ps (setup, hold) and 1.3 ps (clock to output) | `make views views-check`, run P at 6_final |
 | gate-level runs | pass from random starts | pass | `signoff` gatesim, run P |
@@ -83,7 +84,9 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
 - The RTL comparison (`signoff` rtl) fails on run P: the admission unit's two-dimensional arrays and the
   `bist_clear` register find no partner in the netlist, which synthesis names by other indices. Run F passed the
   same check with the same synthesis settings; equivalence of the synthesized and final netlists and every
-  gate-level run pass. The cause is not settled (`runs/signoff-p.rst`).
+  gate-level run pass. Synthesis had widened these arrays into memories of two 256-bit words and named their
+  flip-flops by those words. Since ad5af93 it maps them one entry a word, which gives the RTL's names (145,944
+  cells against 145,797); that has not been through a routed run and the check (`runs/signoff-p.rst`).
 - Run P's own clock report first gave 82.3 ps of skew on the routed block: `flow/clock_report.tcl` had never read
   the extracted parasitics back as SPEF, so on routed databases it timed the clock with no wire load. Fixed in
   085f923 (104.5 ps); figures of the report on routed databases before that, run F's included, are void. This
