@@ -208,7 +208,9 @@ Keeping the units apart costs cells, so read the table for proportions. The flow
 RTL (``make flow-synth`` at 4b25e5a) gave 145,797 cells, and ``scripts/count_units.sh --flat`` gives 145,621
 with the same 21,297 flops. The kept hierarchy adds 7,698 cells to the script's flat count (5.3%), of them 3,327
 buffers and 61 flops, because constants, unused outputs and shared logic can no longer be removed across unit
-boundaries and ABC maps and buffers each unit on its own.
+boundaries and ABC maps and buffers each unit on its own. Since ad5af93 the flow maps the admission unit's
+register arrays one entry a word before synthesis, so that their flip-flops keep the RTL's names; its flat
+synthesis then gives 145,944 cells (``synth_stat``), 147 more.
 
 Layout adds cells after synthesis. Run O (flow of 399c8ab) placed 147,047 cells, and its clock tree step added
 3,114 clock-tree cells and 7,034 hold buffers, about 157,200 cells in all after the tree.

@@ -195,7 +195,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bench` | lock, design and bench through `signoff` |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | setup repair from the global placement, slew repair, legalization and a second setup pass, with the timing of both modes |
-| `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, splits clock nets that leave a register clock pin over the slew limit, repairs slew, setup (bounded by `DPE_ECO_SETUP_PASSES`, 300) and hold at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own |
+| `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, splits clock nets that leave a register clock pin over the slew limit, repairs slew, setup (bounded by `DPE_ECO_SETUP_PASSES`, 300) and hold at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own (on run P it did not finish: `runs/eco-p.rst`) |
 | `make flow-final` | clock tree (from the repaired placement), global and detailed routing, the ECO stage, fill, final report and GDS; `FLOW_ECO=0` leaves the ECO stage out |
 | `make flow-clock-report` | skew, insertion delay, port-register window, clock-pin slew at TT and hold buffers at SS, TT and FF in both modes, failing on a miss of the plan's Clocking budgets |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
