@@ -46,7 +46,7 @@ Detailed route
 
 ``flow/eco_route.tcl`` runs the route stage's schedule with the passes that rip up every net turned into passes
 that route only unrouted nets. Its first pass did not fit the session and was stopped by hand after 37 min 38 s,
-at a peak of 37.3 GB (34.7 GiB) resident and still growing, with the machine at 39 of its 47 GiB in use:
+at a peak of 35.5 GiB resident and still growing, with the machine at 39 of its 47 GiB in use:
 
 .. code-block:: text
 

@@ -409,7 +409,7 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - not measured
    * - :doc:`eco-p` P, ECO
      - d6c952f (ECO scripts) on run P's routed database
-     - ECO repair; its detailed route stopped after 37 min at 37.3 GB
+     - ECO repair; its detailed route stopped after 37 min at 35.5 GiB
      - -26.0 before, +0.2 by the resizer's estimate after
      - -366.6 before
      - +5.0 before, 299 hold buffers added

@@ -10,7 +10,7 @@ from a checkout of d6c952f, whose ``signoff/`` and design files are those of mai
 
 .. code-block:: text
 
-   signoff run signoff/dpe.toml --record -j 8 --out build/signoff-p2      (1 h 28 min 36 s, peak 15.3 GB)
+   signoff run signoff/dpe.toml --record -j 8 --out build/signoff-p2      (1 h 28 min 36 s, peak 14.5 GiB)
 
    PASS  lock, design, size, structure, bench, equiv, grid, crossings, coverage, lvs, placement, parasitics,
          corners, macros, power, mutants, exceptions, constrained, sdc, routing, goals

@@ -17,7 +17,7 @@ names its report or test in its commit and in `runs/place-repair.rst`, `runs/tre
 Run P is the first routed block of the current RTL (flow of 1dc7a12, RTL of d593cbf). It routed in detail with
 no router violation in 4 h 24 min on 10 threads at a peak of 36.7 GiB (`runs/route-p.rst`). Its ECO stage
 repaired setup by its own estimate, but the ECO's detailed route did not finish within the session and held
-37.3 GB when it was stopped (`runs/eco-p.rst`), so the block went to GDS without it. The whole `signoff run` on
+35.5 GiB when it was stopped (`runs/eco-p.rst`), so the block went to GDS without it. The whole `signoff run` on
 that block passes 21 checks and fails on one real miss, `rtl` (the RTL comparison leaves the admission unit's
 arrays unpaired), with three open items: setup -26.0 ps at SS on 43 endpoints, six clock pins at up to 69.7 ps of
 slew at TT, and nine pins over the slew limit. `gatesim`, `ir` and `drc` pass and fail only on their stale pending
@@ -48,7 +48,7 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 | clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | routed: insertion 337.8 to 442.4 ps at SS, skew 104.5 ps: not met (`runs/tree-skew-p.rst` finds the late tail in the trunk) | `flow/clock_report.tcl` of 085f923, run P at 6_final |
 | clock-pin slew at TT | 60 ps | 6 pins over, worst 69.7 ps (keystream stage 15): not met | `signoff` clocks, run P |
 | global route overflow | none | none | runs P and Q |
-| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P); the ECO stage's route did not finish (37.3 GB when stopped) | router, run P (1dc7a12, RTL of d593cbf), runs/route-p.rst, runs/eco-p.rst |
+| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P); the ECO stage's route did not finish (35.5 GiB when stopped) | router, run P (1dc7a12, RTL of d593cbf), runs/route-p.rst, runs/eco-p.rst |
 | DRC | no marker beyond a stock block's | pass, with the bump pads drawn as 2 um fingers | `signoff` drc, run P |
 | LVS, equivalence, RTL match | pass | LVS and equivalence pass; the RTL comparison fails (admission unit's arrays unpaired): not met | `signoff` lvs, equiv and rtl, run P |
 | power, workload run | reported | 96.1 mW at TT | `signoff` power, run P |
@@ -79,7 +79,7 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   how memory grows with the thread count, has not been measured.
 - The ECO stage has no routed result. On run P its repair took 11 min 50 s, but its detailed route, which runs
   the route stage's schedule with the full rip-ups turned into routes of the unrouted nets, ran about four times
-  slower than the route stage's own first pass and was stopped after 37 min at 37.3 GB (`runs/eco-p.rst`). Why,
+  slower than the route stage's own first pass and was stopped after 37 min at 35.5 GiB (`runs/eco-p.rst`). Why,
   with 529 nets to route, is not known. Until it is fixed, `FLOW_ECO=0` is the only way to a finished block.
 - The RTL comparison (`signoff` rtl) fails on run P: the admission unit's two-dimensional arrays and the
   `bist_clear` register find no partner in the netlist, which synthesis names by other indices. Run F passed the
