@@ -16,12 +16,13 @@ names its report or test in its commit and in `runs/place-repair.rst`, `runs/tre
 
 Run P is the first routed block of the current RTL (flow of 1dc7a12, RTL of d593cbf). It routed in detail with
 no router violation in 4 h 24 min on 10 threads at a peak of 36.7 GiB (`runs/route-p.rst`). Its ECO stage
-repaired setup by its own estimate, but the ECO's detailed route did not finish within the session and held
-35.5 GiB when it was stopped (`runs/eco-p.rst`), so the block went to GDS without it. The whole `signoff run` on
+repaired setup by its own estimate, but the ECO's detailed route ran four times slower than the route stage's
+first pass and was stopped after 37 minutes at 35.5 GiB (`runs/eco-p.rst`), so the block went to GDS without it. The whole `signoff run` on
 that block passes 21 checks and fails on one real miss, `rtl` (the RTL comparison leaves the admission unit's
 arrays unpaired), with three open items: setup -26.0 ps at SS on 43 endpoints, six clock pins at up to 69.7 ps of
-slew at TT, and nine pins over the slew limit. `gatesim`, `ir` and `drc` pass and fail only on their stale pending
-rows (`runs/signoff-p.rst`). The project's own checks on the same database pass, except the clock skew budget
+slew at TT, and nine pins over the slew limit. `gatesim`, `ir` and `drc` pass, and their pending rows are removed
+(`runs/signoff-p.rst`). `structure` and `equiv` pass once each port's net carries the port's name (2cf9599), and
+synthesis now keeps the RTL's names for the arrays that `rtl` could not pair (ad5af93, not yet through a run). The project's own checks on the same database pass, except the clock skew budget
 (104.5 ps against 50 at SS) and the drop at 1.25 times peak load (3.24% and 3.08% against 3%, with the grid
 from before cbfb978). Every miss stands in `signoff/pending` with its figure. Run Q (main of 48d5321: the
 grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached global route with no overflow at
