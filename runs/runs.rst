@@ -427,3 +427,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - pass
      - 145,787 synthesized
      - 21,723.3 cells in a 62,007.8 die
+   * - R (no record yet)
+     - 2972ca7 (RTL of d593cbf, admission arrays mapped one entry a word)
+     - placement and its repair, from an empty build folder
+     - +0.4
+     - 0.0
+     - not timed
+     - no route
+     - no layout
+     - 145,944 synthesized, 145,505 placed
+     - 20,455.6 cells, 11,759.9 memories
