@@ -427,7 +427,7 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - pass
      - 145,787 synthesized
      - 21,723.3 cells in a 62,007.8 die
-   * - R (no record yet)
+   * - :doc:`route-r` R
      - 2972ca7 (RTL of d593cbf, admission arrays mapped one entry a word)
      - placement and its repair, from an empty build folder
      - +0.4
@@ -437,3 +437,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 145,944 synthesized, 145,505 placed
      - 20,455.6 cells, 11,759.9 memories
+   * - :doc:`route-r` R
+     - 2972ca7 (RTL of d593cbf)
+     - clock tree and its repair, six clock nets split
+     - -170.3 before the repair, -18.0 after it
+     - -983.7 after the repair
+     - +8.76 (5,323 hold buffers)
+     - no route
+     - no layout
+     - not counted
+     - not measured
