@@ -27,6 +27,8 @@ synthesis now keeps the RTL's names for the arrays that `rtl` could not pair (ad
 from before cbfb978). Every miss stands in `signoff/pending` with its figure. Run Q (main of 48d5321: the
 grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached global route with no overflow at
 -10.0 ps setup and +6.7 ps hold; its detailed route was stopped for memory while the sign-off run held the machine.
+Run R (main of 2972ca7, with the synthesis naming fix) placed at +0.4 ps and read -18.0 ps setup and +8.76 ps hold
+after its tree, with no register clock pin over 60 ps of slew at TT, but 176.1 ps of skew at SS (`runs/route-r.rst`).
 The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
@@ -41,7 +43,7 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 145,787 | `signoff` size, run P |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
 | outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die (62,007.8 um2), 335.99 x 167.94 um core | `doc/plan.rst`, Floorplan; `signoff` goals, run P |
-| setup and hold after the clock tree | flow's estimate, before routing | run P: setup -41.6 ps, hold +6.44 ps (5,344 hold buffers, against 13,082 in run N); at global route -7.0 ps after its repair; run Q: -34.7 after the tree, -10.0 ps and +6.7 ps at the end of global route, no overflow | runs/route-p.rst; run Q's stage logs (48d5321) |
+| setup and hold after the clock tree | flow's estimate, before routing | run P: setup -41.6 ps, hold +6.44 ps (5,344 hold buffers, against 13,082 in run N); at global route -7.0 ps after its repair; run Q: -34.7 after the tree, -10.0 ps and +6.7 ps at the end of global route, no overflow; run R: -18.0 ps and +8.76 ps after the tree (5,323 hold buffers) | runs/route-p.rst; run Q's stage logs (48d5321); runs/route-r.rst (2972ca7) |
 | routed setup slack, func | not negative at SS, TT, FF | -26.0 ps at SS (43 of 44,448 endpoints), `key_ready` output -8.1 ps; TT and FF met: not met | `signoff` slack, run P (no ECO) |
 | routed hold slack, both modes | not negative at SS, TT, FF | +19.5, +14.6, +5.0 ps: met | `signoff` slack, run P |
 | slew | Liberty's 320 ps | 9 pins over at SS (worst 397 ps), 7 at TT and FF: not met | `signoff` electrical, run P |
