@@ -28,4 +28,11 @@ beside a CI dry run at lower priority. The figures are the flow's own, at SS wit
 Against run P's tree (flow of 1dc7a12): setup after the tree -18.0 ps against -41.6, TNS -984 ps against -6,256,
 hold buffers 5,323 against 5,344, and the worst clock-pin slew at TT 32.9 ps against 82.8 (no pin over 60 ps,
 against 7), so the slew split works on this tree. The skew is worse, 176.1 ps at SS against 137.6; where its ends
-lie on this tree has not been read. Global route was running when this record was written.
+lie on this tree has not been read.
+
+Global route (2,639 s) had no overflow (22.96% of the resources used, 1,517,737 um of wire). Setup read -48.0 ps
+and hold -2.5 ps at its start; the bounded setup repair ended at -35.4 ps, worst at
+``u_staging/u_ghash/operand[53]``, and the hold repair added 506 buffers (+6.8 ps at the end). The port buffer step
+added 18 buffers and moved 37 back to their ports, and renamed no port net. Run Q's repair at the same stage had
+ended at -10.0 ps, so -35.4 ps is over the 2% of the period at which the detailed route should start; the GHASH
+operand paths have not been read yet. The detailed route was not started.

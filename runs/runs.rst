@@ -447,3 +447,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-r` R
+     - 2972ca7 (RTL of d593cbf)
+     - global route and its repair
+     - -48.0 at global route, -35.4 after its repair (GHASH operand paths)
+     - -881.3 after the repair (start-point TNS)
+     - -2.5 at global route, +6.8 at the end (506 buffers)
+     - none (1,517,737 um)
+     - no layout
+     - not counted
+     - not measured

@@ -28,7 +28,8 @@ from before cbfb978). Every miss stands in `signoff/pending` with its figure. Ru
 grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached global route with no overflow at
 -10.0 ps setup and +6.7 ps hold; its detailed route was stopped for memory while the sign-off run held the machine.
 Run R (main of 2972ca7, with the synthesis naming fix) placed at +0.4 ps and read -18.0 ps setup and +8.76 ps hold
-after its tree, with no register clock pin over 60 ps of slew at TT, but 176.1 ps of skew at SS (`runs/route-r.rst`).
+after its tree, with no register clock pin over 60 ps of slew at TT, but 176.1 ps of skew at SS, and ended global
+route with no overflow at -35.4 ps setup, too far for a detailed route (`runs/route-r.rst`).
 The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
