@@ -127,7 +127,7 @@ FLOW_GRT_SETTINGS = ENABLE_RESISTANCE_AWARE=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flo
 
 flow-grt: flow-cts
 	$(FLOW_STAGE) --name grt --output $(FLOW_RESULTS)/5_1_grt.odb --value "$(subst $(CURDIR),.,$(FLOW_GRT_SETTINGS))" \
-		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl \
+		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl --input flow/clock_protect.tcl \
 		--input flow/port_buffers.tcl --input flow/port_names.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 
@@ -149,7 +149,7 @@ flow-route: flow-grt
 # corners and an incremental global route of the touched nets, then their detailed route in a session of its own
 flow-eco-repair: flow-route
 	$(FLOW_STAGE) --name eco_repair --output $(FLOW_RESULTS)/5_4_eco_grt.odb \
-		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl --input flow/clock_protect.tcl \
 		--input flow/port_buffers.tcl --input flow/port_names.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
 

@@ -64,11 +64,15 @@ source $::env(DPE_ROOT)/flow/clock_slew.tcl
 
 # Repair slew and capacitance, then setup, then hold, at both corners
 # The setup passes are bounded as after global routing, where 300 took run P from -55.6 to -7.0 ps.
+# The clock tree's buffers and gates are kept out of the repair (flow/clock_protect.tcl).
+source $::env(DPE_ROOT)/flow/clock_protect.tcl
+set clock_cells [dpe_protect_clock]
 repair_design
 if {$setup_passes > 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes $setup_passes -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+dpe_release_clock $clock_cells
 
 # Legalize new, resized and moved cells only (port_buffers.tcl moves its own buffers back to their ports)
 set locked {}

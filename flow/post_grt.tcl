@@ -5,6 +5,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+# Keep the repair off the clock tree's buffers and gates (flow/clock_protect.tcl)
+source $::env(DPE_ROOT)/flow/clock_protect.tcl
+set clock_cells [dpe_protect_clock]
 repair_design -verbose
 # Bound the setup passes as after the tree: an unbounded repair at 150,000 cells did not end, and run N lost
 # 21.6 ps from the tree's estimate to the global route
@@ -12,6 +15,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -verbose
 # Bound the hold repair: on run I it fixed all but a few scan inputs by 1,700 iterations and then added 20
 # buffers an iteration for nothing, at -20 ps on one SI pin
 repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
+dpe_release_clock $clock_cells
 source $::env(DPE_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose

@@ -1,10 +1,14 @@
 # Detailed route schedule
 
 # The router runs in single-step mode (DETAILED_ROUTE_ARGS in flow.mk), so each pass is called here. The
-# three passes that rip up every net use workers of 14 GCells instead of the router's 7. With 7, the first
+# passes that rip up every net use workers of 14 GCells instead of the router's 7. With 7, the first
 # pass held 47.8 GB on run F and was stopped by the kernel at 48.9 GB on run N; with 14 it peaked at
 # 27.8 GB on 10 threads (runs/route-memory.rst). The repair passes follow the router's own table, with its
 # default shape cost of 8 and marker cost of 32.
+#
+# The router's table has three such passes; this schedule keeps two. The third (offset -10) took 8,796 to
+# 7,901 violations in 40 min on run O and 8,088 to 7,716 in 75 min on run P, while the first marker pass
+# after it took 7,901 to 247 in 23 min and 7,716 to 278 in 40 min (runs/route-o.rst, runs/route-p.rst).
 set shape 8
 set marker 32
 
@@ -12,8 +16,7 @@ set marker 32
 # ripup: 0 markers only, 1 every net, 2 nets near markers, 3 unrouted nets
 set passes [list \
   [list 14   0 3 $shape 0 $shape 0.95 1 1] \
-  [list 14  -5 3 $shape $shape $shape 0.95 1 1] \
-  [list 14 -10 3 $shape $shape $shape 0.95 1 1]]
+  [list 14  -5 3 $shape $shape $shape 0.95 1 1]]
 foreach offset {0 -1 -2 -3 -4 -5 -6} {
   lappend passes [list 7 $offset 8 $shape $marker [expr {2 * $shape}] 0.95 0 0]
 }
