@@ -11,9 +11,18 @@ set block [ord::get_db_block]
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 
-# Detailed route with the route stage's schedule; nets that kept their wires are left as they are
+# Detailed route with the route stage's schedule; the passes that would rip up every net route only the
+# unrouted ones, as the router itself does for an incremental route, and nets that kept their wires are left
+# as they are
+proc dpe_route_schedule {passes} {
+  set incremental {}
+  foreach arguments $passes {
+    if {[lindex $arguments 7] == 1} { lset arguments 7 3 }
+    lappend incremental $arguments
+  }
+  return $incremental
+}
 detailed_route -single_step_dr -output_drc $::env(FLOW_REPORTS)/eco_route_drc.rpt -verbose 1
-set ::dpe_route_incremental 1
 source $::env(DPE_ROOT)/flow/route_steps.tcl
 set violations [detailed_route_num_drvs]
 puts "eco: detailed route left $violations violations"

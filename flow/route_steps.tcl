@@ -53,15 +53,9 @@ foreach offset {0 -1 -2 -3 -4 -5 -6} {
 }
 lappend passes [list 3 0 8 $shape $marker [expr {100 * $shape}] 0.99 1 0]
 
-# On a routed database (the ECO stage) the passes that would rip up every net rip up only the unrouted
-# ones, as the router itself does for an incremental route
-if {[info exists ::dpe_route_incremental] && $::dpe_route_incremental} {
-  set incremental {}
-  foreach arguments $passes {
-    if {[lindex $arguments 7] == 1} { lset arguments 7 3 }
-    lappend incremental $arguments
-  }
-  set passes $incremental
+# A caller may rewrite the schedule: the ECO stage routes a routed database (flow/eco_route.tcl)
+if {[llength [info procs ::dpe_route_schedule]] > 0} {
+  set passes [::dpe_route_schedule $passes]
 }
 
 # Report memory after each pass
