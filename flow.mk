@@ -155,7 +155,9 @@ flow-eco-repair: flow-route
 
 # FLOW_ECO=0 passes the routed database on unchanged, for a run that leaves the ECO out and says so in its
 # record. The ECO's detailed route runs the route stage's schedule, ripping up only the nets without wires.
-FLOW_ECO ?= 1
+# It is off by default: on this block its first pass loads the whole routed wiring into the router's workers
+# and did not fit the machine with workers of 14 or 7 GCells (runs/eco-p.rst). FLOW_ECO=1 runs it.
+FLOW_ECO ?= 0
 
 ifeq ($(FLOW_ECO),1)
 flow-eco: flow-eco-repair

@@ -69,3 +69,26 @@ database without it (``FLOW_ECO=0``; ``runs/signoff-p.rst``).
 Open: an ECO route that fits, either in the repair's own session, or with the guides of untouched nets
 dropped so that only the touched nets are routed, or by a full re-route of the repaired placement at the route
 stage's cost (4 h 24 min, 36.7 GiB on run P).
+
+Second attempt: workers of 7 GCells
+-----------------------------------
+
+A scratch session (not part of the flow) read the same ``5_4_eco_grt.odb`` and ran only the first pass with the
+router's own worker size, unrouted nets only (``drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 3 1``), on 6
+threads beside run S's global route and a CI dry run, with a watchdog set to stop it at 20 GiB resident:
+
+.. code-block:: text
+
+   trial: init done 1568 s          (pin access and track assignment of every net's guides, 4.2 GB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+   watch: rss 20 GiB, killing       (about 4 min into the pass, before its 10% line)
+
+The router's source (the worker's net set-up, read in its public repository, not traced in a run) suggests the
+reason for both attempts: in the incremental mode a worker skips the guides of nets that already have wires and
+routes only the others, but it still builds a net with all its wire objects for every routed net inside its
+box. A pass over a routed block therefore loads the whole block's wiring, whatever the worker size, where run
+P's full first pass, on a block with no wires yet, held 11.8 GB at 10%. An ECO route on this block therefore needs
+the untouched nets out of the workers, not a different schedule: as fixed shapes (special nets, in a scratch
+session, with the routed nets spliced back) or by a full re-route at the route stage's cost. Neither has been
+written. Until then the ECO stage has no routed result, and ``FLOW_ECO`` defaults to 0 (the routed database
+goes to the final stage unchanged, and the record of each run says so).
