@@ -457,3 +457,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-s` S
+     - 07aad14 (RTL of d593cbf; run R's stages through the tree reused)
+     - global route and its repair, with the clock tree kept out of the repair
+     - -48.0 at global route, 0.0 at the end (+0.010 after the setup repair)
+     - 0.0
+     - +6.3 at the end (424 buffers); +20.2 at SS timed again
+     - none (1,517,737 um)
+     - no layout
+     - not counted
+     - not measured

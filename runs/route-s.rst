@@ -1,0 +1,61 @@
+Run S: the clock tree kept out of the repair at global route
+============================================================
+
+Run S is main at 07aad14 (RTL of d593cbf) built in run R's build folder. Its synthesis, floorplan, placement and
+clock tree stages have the same inputs as run R's and were reused by their stamps; the global route stage ran
+again, because ``flow/post_grt.tcl`` changed, and the detailed route followed it. Both ran on the stage's
+pinned thread counts (8 and 10).
+
+Cause of run R's -35.4 ps
+-------------------------
+
+Run R's global route stage ended at -35.4 ps setup at SS, against -10.0 ps for run Q with the same repair
+script. Its worst path, timed again on run R's ``5_1_grt.odb`` with global-route parasitics (scratch session,
+``report_checks -format full_clock_expanded``), launched at 438.3 ps and captured at 335.8 ps:
+
+.. code-block:: text
+
+   launch  clk -> 4 delay buffers -> register tree (8 BUFx12_ASAP7_75t_L) -> head_select[8]/CLK   438.3 ps
+   capture clk -> clkbuf_0_clk (BUFx12_ASAP7_75t_SL) -> delaybuf_32_clk (SL) -> clkbuf_1_1_0_clk (SL)
+               -> delaybuf_10_clk (SL) -> clkbuf_2_3_0_clk (SL) -> clkbuf_3_7_0_clk (SL)
+               -> delaybuf_1_clk (SL) -> clkbuf_leaf_45_clk (SL) -> u_staging/u_ghash/operand_gate
+               -> 2 BUFx12_ASAP7_75t_L -> operand[53]/CLK                                      335.8 ps
+   slack -35.4 ps (data path 829 ps, clock skew against it 102.5 ps)
+
+The eight buffers between the clk port and the GHASH operand gate were SLVT on the global-route database and
+LVT on the tree's (``4_1_cts.odb``: all 2,311 tree buffers BUFx12_ASAP7_75t_L; ``5_1_grt.odb``: 8 of them
+BUFx12_ASAP7_75t_SL; runs P's and Q's ``5_1_grt.odb``: none). The setup repair at global route had swapped them (its
+``VTSwapSpeed`` move; 448 Vt swaps in all), which made the operand gate's 128 registers capture about 90 ps
+early, and the 10% of endpoints that the bounded repair works on ended there. The repair's iteration table read
+-11.5 ps before its last row and -35.4 ps in it.
+
+Fix (07aad14): ``flow/clock_protect.tcl`` walks the clock nets from the ``clk`` and ``ring_clk`` ports through
+buffers, inverters and clock gates and sets each such cell dont_touch for the repair at global route and in the
+ECO stage, and releases them after it. On run R's global-route database it found 3,170 cells (2,319 BUFx12, the
+105 clock gates, the tree's load inverters), and it fails when a clock port has no net (seen once, with
+``ring_clk`` disconnected in a scratch session). The repair after the tree is unchanged: it swapped no tree
+buffer in runs P, Q and R.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage    Overflow
+   M2      1285651    543407   42.27%   0
+   M3      1738566    669152   38.49%   0
+   M4      1339513    402719   30.06%   0
+   Total   9302619   2135647   22.96%   0       wirelength 1,517,737 um, 155,319 nets, routing 12 min 27 s
+   worst slack max -48.0, min -2.5                                 (before the repair)
+   clock_protect: 3170 clock buffers and gates set dont_touch
+   setup repair   final: WNS +0.010 ps, 0 violating endpoints       (run R: -35.447 ps, 107)
+   [INFO RSZ-0051] Resized 478 instances: 30 up, 0 up match, 0 down, 448 VT
+   [INFO RSZ-0032] Inserted 424 hold buffers.
+   port_buffers: 18 added, 0 older ones removed, 37 moved back to their port
+   worst slack max 0.0, min 6.3                                    (end of the stage)
+   Elapsed time: 51:42.86, peak memory 5,170,248 kB               (beside a CI dry run)
+
+Timed again in a scratch session with global-route parasitics at SS: setup WNS 0.0 ps, TNS 0.0, hold +20.2 ps;
+the 8 buffers to the operand gate are LVT again, and the worst paths are spread over the staging unit's output
+groups and the keystream stages within 0.7 ps of zero. With no overflow and setup met, the detailed route started
+on the stage's gate (``worst slack max`` at least -19 ps, 2% of the period).
