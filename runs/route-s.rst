@@ -59,3 +59,36 @@ Timed again in a scratch session with global-route parasitics at SS: setup WNS 0
 the 8 buffers to the operand gate are LVT again, and the worst paths are spread over the staging unit's output
 groups and the keystream stages within 0.7 ps of zero. With no overflow and setup met, the detailed route started
 on the stage's gate (``worst slack max`` at least -19 ps, 2% of the period).
+
+Where the tree's skew lies
+--------------------------
+
+The tree is run R's (own clock report after the tree: 176.1 ps of skew at SS with placement estimates). On run
+S's global-route database, at SS with global-route parasitics, the latest rising arrival at each of the 21,207
+``clk`` sinks (scratch script; registers and the memory clock pins, not the clock gates' own pins) reads:
+
+.. code-block:: text
+
+   arrival (ps)  sinks
+   340-369           4   single registers on clock_slew buffers (clkslew_*)
+   400-409         194   keystream recirculation branch, leaves of 16
+   410-419          18
+   420-429       2,852
+   430-439       5,762
+   440-449       8,115
+   450-459       3,829
+   460-469         432   latest: admission request FIFO slot 1, 467.8
+   477.8             1   u_tag_mem/u_ram/clk (clkmem buffer fed from clkbuf_6_46_0_clk_regs)
+
+   ungated   7,914 sinks, 416.1 to 477.8, mean 446.3
+   gated    13,293 sinks, 345.7 to 467.8, mean 439.3
+   worst spread inside one leaf 3.8 ps
+
+21,009 of the 21,207 sinks lie within 410 to 470 ps. The spread of 132 ps comes from five sinks: the four
+register clock pins that ``flow/clock_slew.tcl`` moved to a buffer of their own after the tree (345.7 to
+368.0 ps, 35 to 55 ps before their branch's leaves: the tree builder had hung them on an upper-level net, and
+the new buffer, fed from the net above, takes the place of one level), and the tag memory's clock pin (477.8 ps).
+Without them the spread is 400.2 to 467.8 ps, 67.6 ps. The clock slew split thus trades slew for skew: the
+next tree should give each split buffer the delay of the level it skips (a delay cell in front of it, sized by
+the same arrival query as ``flow/clock_balance.tcl``), and delay the recirculation branch, about 40 ps early,
+as the balance step does for other gates. Neither is in run S, whose tree stage was reused from run R.
