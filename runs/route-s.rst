@@ -86,8 +86,8 @@ S's global-route database, at SS with global-route parasitics, the latest rising
 
 21,009 of the 21,207 sinks lie within 410 to 470 ps. The spread of 132 ps comes from five sinks: the four
 register clock pins that ``flow/clock_slew.tcl`` moved to a buffer of their own after the tree (345.7 to
-368.0 ps, 35 to 55 ps before their branch's leaves: the tree builder had hung them on an upper-level net, and
-the new buffer, fed from the net above, takes the place of one level), and the tag memory's clock pin (477.8 ps).
+368.0 ps; the recirculation branch's own leaves read about 401 ps; the tree builder had hung these pins on
+upper-level nets, whose names they carry, and the new buffer is fed from the net above that), and the tag memory's clock pin (477.8 ps).
 Without them the spread is 400.2 to 467.8 ps, 67.6 ps. The clock slew split thus trades slew for skew: the
 next tree should give each split buffer the delay of the level it skips (a delay cell in front of it, sized by
 the same arrival query as ``flow/clock_balance.tcl``), and delay the recirculation branch, about 40 ps early,
