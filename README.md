@@ -81,10 +81,14 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   single-step mode with workers of 14 GCells in the passes that rip up every net (`flow/route_steps.tcl`). Runs
   O and P routed with no violation at peaks of 36.5 GB and 36.7 GiB. Where the first pass's violations lay, and
   how memory grows with the thread count, has not been measured.
-- The ECO stage has no routed result. On run P its repair took 11 min 50 s, but its detailed route, which runs
-  the route stage's schedule with the full rip-ups turned into routes of the unrouted nets, ran about four times
-  slower than the route stage's own first pass and was stopped after 37 min at 35.5 GiB (`runs/eco-p.rst`). Why,
-  with 529 nets to route, is not known. Until it is fixed, `FLOW_ECO=0` is the only way to a finished block.
+- The ECO stage has no routed result, and is off by default (`FLOW_ECO=0`). On run P its repair took 11 min
+  50 s, but its detailed route, which runs the route stage's schedule with the full rip-ups turned into routes of
+  the unrouted nets, ran about four times slower than the route stage's own first pass and was stopped after
+  37 min at 35.5 GiB; a second attempt with the router's own 7-GCell workers reached 20 GiB within 4 minutes of
+  its first pass (`runs/eco-p.rst`). With 529 nets to route, the router's workers still load every routed net in
+  their boxes. An ECO route on this block needs the untouched nets held as fixed shapes, which has not been
+  written; the last violations are therefore not repaired on the routed database, and the repair at global route
+  is what closes setup before the detailed route.
 - The RTL comparison (`signoff` rtl) fails on run P: the admission unit's two-dimensional arrays and the
   `bist_clear` register find no partner in the netlist, which synthesis names by other indices. Run F passed the
   same check with the same synthesis settings; equivalence of the synthesized and final netlists and every
@@ -199,8 +203,8 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bench` | lock, design and bench through `signoff` |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | setup repair from the global placement, slew repair, legalization and a second setup pass, with the timing of both modes |
-| `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, splits clock nets that leave a register clock pin over the slew limit, repairs slew, setup (bounded by `DPE_ECO_SETUP_PASSES`, 300) and hold at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own (on run P it did not finish: `runs/eco-p.rst`) |
-| `make flow-final` | clock tree (from the repaired placement), global and detailed routing, the ECO stage, fill, final report and GDS; `FLOW_ECO=0` leaves the ECO stage out |
+| `make flow-eco` | the timing ECO on the routed database: `flow/eco.tcl` puts back port buffers, splits clock nets that leave a register clock pin over the slew limit, repairs slew, setup (bounded by `DPE_ECO_SETUP_PASSES`, 300) and hold at both corners with extracted parasitics and routes the touched nets globally; `flow/eco_route.tcl` routes them in detail in a session of its own; off by default (`FLOW_ECO=1` runs it), since on this block its route loads the whole routed wiring and did not fit the machine (`runs/eco-p.rst`) |
+| `make flow-final` | clock tree (from the repaired placement), global and detailed routing, fill, final report and GDS; the ECO stage only with `FLOW_ECO=1` |
 | `make flow-clock-report` | skew, insertion delay, port-register window, clock-pin slew at TT and hold buffers at SS, TT and FF in both modes, failing on a miss of the plan's Clocking budgets |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
