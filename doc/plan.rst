@@ -270,6 +270,12 @@ stay behind their clock gates (the IV FIFO slots, the key command and the input 
 of 1,899 on port paths), because their gates hold them still in most cycles. They are placed at a common arrival
 instead, by the balancing above.
 
+No repair after the tree may change the tree's cells. The setup repair at global route swaps cells to faster
+threshold voltages on failing paths, and in run R it swapped the eight buffers above one clock gate, which made
+its branch about 90 ps early and set the block's worst paths (``runs/route-s.rst``). The tree's buffers,
+inverters and clock gates are therefore held (dont_touch) during the repairs at global route and in the ECO stage
+(``flow/clock_protect.tcl``).
+
 The budgets follow from the period and the clock uncertainty.
 
 .. list-table::
