@@ -92,3 +92,24 @@ Without them the spread is 400.2 to 467.8 ps, 67.6 ps. The clock slew split thus
 next tree should give each split buffer the delay of the level it skips (a delay cell in front of it, sized by
 the same arrival query as ``flow/clock_balance.tcl``), and delay the recirculation branch, about 40 ps early,
 as the balance step does for other gates. Neither is in run S, whose tree stage was reused from run R.
+
+Detailed route
+--------------
+
+The detailed route ran on 10 threads with the schedule of 07aad14, which drops the router's third pass that rips
+up every net, alone on the machine but for scratch analyses on 3 to 4 threads at lower priority:
+
+.. code-block:: text
+
+   route_steps: pass 0 (14 0 3 8 0 8 0.95 1 1) violations 38770, 72 min, memory 23.6 GB, peak 27.7 GB
+   route_steps: pass 1 (14 -5 3 8 8 8 0.95 1 1) violations 8069, 146 min, memory 24.6 GB, peak 30.2 GB
+   route_steps: pass 2 (7 0 8 8 32 16 0.95 0 0) violations 226, 195 min, memory 32.2 GB, peak 36.4 GB
+   route_steps: pass 3 (7 -1 8 8 32 16 0.95 0 0) violations 1, 200 min, memory 31.2 GB, peak 36.4 GB
+   route_steps: pass 5 (7 -3 8 8 32 16 0.95 0 0) violations 0, 202 min, memory 31.2 GB, peak 36.4 GB
+   route_steps: 49 passes planned, 6 run, 0 violations left, peak memory 36.4 GB
+   Elapsed (wall clock) time: 3:40:45     Maximum resident set size: 38,165,412 kB (36.4 GiB)
+
+No router violation is left, with no swap, 11.6 GiB under the machine's 48 GiB. Against run P (same schedule
+with the third rip-up pass, 4 h 24 min), the first two passes ran slower (72 and 74 min against 59 and 69), and
+the first marker pass took 8,069 violations to 226 in 49 min, where run P's third rip-up pass had taken 75 min to
+go from 8,088 to 7,716. The stage took 44 min less.
