@@ -467,3 +467,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-s` S
+     - 07aad14 to routing, final stage at 16ba6c3 (same stage inputs)
+     - detailed route (6 passes, 0 violations, 3 h 41 min, 36.4 GiB) and final stage without the ECO: GDS
+     - not timed by the flow; sign-off run not finished when recorded
+     - not timed
+     - not timed
+     - none
+     - router: 0 violations
+     - 363,789 instances with fill (21,297 flip-flops, 10 macros)
+     - 54,347.2 with fill, 11,759.9 memories

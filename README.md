@@ -6,7 +6,7 @@ key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline 
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-![Routed block, run P](runs/route-p.png)
+![Routed block, run S](runs/route-s.png)
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
 (4f8f4d8, d7c86d8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or timing after the clock
@@ -29,7 +29,15 @@ grid with M8 straps every 6.25 um, the port buffer and clock slew fixes) reached
 -10.0 ps setup and +6.7 ps hold; its detailed route was stopped for memory while the sign-off run held the machine.
 Run R (main of 2972ca7, with the synthesis naming fix) placed at +0.4 ps and read -18.0 ps setup and +8.76 ps hold
 after its tree, with no register clock pin over 60 ps of slew at TT, but 176.1 ps of skew at SS, and ended global
-route with no overflow at -35.4 ps setup, too far for a detailed route (`runs/route-r.rst`).
+route with no overflow at -35.4 ps setup, too far for a detailed route (`runs/route-r.rst`). The cause was the setup
+repair at global route, which had swapped the eight clock buffers above the GHASH operand gate to SLVT and made
+that branch about 90 ps early; since 07aad14 the repairs keep off the clock tree (`flow/clock_protect.tcl`).
+Run S (main of 07aad14, run R's stages through the tree reused by their stamps) then ended global route with no
+overflow at 0.0 ps setup and +6.3 ps hold, and routed in detail with no router violation in 3 h 41 min on 10
+threads at a peak of 36.4 GiB, without swap (`runs/route-s.rst`); its final stage wrote the GDS without the ECO
+stage, which is off by default. Run S's whole `signoff run` and the own checks on its final database had not
+finished when this was written; `runs/signoff.csv` and the targets below still give run P's figures where run S
+has none.
 The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
@@ -51,8 +59,9 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 | clocks at the port registers | within 47 ps of the mean arrival | every port register within the window at SS, TT and FF: met | `signoff` clocks, run P |
 | clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | routed: insertion 337.8 to 442.4 ps at SS, skew 104.5 ps: not met (`runs/tree-skew-p.rst` finds the late tail in the trunk) | `flow/clock_report.tcl` of 085f923, run P at 6_final |
 | clock-pin slew at TT | 60 ps | 6 pins over, worst 69.7 ps (keystream stage 15): not met | `signoff` clocks, run P |
-| global route overflow | none | none | runs P and Q |
-| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P); the ECO stage's route did not finish (35.5 GiB when stopped) | router, run P (1dc7a12, RTL of d593cbf), runs/route-p.rst, runs/eco-p.rst |
+| setup and hold at global route, run S | before the detailed route, within 2% of the period | setup 0.0 ps, hold +6.3 ps at the end of the stage, no overflow (run R: -35.4 ps with the tree's buffers swapped) | runs/route-s.rst (07aad14) |
+| global route overflow | none | none | runs P, Q, R and S |
+| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 6 passes in 3 h 41 min, peak 36.4 GiB (run S, 07aad14); 0 after 8 passes in 4 h 24 min, peak 36.7 GiB (run P); the ECO stage's route did not finish (35.5 GiB when stopped) | router, run P (1dc7a12, RTL of d593cbf), runs/route-p.rst, runs/eco-p.rst |
 | DRC | no marker beyond a stock block's | pass, with the bump pads drawn as 2 um fingers | `signoff` drc, run P |
 | LVS, equivalence, RTL match | pass | LVS and equivalence pass; the RTL comparison fails (admission unit's arrays unpaired): not met | `signoff` lvs, equiv and rtl, run P |
 | power, workload run | reported | 96.1 mW at TT | `signoff` power, run P |
