@@ -113,3 +113,19 @@ No router violation is left, with no swap, 11.6 GiB under the machine's 48 GiB. 
 with the third rip-up pass, 4 h 24 min), the first two passes ran slower (72 and 74 min against 59 and 69), and
 the first marker pass took 8,069 violations to 226 in 49 min, where run P's third rip-up pass had taken 75 min to
 go from 8,088 to 7,716. The stage took 44 min less.
+
+Final stage and build folder
+----------------------------
+
+The final stage (fill, final report, GDS) ran at 16ba6c3, whose stage inputs equal 07aad14's, in 890 s with the
+ECO stage skipped (``FLOW_ECO=0``). The report counts 363,789 instances with fill (21,297 flip-flops, 105 clock
+gates, 2,322 clock buffers, 18,753 repair buffers, 10 macros) and 54,347.2 um2 with fill. The layout picture
+``runs/route-s.png`` is drawn by ``flow/save_image.py`` from ``6_final.def``.
+
+Two slips in this session touched the build folder and were repaired. A first call of the own checks with 3
+flow threads (the stages are pinned at 8) ran the synthesis stage again before it was stopped; its netlist is
+byte for byte the netlist that the CI dry run of 07aad14 synthesized on 8 threads, once the folder names are
+replaced. A scripted check of the stage stamps then removed every stamp, with the databases untouched; the stamps
+were written again from the stage commands that ``make -n`` gives at 8 threads, and each of the eleven stamps
+through the global route equals the hash that the stage logs had printed. Stopping the first call also stopped
+the first sign-off run, after its function group; the sign-off run was started again.
