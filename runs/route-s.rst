@@ -129,3 +129,23 @@ replaced. A scripted check of the stage stamps then removed every stamp, with th
 were written again from the stage commands that ``make -n`` gives at 8 threads, and each of the eleven stamps
 through the global route equals the hash that the stage logs had printed. Stopping the first call also stopped
 the first sign-off run, after its function group; the sign-off run was started again.
+
+Own clock report on the routed block
+------------------------------------
+
+``make flow-clock-report`` on run S's ``6_final`` (extracted parasitics read back as SPEF), func mode:
+
+.. code-block:: text
+
+   clock_report: func SS clk sinks 21207 insertion min 329.4 mean 419.7 max 452.1 ps skew 122.7 ps
+   clock_report: func SS clk port registers 1785, mean arrival 392.9 ps, worst offset -21.8 ps, 0 outside 47.2 ps
+   clock_report: func SS clk worst clock-pin slew 33.8 ps at u_admission/u_iv_fifo/g_slot[1].word[39]$_DFF_P_/CLK
+   clock_report: func SS hold buffers 5747
+   clock_report: func TT clk sinks 21207 insertion min 240.0 mean 307.5 max 337.0 ps skew 97.0 ps
+   clock_report: func TT clk worst clock-pin slew 28.8 ps at u_admission/u_iv_fifo/g_slot[1].word[39]$_DFF_P_/CLK
+   clock_report: FAIL clk skew 122.7 ps over the budget of 50.0 ps
+
+Against run P's routed block: every port register within the window again (worst offset -21.8 ps against
+-34.8), the worst register clock-pin slew 28.8 ps at TT against 69.7 (no pin near the 60 ps limit, the clock slew
+split's work), and skew 122.7 ps at SS against 104.5. The skew's ends are those read at global route above: the
+early minimum (329.4 ps) is the four split pins, the late end the tag memory's clock pin.
