@@ -147,5 +147,5 @@ Own clock report on the routed block
 
 Against run P's routed block: every port register within the window again (worst offset -21.8 ps against
 -34.8), the worst register clock-pin slew 28.8 ps at TT against 69.7 (no pin near the 60 ps limit, the clock slew
-split's work), and skew 122.7 ps at SS against 104.5. The skew's ends are those read at global route above: the
-early minimum (329.4 ps) is the four split pins, the late end the tag memory's clock pin.
+split's work), and skew 122.7 ps at SS against 104.5. At global route the ends were the four split pins and the
+tag memory's clock pin (above); which pins set the routed block's ends was not read.
