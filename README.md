@@ -35,9 +35,13 @@ that branch about 90 ps early; since 07aad14 the repairs keep off the clock tree
 Run S (main of 07aad14, run R's stages through the tree reused by their stamps) then ended global route with no
 overflow at 0.0 ps setup and +6.3 ps hold, and routed in detail with no router violation in 3 h 41 min on 10
 threads at a peak of 36.4 GiB, without swap (`runs/route-s.rst`); its final stage wrote the GDS without the ECO
-stage, which is off by default. Run S's whole `signoff run` and the own checks on its final database had not
-finished when this was written; `runs/signoff.csv` and the targets below still give run P's figures where run S
-has none.
+stage, which is off by default. Run S's whole `signoff run --record` (`runs/signoff.csv`) passes 24 checks, `drc`, `ir`,
+`routing`, `gatesim`, `equiv` and `clocks` among them; `slack` stays open at -30.4 ps setup at SS on 42
+endpoints (keystream stages), `electrical` at 35 pins over the slew limit at SS, and `rtl` at 24 registers of
+21,547 (the admission arrays now pair); `clocks` failed only because its pending row was no longer needed, and
+the row is removed. The own clock report reads 122.7 ps of skew at SS, every port register within 21.8 ps, and
+28.8 ps of clock-pin slew at TT. The own scan, reset, BIST and IR-peak checks on run S had not finished when this
+was written; the targets below give run P's figures where run S has none.
 The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
