@@ -54,13 +54,19 @@ views-timing-%:
 	$(call VIEWS_MEMORY,timing_$*)
 	grep -E '^(views:|worst slack)' $(VIEWS_DIR)/logs/timing_$*.log
 
-# The abstract's pins against the pin plan, and the SS model against the block's own port timing
+# The abstract's pins against the pin plan, and each corner's func model against the block's own port timing
+# at that corner. The fast model is checked too: with several corners loaded in one session, a fast model takes
+# the slow clock-to-output and hides hold misses at the top.
 VIEWS_CHECK = $(CURDIR)/build/views-check
 
 views-check:
 	python3 scripts/check_lef_pins.py --lef $(VIEWS_DIR)/dpe.lef
-	python3 scripts/check_timing_model.py --lib $(VIEWS_DIR)/lib/dpe_func_SS.lib --stage $(VIEWS_STAGE) \
-	  --results $(FLOW_RESULTS) --views $(VIEWS_DIR) --out $(VIEWS_CHECK)
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  python3 scripts/check_timing_model.py --lib $(VIEWS_DIR)/lib/dpe_func_$$corner.lib --corner $$corner \
+	    --stage $(VIEWS_STAGE) --results $(FLOW_RESULTS) --views $(VIEWS_DIR) --out $(VIEWS_CHECK) || status=1; \
+	done; \
+	exit $$status
 
 # Both checks must fail on the faults that they plant. The model's selftest reuses the port timing of views-check.
 views-check-selftest:

@@ -57,7 +57,7 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 | IR drop, fed at the bump pads | at most 2.4% | VDD 1.92%, VSS 1.76% (grid of cbfb978): met | `signoff` ir, run T |
 | IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | VDD 1.88%, VSS 1.81% at 113.4 mW (peak load 90.7 mW; the workload reaches 71.5% of it): met (run P with the older grid: 3.24%, 3.08%) | `make ir-peak`, run T, runs/ir-peak.rst (macros at 2 mW and typical-only views: estimates) |
 | memory BIST on the netlist | every macro passes; a planted fault is reported | all ten pass on run T's routed netlist; a stuck cell in macro 7 fails that macro alone | `make bist-netlist`, run T (own checks of eae6b4c) |
-| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | pass: 605 LEF pins in order; the SS model within 0.0 ps (setup, hold) and 1.7 ps (clock to output) | `make views views-check`, run T at 6_final |
+| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | pass: 605 LEF pins in order; the SS model within 0.0 ps (setup, hold) and 1.7 ps (clock to output), the TT and FF models within 0.0 and 1.5 ps (`runs/views-corners.rst`) | `make views views-check`, run T at 6_final |
 | gate-level runs | pass from random starts | pass, synthesized and final netlists, 10 runs each | `signoff` gatesim, run T |
 | scan chains | 8 chains shift | pass: 7 of 3,022 or 3,023 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run T's routed netlist |
 | four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run T's routed netlist |
