@@ -62,3 +62,24 @@ proc dpe_release_clock {insts} {
   foreach inst $insts { $inst setDoNotTouch 0 }
   puts "clock_protect: [llength $insts] clock buffers and gates released"
 }
+
+# Run a repair with the clock gates released and the rest of the tree held. A held gate stops a repair that must
+# buffer the net on its enable (RSZ-3006 on u_staging/u_ghash/key_gate/ENA in the first try of a wire-length
+# bound, runs/route-u.rst); the repair must still leave every gate's master as it was.
+proc dpe_gates_released {insts command} {
+  set gate_masters {}
+  foreach inst $insts {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend gate_masters $inst [[$inst getMaster] getName]
+    }
+  }
+  uplevel 1 $command
+  foreach {inst master} $gate_masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      error "clock_protect: clock gate [$inst getName] changed from $master to [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 1
+  }
+  puts "clock_protect: [expr {[llength $gate_masters] / 2}] clock gates released for a repair, masters unchanged"
+}
