@@ -5,7 +5,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-# Keep the repair off the clock tree's buffers and gates (flow/clock_protect.tcl)
+# Trim the clk tree's leaves towards the median arrival, before the repairs time against it (flow/clock_trim.tcl)
+source $::env(DPE_ROOT)/flow/clock_trim.tcl
+dpe_clock_trim {estimate_parasitics -global_routing}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# Keep the repair off the clock tree's buffers and gates, the trim's buffers among them (flow/clock_protect.tcl)
 source $::env(DPE_ROOT)/flow/clock_protect.tcl
 set clock_cells [dpe_protect_clock]
 # Leave slew margin. The long data wires were buffered before the global route (flow/pre_grt.tcl).
