@@ -8,8 +8,13 @@ global_route -start_incremental
 # Trim the clk tree's leaves towards the median arrival, before the repairs time against it (flow/clock_trim.tcl)
 source $::env(DPE_ROOT)/flow/clock_trim.tcl
 dpe_clock_trim {estimate_parasitics -global_routing}
+# The trim edits the database directly, and repair_design then stopped with EST-0104 (inconsistent parasitics
+# state; run U3, runs/route-u.rst): route the trim's nets, estimate again and open a new incremental route
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+global_route -start_incremental
 # Keep the repair off the clock tree's buffers and gates, the trim's buffers among them (flow/clock_protect.tcl)
 source $::env(DPE_ROOT)/flow/clock_protect.tcl
 set clock_cells [dpe_protect_clock]
