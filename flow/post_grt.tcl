@@ -8,9 +8,12 @@ global_route -start_incremental
 # Trim the clk tree's leaves towards the median arrival, before the repairs time against it (flow/clock_trim.tcl)
 source $::env(DPE_ROOT)/flow/clock_trim.tcl
 dpe_clock_trim {estimate_parasitics -global_routing}
-# The trim edits the database directly, and repair_design then stopped with EST-0104 (inconsistent parasitics
-# state; run U3, runs/route-u.rst): route the trim's nets, estimate again and open a new incremental route
+# The trim edits the database directly, which marks nets' parasitics stale, and repair_design then stopped with
+# EST-0104 (inconsistent parasitics state; run U3, runs/route-u.rst). An estimate from global routes leaves the
+# marks and one from placement clears them (the tree step's scripts edit the same way before its repairs), so
+# the trim's nets are routed, the placement estimate clears the marks, and the global-route estimate follows
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
