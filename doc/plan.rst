@@ -274,6 +274,13 @@ stay behind their clock gates (the IV FIFO slots, the key command and the input 
 of 1,899 on port paths), because their gates hold them still in most cycles. They are placed at a common arrival
 instead, by the balancing above.
 
+At global route, before any repair, ``flow/clock_trim.tcl`` trims the leaves towards the median arrival with
+global-route parasitics, which show the leaves' ends as the routed block does and the tree step's placement
+estimates do not: a late leaf's buffer one size up (at the top of the ladder, the trunk buffer above it), an early
+leaf's one size down, and a delay buffer in front of a leaf more than twice the 18 ps window early. Memory clock
+buffers are never delayed. On run T's global route this took the sinks' spread from 132.1 to 57.5 ps at SS
+(scratch trial, ``runs/route-u.rst``); no trimmed tree has been routed yet.
+
 No repair after the tree may change the tree's cells. The setup repair at global route swaps cells to faster
 threshold voltages on failing paths, and in run R it swapped the eight buffers above one clock gate, which made
 its branch about 90 ps early and set the block's worst paths (``runs/route-s.rst``). The tree's buffers,

@@ -487,3 +487,23 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - sign-off drc: pass
      - 363,789 instances with fill (21,297 flip-flops, 10 macros)
      - 54,347.2 with fill, 11,759.9 memories
+   * - :doc:`route-u` U
+     - 745504f (run S's stages through the tree reused)
+     - global route with a 100 um wire bound in the repair after it: stopped (RSZ-3006, then GRT-0183)
+     - -48.0 at global route, before the repair
+     - not read
+     - -2.5 at global route, before the repair
+     - none before the repair (1,517,737 um)
+     - no layout
+     - not counted
+     - not measured
+   * - :doc:`route-u` U2
+     - 7135089 (run S's stages through the tree reused)
+     - global route with the long wires buffered before it (1,572 buffers on 1,480 wires)
+     - -49.0 at global route, -2.6 at the end
+     - not read
+     - +7.8 at the end (483 buffers)
+     - none
+     - no layout
+     - not counted
+     - not measured

@@ -1,0 +1,143 @@
+Runs U, U2 and U3: long wires buffered and the clock tree's leaves trimmed at global route
+=======================================================================================
+
+Run T's routed block failed two items: ``electrical`` (25 pins over the 320 ps slew limit at SS, on wires of
+about 150 um on the lower metals along the south memory row; ``runs/eco-swap.rst``) and the own clock report
+(122.7 ps of ``clk`` skew at SS against the plan's 50 ps). Both need changes before the detailed route, since no
+ECO route fits this block on this machine (``runs/eco-p.rst``). These runs change only the global-route stage;
+every stage up to the tree is run S's (RTL of d593cbf), reused by its stamp. Each ran on 8 threads in a copy of
+run S's build folder, and none has yet been routed in detail.
+
+Run U: a wire-length bound in the repair after the global route
+---------------------------------------------------------------
+
+``repair_design -slew_margin 20 -max_wire_length 100`` in ``flow/post_grt.tcl`` (745504f):
+
+* first try: stopped before any buffer, RSZ-3006 on the held clock gate pin ``u_staging/u_ghash/key_gate/ENA``
+  (the gates are dont_touch during the repairs, ``flow/clock_protect.tcl``);
+* second try, with the gates released for that repair alone and an error if any gate's master changed: stopped
+  2,481 s into the stage, 762 buffers in 750 nets and about 119,000 of 156,151 nets into the repair:
+
+.. code-block:: text
+
+   118000 |     +0.5% |       0 |     762 |           750 |     38151
+   [ERROR GRT-0183] Net net43188: heap underflow during 3D maze routing.
+
+``net43188`` is not in the tree stage's database, so the repair had made it. The repair at global route routes
+each net that it changes again, incrementally, before its buffers are legalized; which of its buffers stood
+where the router could not reach was not found.
+
+Run U2: the bound before the global route
+-----------------------------------------
+
+7135089 moves the bound into ``flow/pre_grt.tcl``: the repair (``-slew_margin 20 -max_wire_length 100``, clock
+gates released as above) runs on placement parasitics before the router, and the detailed placer legalizes its
+buffers before the router sees them. The repair after the global route keeps the slew margin without the bound.
+Stage of 2,791 s (8 threads, peak 5.1 GB):
+
+.. code-block:: text
+
+   [INFO RSZ-0037] Found 1480 long wires.
+   [INFO RSZ-0038] Inserted 1572 buffers in 1480 nets.             (before the route, 157 s)
+   max displacement 21.2 u, delta HPWL 0 %                         (legalization)
+   Total  9302628  2146182  23.07%  0 / 0 / 0                      (global route: no overflow)
+   worst slack max -49.0 / min -7.3                                (after the route, before repair)
+   [INFO RSZ-0034] Found 4 slew violations.  Inserted 8 buffers in 4 nets.
+   setup repair: 363 endpoints, final WNS +0.002 ns; hold repair: 546 endpoints, 483 hold buffers
+   worst slack max -2.6 / min 7.8                                  (end of the stage)
+
+The setup at the stage's end, -2.6 ps, is within the stage's gate of 2% of the period (run S: 0.0 ps and
++6.3 ps). A scratch check (not part of the flow: ``load_corner.tcl`` at SS, the func constraints, global-route
+parasitics, every pin's ``slew_max``) read the two global-route databases:
+
+.. code-block:: text
+
+   run S (run T's global route): pins over 320 ps slew: 0, worst 316.0 ps at _207126_/A1
+   run U2:                       pins over 320 ps slew: 0, worst 255.0 ps at _227451_/C
+
+Global-route parasitics read low on these wires: ``_207126_/A1`` reads 316.0 ps on run S's global route and
+334.2 ps at TT once routed (run T's second-worst pin at TT in sign-off, ``runs/eco-swap.rst``). Run U2's worst pin at global route
+stands 61 ps below run S's; whether the routed block passes ``electrical`` is not known until it is routed.
+
+Leaf trim of the clock tree
+---------------------------
+
+On run T's routed block the ``clk`` sinks spread from 329.4 to 452.1 ps at SS. A scratch dump of every sink's
+arrival (SS, extracted parasitics of the final stage) put 21,009 of 21,207 sinks within 395 to 442 ps; the ends
+were four registers on ``flow/clock_slew.tcl``'s split buffers (329.4 to 349.5 ps), fed from a net two levels
+above their leaves, the leaves of some gated branches (the keystream recirculation branch from 382.8 ps, the
+key-load branch up to 449.4 ps) and the tag memory's clock buffer (452.1 ps). Global-route parasitics show the
+same ends (``runs/route-s.rst``), where the tree step's balancing (``flow/clock_balance.tcl``, placement
+parasitics) did not.
+
+``flow/clock_trim.tcl`` (e528269) trims each leaf towards the median arrival at global route, before the
+repairs: a late leaf's buffer one size up a ladder of BUF sizes (at the top, the trunk buffer above it), an early
+leaf's one size down (undone if a sink's clock slew passes 55 ps), and a delay buffer in front of a leaf that is
+more than twice the 18 ps window early or at the ladder's floor. Memory clock buffers are never delayed. New
+buffers are made with the database's own calls, as ``flow/clock_slew.tcl`` makes its buffers, and legalized by
+the stage's detailed placement.
+
+Trials on run T's ``5_1_grt.odb`` (scratch sessions at SS, func constraints, global-route parasitics, not
+written back) led to the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - sinks' spread after the trim
+     - what it showed
+   * - ``insert_buffer`` for the delay buffers
+     - stopped in the first round
+     - SIGFPE in the detailed placer's legalization of the new buffer (``pointOffMacro``), whose grid was not built
+   * - with ``check_placement`` first
+     - 410.5 to 474.8 ps (64.3) after round 3, then EST-0104
+     - ``insert_buffer`` stopped with "inconsistent parasitics state" in round 8, after a leaf resized in an
+       earlier round took a delay buffer; the script makes its buffers with database calls since
+   * - a memory clock buffer at the ladder's top fed from one level up
+     - tag memory 474.8 to 396.4 ps
+     - one level is about 78 ps here, too far; left out
+   * - the script of e528269 (ten rounds, 373 s)
+     - 345.7 to 477.8 ps (132.1) before, 412.0 to 469.5 ps (57.5) after
+     - 474 resizes, 158 delay buffers; worst slack -3.2 to -22.4 ps setup and +20.2 to +4.4 ps hold before any
+       repair
+   * - late drivers raised on nets that also feed other buffers
+     - up to 476.7 ps by round 8
+     - the raised inputs load the trunk; left out
+
+After the trim the late end is the request FIFO's slot 1 leaves (468 ps) and the tag memory's clock pin
+(469.5 ps); the early end is the two split registers on buffers at the ladder's floor (409 to 412 ps). The
+sinks' spread at global route was 132.1 ps on run S and 122.7 ps once routed; the routed spread of a trimmed
+tree is not known until it is routed.
+
+Run U3: both changes
+--------------------
+
+e528269 (the bound before the route, and the trim at the head of the repair after it), in the stage, with both
+corners loaded. The trim ran as in the trial:
+
+.. code-block:: text
+
+   worst slack max -49.0 / min -7.3                       (after the route, before the trim)
+   clock_trim: before: 21207 sinks, arrival 345.4 to 477.8 ps (skew 132.4), median 443.8, worst sink slew 34.3 ps
+   clock_trim: round 4, 77 changes: 21207 sinks, arrival 414.8 to 468.3 ps (skew 53.5), median 444.6
+   clock_trim: round 10, 15 changes: 21207 sinks, arrival 411.6 to 469.5 ps (skew 57.9), median 444.6, worst sink slew 53.9 ps
+   clock_trim: 513 resized, 0 undone for slew, 160 delay buffers (3 of the resizes on trunk buffers)
+   worst slack max -49.0 / min -7.6                       (after the trim)
+   [ERROR EST-0104] inconsistent parasitics state         (repair_design, 2,123 s into the stage)
+
+From round 4 on, the early end alternates between the two split registers of the key-load and recirculation
+branches (408.7 to 412.4 ps) and the spread stays within 53.5 to 60.9 ps; the window of 18 ps about the median
+leaves the late end, the tag memory's clock pin at 469.5 ps, standing. The repair then stopped on the estimator's
+check, made when a repair begins (read in OpenROAD's public source), that no net's parasitics are marked stale:
+the trim's database edits had marked nets, and the estimates that the trim made inside the open incremental route
+left the mark. 4d4c9ef closed the incremental route after the trim, estimated again from the global routes and
+opened a new one before the repairs (run U4). A scratch session on run T's global route with the same sequence
+(one round of trim) stopped on EST-0104 again, so run U4 was stopped 14 minutes in, before its trim. With a
+placement estimate between closing the route and the global-route estimate, as the tree step's scripts estimate
+after their own database edits, the scratch session's ``repair_design`` ran (30 slew misses, 35 buffers in 29
+nets); 6271009 puts that sequence into the stage (run U5).
+
+Run U5
+------
+
+RUN_U5
