@@ -140,4 +140,38 @@ nets); 6271009 puts that sequence into the stage (run U5).
 Run U5
 ------
 
-RUN_U5
+6271009, in the stage with both corners loaded, 5,196 s on 8 threads (peak 5.1 GB; the stage took 2,791 s
+without the trim in run U2):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 1572 buffers in 1480 nets.            (before the route)
+   worst slack max -49.0 / min -7.3                               (after the route)
+   clock_trim: before: 21207 sinks, arrival 345.4 to 477.8 ps (skew 132.4), median 443.8
+   clock_trim: round 10, 15 changes: 21207 sinks, arrival 411.6 to 469.5 ps (skew 57.9), median 444.6, worst sink slew 53.9 ps
+   clock_trim: 513 resized, 0 undone for slew, 160 delay buffers (3 of the resizes on trunk buffers)
+   worst slack max -49.0 / min -7.7                               (after the trim, its nets routed)
+   [INFO RSZ-0034] Found 4 slew violations.  Inserted 8 buffers in 4 nets.
+   setup repair: 468 endpoints, 42 buffers, 691 resized; hold repair: 725 endpoints, 696 hold buffers
+   worst slack max -5.4 / min -0.1                                (end of the stage)
+
+The trim's result equals run U3's round for round. Setup at the stage's end, -5.4 ps, is within the stage's gate
+of 2% of the period; hold ends 0.1 ps short, with 696 hold buffers against 483 in run U2 (the trimmed leaves' registers
+capture later or earlier than before; which paths took the extra buffers was not read). The scratch check of run U2 read run U5's finished
+global-route database (SS alone, the func constraints, global-route parasitics):
+
+.. code-block:: text
+
+   worst slack max -11.7 / min 20.6
+   grt_check: SS pins over 320 ps slew: 0, worst 255.0 ps at _227451_/C
+   clock_trim: grt: 21207 sinks, arrival 417.3 to 487.1 ps (skew 69.8), median 444.7, worst sink slew 55.3 ps
+   clock_trim: grt: earliest 417.3 ps at u_keystream/recirculation_pass$_DFF_P_/CLK, latest 487.1 ps at u_tag_mem/u_ram/clk
+
+The slew is run U2's. The clock spread is not the trim's: the tag memory's clock pin, 469.5 ps at the trim's
+end, reads 487.1 ps on the finished database, so a later step of the stage (the repairs, the port buffers, the
+detailed placement or the incremental route after them) slowed its feed; which one was not found.
+The next latest sink on the finished database was not read. The next step of the tree is to hold the memory clock feeds
+through the stage's later steps, or trim them last.
+
+This global-route database is the start of the next detailed route; it has not been routed, so neither the
+routed slew nor the routed clock spread is known.

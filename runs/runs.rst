@@ -507,3 +507,14 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-u` U5
+     - 6271009 (run S's stages through the tree reused)
+     - global route with the long wires buffered before it and the tree's leaves trimmed (clk sinks' spread
+       132.4 to 57.9 ps at global route)
+     - -49.0 at global route, -5.4 at the end
+     - not read
+     - -0.1 at the end (696 buffers)
+     - none
+     - no layout
+     - not counted
+     - not measured

@@ -86,7 +86,8 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   long nets reached 28.1 GB in its first pass before the kernel stopped it while the sign-off run shared the
   machine (`runs/eco-p.rst`, `runs/eco-swap.rst`). The 25 slew misses of run T need such buffers. Since 7135089 the global-route stage buffers
   wires longer than 100 um before the router (`flow/pre_grt.tcl`): run U2 put 1,572 buffers on 1,480 wires, and
-  its worst slew at global route, 255.0 ps at SS, stands 61 ps under run S's (`runs/route-u.rst`). No run with
+  its worst slew at global route, 255.0 ps at SS, stands 61 ps under run S's, and run U5 (with the clock trim
+  below) reads the same (`runs/route-u.rst`). No run with
   it has been routed in detail, so whether `electrical` passes is not known.
 - The ECO session's extraction rewrites every net's wire; a database written after it lost the router's patch
   shapes in the DEF and GDS (run T's first GDS, caught by `signoff` lvs). The Vt-swap stage therefore makes its
@@ -117,9 +118,10 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   `signoff` clocks passes; at global route its early end was four leaf buffers that `flow/clock_slew.tcl` split
   for slew, and its late end the tag memory's clock (67.6 ps without them, `runs/route-s.rst`). Since e528269 the global-route stage trims the tree's
   leaves towards the median arrival with global-route parasitics (`flow/clock_trim.tcl`): on run T's global route
-  the sinks' spread fell from 132.1 to 57.5 ps in a trial, and in the stage of run U3 from 132.4 to 57.9 ps,
-  with the tag memory's clock pin and the request FIFO's slot 1 as the late end (`runs/route-u.rst`). No trimmed
-  tree has been routed, and the spread at global route is still over the 50 ps budget.
+  the sinks' spread fell from 132.1 to 57.5 ps in a trial, and in the stage of runs U3 and U5 from 132.4 to 57.9 ps;
+  on run U5's finished global-route database it reads 69.8 ps, since the tag memory's clock pin went from 469.5 to
+  487.1 ps in the stage's later steps (`runs/route-u.rst`). No trimmed tree has been routed, and the spread at
+  global route is still over the 50 ps budget.
 - `flow/port_buffers.tcl` of f51e7af added a buffer at a port each stage where the last one had been legalized
   more than 15 um from a crowded pin group, and run P reached detailed routing with chains of up to four on 55
   ports (setup -25.2 ps at the end of global routing, from -7.0 after the repair). Since 1749ab0 the script
