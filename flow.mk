@@ -173,7 +173,7 @@ else ifeq ($(FLOW_ECO),swap)
 flow-eco: flow-route
 	$(FLOW_STAGE) --name eco_swap --output $(FLOW_RESULTS)/5_route.odb \
 		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco_swap.tcl --input flow/eco_common.tcl \
-		--input flow/clock_protect.tcl --input flow/eco_footprint.tcl --input flow/eco_swap_apply.tcl \
+		--input flow/clock_protect.tcl --input flow/clock_vt_trim.tcl --input flow/eco_footprint.tcl --input flow/eco_swap_apply.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- sh -c '$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.log flow/eco_swap.tcl \
 		&& $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_5_eco_swap_apply.log flow/eco_swap_apply.tcl'

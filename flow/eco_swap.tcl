@@ -5,13 +5,21 @@
 # on this routed block needs a detailed route that has not fitted the machine (runs/eco-p.rst). This stage:
 #
 #   1. reads the routed, filled database (5_3_fillcell.odb) at SS and FF with extracted parasitics;
-#   2. keeps the clock tree's buffers and gates out of every swap (flow/clock_protect.tcl);
-#   3. swaps to SL the driver of every net with a pin over its slew limit at SS, flops included;
-#   4. swaps to SL every L or R cell on each path under the setup margin (5 ps) at SS;
-#   5. puts back the old flavor of any swapped cell on a path under the hold margin (2 ps) at SS or FF;
-#   6. checks that every cell kept its place and that each swap kept the outline and every pin shape of the
+#   2. trims the clk tree's skew by flavor swaps of its leaf buffers and the buffers above them
+#      (flow/clock_vt_trim.tcl), extracting again after each round;
+#   3. keeps the clock tree's buffers and gates out of every later swap (flow/clock_protect.tcl);
+#   4. swaps to SL the driver of every net with a pin over its slew limit at SS, flops included;
+#   5. swaps to SL every L or R cell on each path under the setup margin (5 ps) at SS;
+#   6. puts back the old flavor of any swapped cell on a path under the hold margin (2 ps) at SS or FF, the
+#      trimmed clock buffers on its launch and capture clock paths included;
+#   7. checks that every cell kept its place and that each swap kept the outline and every pin shape of the
 #      cell (same_footprint fails the stage otherwise), and writes the list of swaps, which
 #      flow/eco_swap_apply.tcl makes on the routed database in a session of its own and writes as 5_route.odb.
+#
+# On run S's routed block (scratch run of this stage) the trim took the clk sinks' spread at SS from 122.7 to
+# 92.8 ps with 132 buffers, and the stage ended at +6.0 ps setup and +1.0 ps hold with 868 swaps (run T's stage
+# without the trim: +5.4 and +1.0 ps with 642). The early end there is four split leaf buffers that no flavor
+# moves far enough.
 #
 # The database's wires are not touched: dbInst swapMaster changes the master only. The stage fails if a swap
 # would change a footprint, if a pin of the slew report cannot be found, if a cell was added, removed or moved,
@@ -67,6 +75,19 @@ proc slew_violators {corner} {
   }
   return $pins
 }
+
+# Clock skew: the tree's own flavor trim, before the data-path swaps see its arrivals. The timer keeps the
+# extracted parasitics across a swap between flavors, which have the same pins; the extraction after each round
+# makes sure of that at the cost of a minute or two. It runs before the tree is set dont_touch for the
+# data-path swaps.
+source $::env(DPE_ROOT)/flow/clock_vt_trim.tcl
+set clock_window [expr {[info exists ::env(DPE_CLOCK_VT_WINDOW)] ? $::env(DPE_CLOCK_VT_WINDOW) : 40}]
+set clock_trimmed [dpe_clock_vt_trim $clock_window 4 swap_flavor {extract_both eco_trim}]
+puts "eco_swap: clock trim moved [dict size $clock_trimmed] buffers"
+dict for {name direction} $clock_trimmed {
+  puts "eco_swap: clock trim $name $direction, $first_master($name) to [[[$block findInst $name] getMaster] getName]"
+}
+report_both "after the clock trim"
 
 source $::env(DPE_ROOT)/flow/clock_protect.tcl
 set clock_cells [dpe_protect_clock]
@@ -159,6 +180,8 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$endpoints == 0 || $swapped == 0} break
 }
 report_both "after the setup swaps"
+# The tree is released before the hold step, which may put back the clock trim's swaps
+dpe_release_clock $clock_cells
 
 # Hold: put back the old flavor of swapped cells on hold paths under the margin at either corner, in rounds.
 # The margin covers the difference between this extraction and sign-off's (1.0 ps here against 2.8 ps there on
@@ -169,10 +192,28 @@ for {set round 1} {$round <= 10} {incr round} {
   if {[llength $paths] == 0} break
   set reverted 0
   foreach path $paths {
+    # The data path's pins begin with its launch clock path; the capture register's clock pin and the two
+    # buffers above it give the capture side's trimmed buffers
+    set cells {}
+    set end_pin [lindex [[$path path] pins] end]
+    set end_clock_pins {}
+    if {[sta::sta_to_db_pin $end_pin] ne "NULL"} {
+      set end_clock_pins [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "is_clock == 1"]
+    }
+    foreach clock_pin $end_clock_pins {
+      set inst [dpe_vt_trim::driver_of [sta::sta_to_db_pin $clock_pin]]
+      for {set level 0} {$inst ne "" && $level < 3} {incr level} {
+        lappend cells $inst
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} break
+        set inst [dpe_vt_trim::driver_of $input]
+      }
+    }
     foreach pin [[$path path] pins] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} continue
-      set inst [$iterm getInst]
+      if {$iterm ne "NULL"} { lappend cells [$iterm getInst] }
+    }
+    foreach inst $cells {
       set inst_name [$inst getName]
       if {![info exists first_master($inst_name)]} continue
       if {[[$inst getMaster] getName] ne $first_master($inst_name)} {
@@ -185,7 +226,6 @@ for {set round 1} {$round <= 10} {incr round} {
   puts "eco_swap: hold round $round, [llength $paths] endpoints under $hold_margin ps, $reverted swaps put back"
   if {$reverted == 0} break
 }
-dpe_release_clock $clock_cells
 
 # Every cell in its place; count the swaps by flavor
 set swaps [dict create]
@@ -202,6 +242,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [array size place_before]} { error "eco_swap: cells were removed" }
 puts "eco_swap: swaps kept: $swaps"
 report_both "after the stage"
+dpe_clock_vt_spread "after the stage"
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -digits 1
 set hold_after [sta::worst_slack_cmd min]
