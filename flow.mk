@@ -153,8 +153,8 @@ flow-eco-repair: flow-route
 		--input flow/port_buffers.tcl --input flow/port_names.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
 
-# The ECO stage has three forms. FLOW_ECO=swap (the default) repairs setup, and the slew that a stronger driver
-# cures, by threshold-voltage swaps alone, which change no footprint and so need no new wire (flow/eco_swap.tcl).
+# The ECO stage has three forms. FLOW_ECO=swap (the default) trims the clk tree's skew, and repairs setup and the
+# slew that a stronger driver cures, by threshold-voltage swaps alone, which change no footprint and so need no new wire (flow/eco_swap.tcl).
 # FLOW_ECO=1 runs the repair with new cells (flow/eco.tcl) and their detailed route, which runs the route
 # stage's schedule, ripping up only the nets without wires; on this block its first pass loads the whole routed
 # wiring into the router's workers and did not fit the machine with workers of 14 or 7 GCells

@@ -281,6 +281,15 @@ leaf's one size down, and a delay buffer in front of a leaf more than twice the 
 buffers are never delayed. On run T's global route this took the sinks' spread from 132.1 to 57.5 ps at SS
 (scratch trial, ``runs/route-u.rst``); no trimmed tree has been routed yet.
 
+On the routed block the ECO stage trims the tree once more, by flavor alone (``flow/clock_vt_trim.tcl``): every
+sink more than 20 ps from the median arrival at SS moves its leaf buffer one flavor step towards it (L to SL to
+speed it, L to R to slow it), or the buffer above the leaf where every sink below that buffer lies on the same
+side of the median, in rounds until the spread is within 40 ps or no buffer is left to move. A flavor swap keeps
+the cell's outline and pins, so no wire changes. The hold step of the ECO stage puts back any trimmed buffer on
+the launch or capture clock path of a hold path under its margin. On run S's routed block, in a scratch run of
+the stage, it took the spread at SS from 122.7 to 92.8 ps with 132 buffers; its early end there, four split leaf
+buffers, lies beyond what one flavor step moves.
+
 No repair after the tree may change the tree's cells. The setup repair at global route swaps cells to faster
 threshold voltages on failing paths, and in run R it swapped the eight buffers above one clock gate, which made
 its branch about 90 ps early and set the block's worst paths (``runs/route-s.rst``). The tree's buffers,
