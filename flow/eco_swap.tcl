@@ -11,7 +11,8 @@
 #   4. swaps to SL the driver of every net with a pin over its slew limit at SS, flops included;
 #   5. swaps to SL every L or R cell on each path under the setup margin (5 ps) at SS;
 #   6. puts back the old flavor of any swapped cell on a path under the hold margin (2 ps) at SS or FF, the
-#      trimmed clock buffers on its launch and capture clock paths included;
+#      trimmed clock buffers on its launch and capture clock paths included, and then slows one data-path cell
+#      with setup to spare on each path still under it by one flavor step;
 #   7. checks that every cell kept its place and that each swap kept the outline and every pin shape of the
 #      cell (same_footprint fails the stage otherwise), and writes the list of swaps, which
 #      flow/eco_swap_apply.tcl makes on the routed database in a session of its own and writes as 5_route.odb.
@@ -191,11 +192,14 @@ for {set round 1} {$round <= 10} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
   if {[llength $paths] == 0} break
   set reverted 0
-  foreach path $paths {
-    # The data path's pins begin with its launch clock path; the capture register's clock pin and the two
-    # buffers above it give the capture side's trimmed buffers
+  # The paths' pins are taken first: a timing query between them can free the path ends
+  set pin_lists {}
+  foreach path $paths { lappend pin_lists [[$path path] pins] }
+  foreach pins $pin_lists {
+    # A path's pins run from its endpoint back to the clock port, its launch clock path included; the capture
+    # register's clock pin and the buffers above it give the capture side's trimmed buffers
     set cells {}
-    set end_pin [lindex [[$path path] pins] end]
+    set end_pin [lindex $pins 0]
     set end_clock_pins {}
     if {[sta::sta_to_db_pin $end_pin] ne "NULL"} {
       set end_clock_pins [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "is_clock == 1"]
@@ -209,7 +213,7 @@ for {set round 1} {$round <= 10} {incr round} {
         set inst [dpe_vt_trim::driver_of $input]
       }
     }
-    foreach pin [[$path path] pins] {
+    foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL"} { lappend cells [$iterm getInst] }
     }
@@ -225,6 +229,47 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   puts "eco_swap: hold round $round, [llength $paths] endpoints under $hold_margin ps, $reverted swaps put back"
   if {$reverted == 0} break
+}
+
+# Hold that the put-backs leave: one data-path cell of each path under the margin one flavor step slower (SL to
+# L, L to R), the cell with the most setup slack at its output, and only where that is at least the setup guard
+# (25 ps) and its output slew under 250 ps. Clock cells and memories keep their flavor. Run U5's global route
+# ended at -0.1 ps of hold after its legalization, where run S's ended at +6.3 ps, and this ECO adds no buffer.
+set setup_guard [expr {[info exists ::env(DPE_ECO_HOLD_SETUP_GUARD)] ? $::env(DPE_ECO_HOLD_SETUP_GUARD) : 25}]
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} break
+  set slowed 0
+  set chosen [dict create]
+  set pin_lists {}
+  foreach path $paths { lappend pin_lists [[$path path] pins] }
+  foreach pins $pin_lists {
+    set best ""
+    set best_slack 0
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $clock_names $name] || [[$inst getMaster] isBlock] || [dict exists $chosen $name]} continue
+      if {![regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} continue
+      # An output on no setup path (an infinite slack) is left alone
+      set slack [get_property $pin slack_max]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slack] || ![string is double -strict $slew]} continue
+      if {$slack < $setup_guard || $slew > 250} continue
+      if {$best eq "" || $slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} continue
+    regexp {_ASAP7_75t_(SL|L)$} [[$best getMaster] getName] -> flavor
+    dict set chosen [$best getName] 1
+    incr slowed [swap_flavor $best [dict get {SL L L R} $flavor]]
+  }
+  puts "eco_swap: hold slowing round $round, [llength $paths] endpoints under $hold_margin ps, $slowed cells one flavor slower, worst hold now [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  if {$slowed == 0} break
 }
 
 # Every cell in its place; count the swaps by flavor
