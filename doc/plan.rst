@@ -290,6 +290,10 @@ the launch or capture clock path of a hold path under its margin. On run S's rou
 the stage, it took the spread at SS from 122.7 to 92.8 ps with 132 buffers; its early end there, four split leaf
 buffers, lies beyond what one flavor step moves.
 
+The same stage mends hold without new cells: after putting back swaps on hold paths under its 2 ps margin, it
+slows by one flavor step (SL to L, L to R) the data-path cell of each remaining such path that has the most setup
+slack at its output, where that slack is at least 25 ps.
+
 No repair after the tree may change the tree's cells. The setup repair at global route swaps cells to faster
 threshold voltages on failing paths, and in run R it swapped the eight buffers above one clock gate, which made
 its branch about 90 ps early and set the block's worst paths (``runs/route-s.rst``). The tree's buffers,

@@ -213,7 +213,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bench` | lock, design and bench through `signoff` |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | setup repair from the global placement, slew repair, legalization and a second setup pass, with the timing of both modes |
-| `make flow-eco` | the ECO stage on the routed database, by `FLOW_ECO`: `swap` (the default) first trims the clk tree's skew by flavor swaps of its leaf buffers (`flow/clock_vt_trim.tcl`), then swaps the drivers of pins over the slew limit and every cell on paths under 5 ps at SS to SL, keeps the clock tree out, puts back swaps on hold paths under 2 ps, and makes the swaps on the routed database in a second session (`flow/eco_swap.tcl`, `flow/eco_swap_apply.tcl`); `1` repairs with new cells and routes them (`flow/eco.tcl`, `flow/eco_route.tcl`), which has not fitted the machine on this block (`runs/eco-p.rst`); `0` passes the routed database on unchanged |
+| `make flow-eco` | the ECO stage on the routed database, by `FLOW_ECO`: `swap` (the default) first trims the clk tree's skew by flavor swaps of its leaf buffers (`flow/clock_vt_trim.tcl`), then swaps the drivers of pins over the slew limit and every cell on paths under 5 ps at SS to SL, keeps the clock tree out, puts back swaps on hold paths under 2 ps, then slows by one flavor step a data-path cell with 25 ps of setup to spare on each hold path still under 2 ps, and makes the swaps on the routed database in a second session (`flow/eco_swap.tcl`, `flow/eco_swap_apply.tcl`); `1` repairs with new cells and routes them (`flow/eco.tcl`, `flow/eco_route.tcl`), which has not fitted the machine on this block (`runs/eco-p.rst`); `0` passes the routed database on unchanged |
 | `make flow-final` | clock tree (from the repaired placement), global and detailed routing, fill, the ECO stage, final report and GDS |
 | `make flow-clock-report` | skew, insertion delay, port-register window, clock-pin slew at TT and hold buffers at SS, TT and FF in both modes, failing on a miss of the plan's Clocking budgets |
 | `make model` | the Murphi models (outside CI, about 4 minutes on 4 threads) |
