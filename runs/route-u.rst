@@ -175,3 +175,40 @@ through the stage's later steps, or trim them last.
 
 This global-route database is the start of the next detailed route; it has not been routed, so neither the
 routed slew nor the routed clock spread is known.
+
+Run U5's clock ends, read again
+-------------------------------
+
+A scratch session on run U5's finished global-route database (SS, func constraints, global-route parasitics)
+read the late end's path and the next sinks:
+
+.. code-block:: text
+
+   clkbuf_6_46_0_clk_regs/Y (BUFx24_ASAP7_75t_L)      fanout 7, 31.8 fF    353.9 ps  (early path, with CRPR)
+   clkmem_u_tag_mem__u_ram_clk/Y (BUFx24_ASAP7_75t_L) fanout 1, 25.7 fF    +71.4 ps
+   u_tag_mem/u_ram/clk                                                      487.1 ps  (late)
+   next latest: u_admission/u_request_fifo/g_slot[1].word[45]$_DFF_P_/CLK    468.3 ps
+   earliest:    u_keystream/recirculation_pass$_DFF_P_/CLK                   417.3 ps
+   other memory clock pins: 453.5 to 457.5 ps
+
+The memory's own buffer takes 71.4 ps for a load of 25.7 fF at an input slew of 25.3 ps, so most of it is the
+wire from the trunk buffer above to it; a BUFx24 alone is about 25 ps there. Sizing cannot shorten that wire, and
+the global-route trim never delays a memory's clock buffer.
+
+Since df71371 the ECO stage trims the routed tree by flavor (``flow/clock_vt_trim.tcl``: a leaf buffer, or the
+buffer above it, one step from L to SL or to R, towards the median). The same procedure with global-route
+parasitics on this database (scratch, parasitics estimated again after each round):
+
+.. code-block:: text
+
+   clock_vt_trim: round 1: 21207 sinks, 417.3 to 487.1 ps (spread 69.8), median 444.7
+   clock_vt_trim: round 1: 11 buffers faster, 4 slower
+   clock_vt_trim: round 2: 21207 sinks, 422.3 to 477.5 ps (spread 55.1), median 444.7
+   clock_vt_trim: round 2: 2 buffers faster, 1 slower
+   clock_vt_trim: round 3: 21207 sinks, 424.7 to 471.5 ps (spread 46.8), median 444.7
+   clock_vt_trim: round 3: no buffer left to move
+   worst slack max -14.6 / min -0.1 before and after (18 buffers moved)
+
+A first try without the estimate after each round read the slowed leaves' sinks 33 ps early: the swapped
+buffers' nets had lost their estimated parasitics. The ECO stage extracts again after each round.
+The tag memory's clock, with its buffer and the trunk buffer above it at SL, stays the late end (471.5 ps).
