@@ -287,8 +287,8 @@ speed it, L to R to slow it), or the buffer above the leaf where every sink belo
 side of the median, in rounds until the spread is within 40 ps or no buffer is left to move. A flavor swap keeps
 the cell's outline and pins, so no wire changes. The hold step of the ECO stage puts back any trimmed buffer on
 the launch or capture clock path of a hold path under its margin. On run S's routed block, in a scratch run of
-the stage, it took the spread at SS from 122.7 to 92.8 ps with 132 buffers; its early end there, four split leaf
-buffers, lies beyond what one flavor step moves.
+the stage, it took the spread at SS from 122.7 to 92.8 ps with 132 buffers, and 103.5 ps at the stage's end after the hold
+step put one back; its early end there, four split leaf buffers, lies beyond what one flavor step moves.
 
 The same stage mends hold without new cells: after putting back swaps on hold paths under its 2 ps margin, it
 slows by one flavor step (SL to L, L to R) the data-path cell of each remaining such path that has the most setup

@@ -42,8 +42,19 @@ proc extract_both {name} {
   read_spef -corner fast $spef
   file delete $spef
 }
+# The worst slack from a path search: after flavor swaps the timer's cached worst slack read -896.2 ps of
+# setup on run S's block (scratch run of the ECO stage) where no endpoint failed and a new session of the same
+# swaps read +6.0 ps
+proc worst_path_slack {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1]
+  if {[llength $paths] == 0} { error "eco: no $kind path found" }
+  set worst 1e30
+  foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+  return $worst
+}
 proc report_both {label} {
   puts "eco: $label"
+  puts [format "eco: worst setup path %.1f ps, worst hold path %.1f ps" [worst_path_slack max] [worst_path_slack min]]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1

@@ -17,10 +17,11 @@
 #      cell (same_footprint fails the stage otherwise), and writes the list of swaps, which
 #      flow/eco_swap_apply.tcl makes on the routed database in a session of its own and writes as 5_route.odb.
 #
-# On run S's routed block (scratch run of this stage) the trim took the clk sinks' spread at SS from 122.7 to
-# 92.8 ps with 132 buffers, and the stage ended at +6.0 ps setup and +1.0 ps hold with 868 swaps (run T's stage
-# without the trim: +5.4 and +1.0 ps with 642). The early end there is four split leaf buffers that no flavor
-# moves far enough.
+# On run S's routed block (scratch runs of this stage) the trim took the clk sinks' spread at SS from 122.7 to
+# 92.8 ps with 132 buffers; the hold step put one of them back for a capture register (103.5 ps at the end) and
+# slowed one port buffer (hold +1.0 to +3.1 ps); a new session with the 868 swaps read +6.0 ps of setup (run T's
+# stage without the trim: +5.4 and +1.0 ps with 642). The early end there is four split leaf buffers that no
+# flavor step moves far enough.
 #
 # The database's wires are not touched: dbInst swapMaster changes the master only. The stage fails if a swap
 # would change a footprint, if a pin of the slew report cannot be found, if a cell was added, removed or moved,
@@ -36,7 +37,7 @@ set setup_margin [expr {[info exists ::env(DPE_ECO_SETUP_MARGIN)] ? $::env(DPE_E
 
 extract_both eco_before
 report_both "before the swaps"
-set hold_before [sta::worst_slack_cmd min]
+set hold_before [expr {[worst_path_slack min] * 1e-12}]
 
 source $::env(DPE_ROOT)/flow/eco_footprint.tcl
 
@@ -177,7 +178,7 @@ proc setup_swap_round {margin} {
 }
 for {set round 1} {$round <= 8} {incr round} {
   lassign [setup_swap_round $setup_margin] endpoints swapped
-  puts "eco_swap: setup round $round, $endpoints endpoints under $setup_margin ps at SS, $swapped cells to SL, worst now [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  puts "eco_swap: setup round $round, $endpoints endpoints under $setup_margin ps at SS, $swapped cells to SL, worst path now [format %.1f [worst_path_slack max]] ps"
   if {$endpoints == 0 || $swapped == 0} break
 }
 report_both "after the setup swaps"
@@ -268,9 +269,11 @@ for {set round 1} {$round <= 8} {incr round} {
     dict set chosen [$best getName] 1
     incr slowed [swap_flavor $best [dict get {SL L L R} $flavor]]
   }
-  puts "eco_swap: hold slowing round $round, [llength $paths] endpoints under $hold_margin ps, $slowed cells one flavor slower, worst hold now [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  puts "eco_swap: hold slowing round $round, [llength $paths] endpoints under $hold_margin ps, $slowed cells one flavor slower, worst hold path now [format %.1f [worst_path_slack min]] ps, setup [format %.1f [worst_path_slack max]] ps"
   if {$slowed == 0} break
 }
+# A full timing update before the stage's last reports
+sta::find_timing_cmd 1
 
 # Every cell in its place; count the swaps by flavor
 set swaps [dict create]
@@ -290,7 +293,7 @@ report_both "after the stage"
 dpe_clock_vt_spread "after the stage"
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -digits 1
-set hold_after [sta::worst_slack_cmd min]
+set hold_after [expr {[worst_path_slack min] * 1e-12}]
 if {$hold_after < 0 && $hold_after < $hold_before} {
   error "eco_swap: hold at FF fell from $hold_before to $hold_after"
 }
