@@ -212,3 +212,25 @@ parasitics on this database (scratch, parasitics estimated again after each roun
 A first try without the estimate after each round read the slowed leaves' sinks 33 ps early: the swapped
 buffers' nets had lost their estimated parasitics. The ECO stage extracts again after each round.
 The tag memory's clock, with its buffer and the trunk buffer above it at SL, stays the late end (471.5 ps).
+
+Run V: run U5 routed
+--------------------
+
+Run U5's global-route database routed in detail by the route stage of 6271009 (schedule unchanged since
+07aad14), on 10 threads, with no swap (``5_2_route.log``):
+
+.. code-block:: text
+
+   route_steps: pass 0 (14 0 3 8 0 8 0.95 1 1) violations 39564, 61 min, memory 23.8 GB, peak 27.9 GB
+   route_steps: pass 1 (14 -5 3 8 8 8 0.95 1 1) violations 8687, 130 min, memory 25.2 GB, peak 30.8 GB
+   route_steps: pass 2 (7 0 8 8 32 16 0.95 0 0) violations 327, 172 min, memory 34.0 GB, peak 37.1 GB
+   route_steps: pass 3 (7 -1 8 8 32 16 0.95 0 0) violations 34, 177 min, memory 33.8 GB, peak 37.1 GB
+   route_steps: pass 4 (7 -2 8 8 32 16 0.95 0 0) violations 23, 178 min, memory 33.8 GB, peak 37.1 GB
+   route_steps: pass 5 (7 -3 8 8 32 16 0.95 0 0) violations 23, 179 min, memory 33.8 GB, peak 37.1 GB
+   route_steps: pass 6 (7 -4 8 8 32 16 0.95 0 0) violations 0, 186 min, memory 33.8 GB, peak 37.1 GB
+   Elapsed time: 3:21:17. CPU time: user 108253.92 sys 1177.71 (906%). Peak memory: 38906116KB.
+
+No router violation is left after 7 passes, in 3 h 21 min (the stage, with fill, 12,152 s); the peak, 37.1 GiB,
+stands 10.9 GiB under the machine's 48 GiB (run S: 36.4 GiB, 6 passes in 3 h 41 min). The 1,572 wire buffers
+and the trim's 160 delay buffers cost 0.7 GiB of peak. For the first 130 minutes the router stayed under
+31 GB, and scratch sessions of up to 11 GB ran beside it; none ran beside passes 2 to 6.
