@@ -231,6 +231,6 @@ Run U5's global-route database routed in detail by the route stage of 6271009 (s
    Elapsed time: 3:21:17. CPU time: user 108253.92 sys 1177.71 (906%). Peak memory: 38906116KB.
 
 No router violation is left after 7 passes, in 3 h 21 min (the stage, with fill, 12,152 s); the peak, 37.1 GiB,
-stands 10.9 GiB under the machine's 48 GiB (run S: 36.4 GiB, 6 passes in 3 h 41 min). The 1,572 wire buffers
-and the trim's 160 delay buffers cost 0.7 GiB of peak. For the first 130 minutes the router stayed under
+stands 10.9 GiB under the machine's 48 GiB (run S: 36.4 GiB, 6 passes in 3 h 41 min). The peak stands 0.7 GiB over
+run S's; whether the 1,572 wire buffers or the trim's 160 delay buffers account for it was not measured. For the first 130 minutes the router stayed under
 31 GB, and scratch sessions of up to 11 GB ran beside it; none ran beside passes 2 to 6.
