@@ -54,17 +54,19 @@ views-timing-%:
 	$(call VIEWS_MEMORY,timing_$*)
 	grep -E '^(views:|worst slack)' $(VIEWS_DIR)/logs/timing_$*.log
 
-# The abstract's pins against the pin plan, and each corner's func model against the block's own port timing
-# at that corner. The fast model is checked too: with several corners loaded in one session, a fast model takes
+# The abstract's pins against the pin plan, and each corner's model of each mode against the block's own port
+# timing at that corner and mode. The fast model is checked too: with several corners loaded in one session, a fast model takes
 # the slow clock-to-output and hides hold misses at the top.
 VIEWS_CHECK = $(CURDIR)/build/views-check
 
 views-check:
 	python3 scripts/check_lef_pins.py --lef $(VIEWS_DIR)/dpe.lef
 	status=0; \
-	for corner in $(VIEWS_CORNERS); do \
-	  python3 scripts/check_timing_model.py --lib $(VIEWS_DIR)/lib/dpe_func_$$corner.lib --corner $$corner \
-	    --stage $(VIEWS_STAGE) --results $(FLOW_RESULTS) --views $(VIEWS_DIR) --out $(VIEWS_CHECK) || status=1; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/check_timing_model.py --lib $(VIEWS_DIR)/lib/dpe_$${mode}_$$corner.lib --corner $$corner --mode $$mode \
+	      --stage $(VIEWS_STAGE) --results $(FLOW_RESULTS) --views $(VIEWS_DIR) --out $(VIEWS_CHECK) || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

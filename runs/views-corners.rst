@@ -37,3 +37,21 @@ exits 1:
 
 The shift-mode models are written but not compared; the selftest of ``make views-check-selftest`` still plants
 its faults in the SS func model only.
+
+Shift-mode models
+-----------------
+
+Since this record's first form, ``make views-check`` also compares the shift-mode model of each corner with the
+block's port timing in the shift mode (``--mode shift``). Its first run, on run T's SS shift model (views of
+eae6b4c on run T's ``6_final``, a session of its own on 3 threads):
+
+.. code-block:: text
+
+   check_timing_model: setup, 250 ports, worst difference -0.000 ps (setup pay_in_data[84] rise clk rise)
+   check_timing_model: hold, 250 ports, worst difference +0.000 ps (hold pay_in_data[111] rise clk rise)
+   check_timing_model: clock_to_output, 192 ports, worst difference -1.200 ps (clock_to_output cpl_data[2] rise clk rise)
+   check_timing_model: 442 ports compared; 161 without an arc on either side: VDD VSS cpl_data[27] ...
+   check_timing_model: PASS (tolerance 3.0 ps)
+
+The 161 ports without arcs are untimed on both sides in the shift mode, under its case analysis; which of them
+the shift mode should time was not read. The TT and FF shift models of run T were not compared.

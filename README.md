@@ -207,7 +207,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
 | `make formal-staging` | a bounded search that tells survivor 99 apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, then the project's own checks (clock report, scan shift, four-state reset, memory BIST on the netlist, hand-off views and their checks) and `signoff run` of every check; an own check that fails does not stop the sign-off run, and either failing fails the target (several hours on 8 threads) |
-| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode, and a Liberty model per corner and mode; `make views-check` holds the LEF's pins to `flow/pins.tcl` and the SS model to the block's own port timing |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode, and a Liberty model per corner and mode; `make views-check` holds the LEF's pins to `flow/pins.tcl` and each corner's model of each mode to the block's own port timing at that corner and mode |
 | `make bist-netlist` | memory BIST of all ten macros over the ring on the final netlist, then the same run with one stuck cell, which must fail on that macro alone |
 | `make own-checks-selftest` | the netlist checks on the faults they plant, each of which must fail, and the ECO's footprint comparison, which must refuse other sizes and functions |
 | `make bench` | lock, design and bench through `signoff` |
