@@ -234,3 +234,37 @@ No router violation is left after 7 passes, in 3 h 21 min (the stage, with fill,
 stands 10.9 GiB under the machine's 48 GiB (run S: 36.4 GiB, 6 passes in 3 h 41 min). The peak stands 0.7 GiB over
 run S's; whether the 1,572 wire buffers or the trim's 160 delay buffers account for it was not measured. For the first 130 minutes the router stayed under
 31 GB, and scratch sessions of up to 11 GB ran beside it; none ran beside passes 2 to 6.
+
+Run V: ECO stage
+----------------
+
+The ECO stage of 96c65eb (``FLOW_ECO=swap``, with the clock flavor trim of df71371 and the hold step by slower
+flavors of a40fb1e) on run V's routed database, SS and FF with extracted parasitics, 1,018 s on 8 threads
+(``5_4_eco_swap.log``):
+
+.. code-block:: text
+
+   eco: before the swaps
+   eco: worst setup path -28.7 ps, worst hold path -4.7 ps
+   eco: setup endpoints failing 53
+   eco: hold endpoints failing 1
+   clock_vt_trim: round 1: 21207 sinks, 396.9 to 456.3 ps (spread 59.5), median 421.0
+   clock_vt_trim: round 1: 11 buffers faster, 3 slower
+   clock_vt_trim: round 2: 21207 sinks, 401.0 to 447.6 ps (spread 46.6), median 421.0
+   clock_vt_trim: round 2: 2 buffers faster, 0 slower
+   clock_vt_trim: round 3: 21207 sinks, 401.0 to 441.7 ps (spread 40.7), median 421.0
+   clock_vt_trim: round 3: no buffer left to move
+   eco_swap: 0 pins over the slew limit at SS after the driver swaps
+   eco_swap: setup round 1, 106 endpoints under 5 ps at SS, 773 cells to SL, worst path now 5.1 ps
+   eco_swap: hold round 1, 1 endpoints under 2 ps, 0 swaps put back
+   eco_swap: hold slowing round 1, 1 endpoints under 2 ps, 1 cells one flavor slower, worst hold path now 4.0 ps, setup 5.1 ps
+   eco_swap: swaps kept: {L to SL} 303 {R to SL} 483 {L to R} 4
+   eco: worst setup path 5.1 ps, worst hold path 4.0 ps
+   clock_vt_trim: after the stage: 21207 sinks, 401.0 to 441.7 ps (spread 40.7) at the slow corner
+
+The routed block came out of the router with no pin over the slew limit at SS: the wire buffers placed before
+the global route (7135089) cured what run T's ECO could not (25 pins there). The routed clock spread at SS,
+59.5 ps, is 10.3 ps under run U5's global-route figure; the trim moved 16 buffers (among them the tag memory's
+clock buffer and the trunk buffer above it, four key-load leaves and three of the global-route trim's delay
+buffers) and reached 40.7 ps, under the plan's 50 ps. Setup went from -28.7 to +5.1 ps by 786 cells to SL, and
+the one hold miss (-4.7 ps, on a path that no swap had touched) by one cell one flavor slower.
