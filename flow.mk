@@ -193,15 +193,18 @@ flow-final: flow-eco
 		--after $(FLOW_RESULTS)/5_route.odb.inputs $(FLOW_LATE) --input flow/pre_final_report.tcl --input flow/port_names.tcl \
 		-- $(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Clock skew and insertion delay at every corner and mode, after the tree and on the finished block
+# Clock skew and insertion delay at every corner and mode, after the tree and on the finished block; the
+# budgets are judged on the finished block only (FLOW_CLOCK_JUDGED), since the tree is trimmed after its step
 FLOW_CLOCK_STAGES ?= 4_cts 6_final
+FLOW_CLOCK_JUDGED ?= 6_final
 
 flow-clock-report:
 	status=0; \
 	for stage in $(FLOW_CLOCK_STAGES); do \
 	  for corner in SS TT FF; do \
 	    for mode in func shift; do \
-	      $(FLOW_ENV) DPE_STAGE=$$stage DPE_CORNER=$$corner DPE_MODE=$$mode $(FLOW_OPENROAD) flow/clock_report.tcl \
+	      judged=0; case " $(FLOW_CLOCK_JUDGED) " in *" $$stage "*) judged=1;; esac; \
+	      $(FLOW_ENV) DPE_STAGE=$$stage DPE_CORNER=$$corner DPE_MODE=$$mode DPE_CLOCK_JUDGED=$$judged $(FLOW_OPENROAD) flow/clock_report.tcl \
 	        > $(FLOW_REPORTS)/clock_$${stage}_$${mode}_$${corner}.txt 2>&1 || status=1; \
 	      grep '^clock_report:' $(FLOW_REPORTS)/clock_$${stage}_$${mode}_$${corner}.txt || status=1; \
 	    done; \

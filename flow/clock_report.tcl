@@ -123,9 +123,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock_report: $::env(DPE_MODE) $::env(DPE_CORNER) hold buffers $hold_buffers"
 report_clock_latency -digits 1
 
+# The budgets hold the finished block. The tree step's database is reported for the record only: the tree is
+# trimmed after it, at global route (flow/clock_trim.tcl) and in the ECO stage (flow/clock_vt_trim.tcl). A
+# missing arrival or slew fails at every stage (above).
+set judged [expr {![info exists ::env(DPE_CLOCK_JUDGED)] || $::env(DPE_CLOCK_JUDGED)}]
 foreach failure $failures {
-  puts "clock_report: FAIL $failure"
+  puts "clock_report: [expr {$judged ? {FAIL} : {over budget, not judged at this stage:}}] $failure"
 }
-if {[llength $failures] > 0} {
+if {$judged && [llength $failures] > 0} {
   error "clock_report: [llength $failures] budget misses"
 }
