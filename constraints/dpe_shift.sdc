@@ -14,8 +14,45 @@ set_timing_derate -late -net_delay 1.05
 
 # Memories characterized at the typical corner only
 set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram_256x64 */fakeregfile_64x64}]
-set_timing_derate -early -cell_delay 0.90 $typical_only
-set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# Scale the memories to the corner. The factors are the kit's largest SS/TT and smallest FF/TT ratio of a flop's
+# clock-to-output, widened by 10% for the typical-only view (scripts/macro_derate.py), and apply to the
+# memories' own setup checks too. Hold checks never fall below the typical value plus 10%. A session with both
+# repair corners loaded, as in the flow, takes the slow late and the fast early factor.
+set macro_late_slow 1.744
+set macro_early_fast 0.605
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set macro_role $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(DPE_CORNER)]} {
+  set macro_role [dict get {SS slow TT typical FF fast} $::env(DPE_CORNER)]
+} else {
+  set macro_role both
+}
+switch $macro_role {
+  slow {
+    set macro_late $macro_late_slow
+    set macro_early 0.90
+  }
+  typical {
+    set macro_late 1.10
+    set macro_early 0.90
+  }
+  fast {
+    set macro_late 1.10
+    set macro_early $macro_early_fast
+  }
+  both {
+    set macro_late $macro_late_slow
+    set macro_early $macro_early_fast
+  }
+  default {
+    error "memory derate: unknown corner role $macro_role"
+  }
+}
+set_timing_derate -late -cell_delay $macro_late $typical_only
+set_timing_derate -early -cell_delay $macro_early $typical_only
+set_timing_derate -late -cell_check $macro_late $typical_only
+set_timing_derate -early -cell_check [expr {$macro_role eq "slow" ? $macro_late_slow : 1.10}] $typical_only
 
 # Hold scan shift on. The same port is held at 0 in the functional mode.
 set_case_analysis 1 [get_ports scan_en]

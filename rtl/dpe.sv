@@ -44,7 +44,8 @@ module dpe #(
   localparam int DIGIT_BITS = (STAGES == 32) ? 128 : 64;
   localparam int REQUEST_BITS = 66;
   localparam int STAGE_BITS = 110;
-  localparam int KEYSTREAM_DEPTH = 20;
+  // Keystream credits cover the round trip from issue to consumption, about 20 edges at 16 stages and 37 at 32
+  localparam int KEYSTREAM_DEPTH = (STAGES == 32) ? 40 : 20;
 
   // Scan chains are stitched in the layout flow
   assign scan_out = '0;
@@ -261,6 +262,7 @@ module dpe #(
   logic                    fence_done;
   logic                    slot_invalidate;
   logic                    slot_commit;
+  logic                    scrub_hold;
   logic                    commit_valid;
   logic [5:0]              slot_index;
   logic                    credit_valid;
@@ -389,7 +391,7 @@ module dpe #(
     .key_valid        (key_valid),
     .key_ready        (key_ready_held),
     .key_data         (key_data),
-    .hold             (test_hold || sweep_busy),
+    .hold             (test_hold || sweep_busy || scrub_hold),
     .busy             (keyload_busy),
     .slot_invalidate  (slot_invalidate),
     .slot_commit      (slot_commit),
@@ -428,6 +430,10 @@ module dpe #(
   logic [STAGE_BITS-1:0] stage_head;
   logic         counter_busy;
   logic         pause_issue;
+  logic         break_active;
+  logic [7:0]   break_active_stream;
+  logic         break_setup;
+  logic [7:0]   break_setup_stream;
 
   // Stop issue while the key loader waits for a bank, which only the one-pass pipeline needs
   assign pause_issue = (STAGES == 32) && (bank_write != '0);
@@ -468,6 +474,12 @@ module dpe #(
     .stage_pop            (stage_pop),
     .stage_empty          (stage_empty),
     .stage_head           (stage_head),
+    .break_active         (break_active),
+    .break_active_stream  (break_active_stream),
+    .break_setup          (break_setup),
+    .break_setup_stream   (break_setup_stream),
+    .slot_commit          (slot_commit),
+    .scrub_hold           (scrub_hold),
     .busy                 (counter_busy)
   );
 
@@ -654,6 +666,10 @@ module dpe #(
     .retire_valid  (retire_valid),
     .retire_record (retire_record),
     .retire_credit (retire_credit),
+    .break_active  (break_active),
+    .break_active_stream (break_active_stream),
+    .break_setup   (break_setup),
+    .break_setup_stream (break_setup_stream),
     .busy          (staging_busy)
   );
 

@@ -1028,61 +1028,55 @@ module dpe_admission #(
     end
   end
 
-  // Fence: wait until every request admitted so far has retired
-  logic        fence_active;
-  logic [2:0]  fence_countdown;
-  logic [15:0] fence_target;
-  logic [63:0] fence_mask;
-  logic        fence_key;
-  logic [63:0] next_mask;
-  logic        next_key;
-  logic        fence_event;
-  logic [63:0] event_mask;
-  logic        fence_complete;
+  // Fences: each leave and key load waits for the requests held at its edge
+  // Headers are counted as they are accepted, and a header accepted at the event's edge counts as held. Fewer
+  // than 32 requests are ever held between acceptance and retirement, so five bits of both counts identify the
+  // target, and each waiter keeps its own.
+  logic [4:0]  accept_seq;
+  logic [4:0]  accept_seq_next;
+  logic [4:0]  held_target;
+  logic [4:0]  drain_target [64];
+  logic [4:0]  key_target;
+  logic        key_waiting;
 
-  assign fence_event = leave_run || fence_request;
-  assign event_mask = leave_vector;
-  assign fence_complete = fence_active && (fence_countdown == '0) && (retire_seq == fence_target);
+  assign held_target = header_accept ? accept_seq_next : accept_seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fence_active <= 1'b0;
-      fence_countdown <= '0;
-      fence_target <= '0;
-      fence_mask <= '0;
-      fence_key <= 1'b0;
-      next_mask <= '0;
-      next_key <= 1'b0;
-      if_draining <= '0;
+      accept_seq <= '0;
+      accept_seq_next <= 5'd1;
+    end else if (header_accept) begin
+      accept_seq <= accept_seq_next;
+      accept_seq_next <= accept_seq_next + 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_drain
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        if_draining[i] <= 1'b0;
+        drain_target[i] <= '0;
+      end else if (leave_vector[i]) begin
+        if_draining[i] <= 1'b1;
+        drain_target[i] <= held_target;
+      end else if (retire_seq[4:0] == drain_target[i]) begin
+        if_draining[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_waiting <= 1'b0;
+      key_target <= '0;
       fence_done <= 1'b0;
     end else begin
-      fence_done <= fence_complete && fence_key;
-      if_draining <= if_draining | event_mask;
-
-      // Start, extend or queue behind the fence in progress
-      if (fence_complete) begin
-        if_draining <= (if_draining & ~fence_mask) | event_mask;
-        fence_mask <= next_mask | event_mask;
-        fence_key <= next_key || fence_request;
-        next_mask <= '0;
-        next_key <= 1'b0;
-        fence_active <= (next_mask != '0) || next_key || fence_event;
-        fence_countdown <= 3'd7;
-      end else if (fence_event && (!fence_active || (fence_countdown != '0))) begin
-        fence_active <= 1'b1;
-        fence_countdown <= 3'd7;
-        fence_mask <= fence_mask | event_mask;
-        fence_key <= fence_key || fence_request;
-      end else if (fence_event) begin
-        next_mask <= next_mask | event_mask;
-        next_key <= next_key || fence_request;
-      end else if (fence_active && (fence_countdown != '0)) begin
-        fence_countdown <= fence_countdown - 1'b1;
-      end
-
-      // Capture the target once the admission pipeline has drained into the queue
-      if (fence_active && (fence_countdown == 3'd1) && !fence_event) begin
-        fence_target <= admit_seq + 16'(queue_push);
+      fence_done <= key_waiting && !fence_request && (retire_seq[4:0] == key_target);
+      if (fence_request) begin
+        key_waiting <= 1'b1;
+        key_target <= held_target;
+      end else if (retire_seq[4:0] == key_target) begin
+        key_waiting <= 1'b0;
       end
     end
   end

@@ -43,6 +43,13 @@ module dpe_counter #(
   output logic                    stage_empty,
   output logic [STAGE_BITS-1:0]   stage_head,
 
+  input  logic                    break_active,
+  input  logic [7:0]              break_active_stream,
+  input  logic                    break_setup,
+  input  logic [7:0]              break_setup_stream,
+  input  logic                    slot_commit,
+  output logic                    scrub_hold,
+
   output logic                    busy
 );
 
@@ -85,6 +92,12 @@ module dpe_counter #(
   // Stream open flags
   logic [255:0] stream_open;
 
+  // Marks kept beside the contexts until the stream is opened again
+  // stream_broken: broken by a cancel, an abort or a check that only the staging unit makes, or opened under
+  // an older key generation. stream_left: the owner has left run since the stream was opened.
+  logic [255:0] stream_broken;
+  logic [255:0] stream_left;
+
   // Lookup stage: one request every second cycle
   logic     lookup_valid;
   logic     memory_valid;
@@ -99,6 +112,13 @@ module dpe_counter #(
   logic     lookup_open;
   logic     memory_open;
   logic     check_open;
+  logic     lookup_broken;
+  logic     memory_broken;
+  logic     check_broken;
+  logic     lookup_left;
+  logic     memory_left;
+  logic     check_left;
+  logic     scrub_urgent;
   logic     decide_valid;
 
   logic [3:0] stage_count;
@@ -123,7 +143,8 @@ module dpe_counter #(
                      && !request_empty
                      && (!head_request.first || !iv_empty)
                      && ((stage_count + occupants) < 4'(STAGE_DEPTH))
-                     && ((task_count + occupants) < 4'(TASK_DEPTH));
+                     && ((task_count + occupants) < 4'(TASK_DEPTH))
+                     && !scrub_urgent;
 
   assign request_pop = start_lookup;
   assign iv_pop = start_lookup && head_request.first;
@@ -145,14 +166,20 @@ module dpe_counter #(
       lookup_request <= head_request;
       lookup_iv <= iv_head;
       lookup_open <= stream_open[head_request.stream];
+      lookup_broken <= stream_broken[head_request.stream];
+      lookup_left <= stream_left[head_request.stream];
     end
     memory_request <= lookup_request;
     memory_iv <= lookup_iv;
     memory_open <= lookup_open;
+    memory_broken <= lookup_broken;
+    memory_left <= lookup_left;
     check_request <= memory_request;
     check_iv <= memory_iv;
     check_blocks_less2 <= 32'(memory_request.data_blocks) - 32'd2;
     check_open <= memory_open;
+    check_broken <= memory_broken;
+    check_left <= memory_left;
   end
 
   // Register the memory outputs
@@ -182,24 +209,33 @@ module dpe_counter #(
   logic [7:0] write_a_stream;
   context_t   write_a_context;
   logic       write_a_open;
+  logic       write_a_fresh;
   logic       write_b_valid;
   logic [7:0] write_b_stream;
   context_t   write_b_context;
   logic       write_b_open;
+  logic       write_b_fresh;
 
   // Select stage: the newest context of the stream and the epochs and generation that the checks use
   logic       bypass_a;
   logic       bypass_b;
+  logic       fresh_a;
+  logic       fresh_b;
   context_t   current;
   logic       current_open;
+  logic       current_marks;
 
   assign current = bypass_a ? write_a_context : (bypass_b ? write_b_context : check_read);
   assign current_open = bypass_a ? write_a_open : (bypass_b ? write_b_open : check_open);
+  // Marks read at lookup predate an opening decided since
+  assign current_marks = !fresh_a && !fresh_b;
 
   request_t    decide_request;
   logic [95:0] decide_iv;
   context_t    decide_current;
   logic        decide_open;
+  logic        decide_broken;
+  logic        decide_left;
   logic [7:0]  owner_epoch;
   logic [7:0]  generation_now;
   logic [7:0]  epoch_now;
@@ -235,6 +271,8 @@ module dpe_counter #(
       decide_iv <= check_iv;
       decide_current <= current;
       decide_open <= current_open;
+      decide_broken <= check_broken && current_marks;
+      decide_left <= check_left && current_marks;
       owner_epoch <= if_epoch[current.owner];
       generation_now <= slot_generation[check_request.slot];
       epoch_now <= if_epoch[check_request.iface];
@@ -269,7 +307,8 @@ module dpe_counter #(
     end else if (decide_request.epoch != epoch_now) begin
       check_status = 4'd8;
     end else if (decide_request.first) begin
-      if (decide_open && (decide_current.owner != decide_request.iface) && (owner_epoch == decide_current.epoch)) begin
+      if (decide_open && (decide_current.owner != decide_request.iface) && (owner_epoch == decide_current.epoch)
+          && !decide_left) begin
         check_status = 4'd7;
       end else begin
         next_context.iv = decide_iv;
@@ -287,7 +326,7 @@ module dpe_counter #(
       end
     end else if (!decide_open || (decide_current.owner != decide_request.iface)) begin
       check_status = 4'd7;
-    end else if (decide_current.broken
+    end else if (decide_current.broken || decide_broken || decide_left
               || (decide_current.slot != decide_request.slot)
               || (decide_current.generation != generation_now)
               || (decide_current.epoch != decide_request.epoch)) begin
@@ -324,10 +363,12 @@ module dpe_counter #(
   // Compare the streams one stage early against the write-back registers as they will be after
   // this edge, so the selects below come straight from flops
   logic match_decide;
+  logic decide_fresh;
   logic match_a;
   logic match_b;
 
   assign write_enable = decide_valid && update;
+  assign decide_fresh = decide_request.first && issue_task;
   assign match_decide = (decide_request.stream == memory_request.stream);
   assign match_a = write_a_valid && (write_a_stream == memory_request.stream);
   assign match_b = write_b_valid && (write_b_stream == memory_request.stream);
@@ -336,15 +377,23 @@ module dpe_counter #(
     if (rst) begin
       bypass_a <= 1'b0;
       bypass_b <= 1'b0;
+      fresh_a <= 1'b0;
+      fresh_b <= 1'b0;
     end else if (bist_clear) begin
       bypass_a <= 1'b0;
       bypass_b <= 1'b0;
+      fresh_a <= 1'b0;
+      fresh_b <= 1'b0;
     end else if (write_enable) begin
       bypass_a <= match_decide;
       bypass_b <= match_a;
+      fresh_a <= match_decide && decide_fresh;
+      fresh_b <= match_a && write_a_fresh;
     end else begin
       bypass_a <= match_a;
       bypass_b <= match_b;
+      fresh_a <= match_a && write_a_fresh;
+      fresh_b <= match_b && write_b_fresh;
     end
   end
 
@@ -367,31 +416,157 @@ module dpe_counter #(
       write_a_stream <= decide_request.stream;
       write_a_context <= next_context;
       write_a_open <= next_open;
+      write_a_fresh <= decide_fresh;
       write_b_stream <= write_a_stream;
       write_b_context <= write_a_context;
       write_b_open <= write_a_open;
+      write_b_fresh <= write_a_fresh;
     end
   end
 
   // Open flags follow the decide stage
+  // A break reported by the staging unit reopens the stream, broken, because a request that the staging unit
+  // rejects never closes it. A decision in the same cycle is newer and wins.
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_open <= '0;
     end else if (bist_clear) begin
       stream_open <= '0;
-    end else if (decide_valid && update) begin
-      stream_open[decide_request.stream] <= next_open;
+    end else begin
+      if (break_active) begin
+        stream_open[break_active_stream] <= 1'b1;
+      end
+      if (break_setup) begin
+        stream_open[break_setup_stream] <= 1'b1;
+      end
+      if (decide_valid && update) begin
+        stream_open[decide_request.stream] <= next_open;
+      end
     end
   end
 
-  // Memory port: write the newest decision's context, read for the next request
+  // Scrub the open streams for key loads and run exits that the 8-bit counts no longer show
+  // Each open stream is read again at least once a pass, and a pass lets at most 60 key commands start, so
+  // its slot's generation cannot come round to the same value between two reads. A leave from run takes
+  // three ring writes of several ring cycles each, which keeps 256 of them far longer than two passes. A
+  // stream that a request holds in the pipeline is passed over, because that request's own checks see it.
+  logic [7:0] scrub_stream;
+  logic [2:0] scrub_wait;
+  logic       scrub_port_free;
+  logic       scrub_in_use;
+  logic       scrub_read;
+  logic       scrub_loaded;
+  logic       scrub_marking;
+  logic [7:0] scrub_marked_stream;
+  logic [7:0] scrub_generation;
+  logic [5:0] scrub_slot;
+  logic [7:0] scrub_epoch;
+  logic [5:0] scrub_owner;
+  logic [6:0] scrub_commits;
+
+  assign scrub_port_free = !write_pending && !(lookup_valid && lookup_open);
+  assign scrub_in_use = (start_lookup && (head_request.stream == scrub_stream))
+                     || (lookup_valid && (lookup_request.stream == scrub_stream))
+                     || (memory_valid && (memory_request.stream == scrub_stream))
+                     || (check_valid && (check_request.stream == scrub_stream))
+                     || (decide_valid && (decide_request.stream == scrub_stream))
+                     || ((write_delay || write_pending) && (write_a_stream == scrub_stream));
+  assign scrub_read = stream_open[scrub_stream] && scrub_port_free && !scrub_in_use;
+  assign scrub_urgent = (scrub_wait == 3'd7);
+  assign scrub_hold = (scrub_commits >= 7'd60);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_stream <= '0;
+      scrub_wait <= '0;
+      scrub_loaded <= 1'b0;
+      scrub_marking <= 1'b0;
+      scrub_commits <= '0;
+    end else if (bist_clear) begin
+      scrub_stream <= '0;
+      scrub_wait <= '0;
+      scrub_loaded <= 1'b0;
+      scrub_marking <= 1'b0;
+      scrub_commits <= '0;
+    end else begin
+      // Step past a closed stream, a read or a stream in use
+      if (!stream_open[scrub_stream] || scrub_read || scrub_in_use) begin
+        scrub_stream <= scrub_stream + 1'b1;
+        scrub_wait <= '0;
+      end else if (!scrub_urgent) begin
+        scrub_wait <= scrub_wait + 1'b1;
+      end
+      scrub_loaded <= scrub_read;
+      scrub_marking <= scrub_loaded;
+
+      // Count key commits in the pass
+      if ((scrub_stream == 8'd255) && (!stream_open[scrub_stream] || scrub_read || scrub_in_use)) begin
+        scrub_commits <= 7'(slot_commit);
+      end else if (slot_commit && (scrub_commits != 7'd127)) begin
+        scrub_commits <= scrub_commits + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrub_read) begin
+      scrub_marked_stream <= scrub_stream;
+    end
+    if (scrub_loaded) begin
+      scrub_generation <= len_rdata[27:20];
+      scrub_slot <= len_rdata[19:14];
+      scrub_epoch <= len_rdata[13:6];
+      scrub_owner <= len_rdata[5:0];
+    end
+  end
+
+  // Mark the stream unless it was opened afresh since the read
+  logic scrub_reopened;
+  logic scrub_reopened_late;
+
+  assign scrub_reopened = decide_valid && decide_fresh && (decide_request.stream == scrub_marked_stream);
+
+  always_ff @(posedge clk) begin
+    scrub_reopened_late <= scrub_loaded && scrub_reopened;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_broken <= '0;
+      stream_left <= '0;
+    end else if (bist_clear) begin
+      stream_broken <= '0;
+      stream_left <= '0;
+    end else begin
+      if (scrub_marking && !scrub_reopened && !scrub_reopened_late) begin
+        if (scrub_generation != slot_generation[scrub_slot]) begin
+          stream_broken[scrub_marked_stream] <= 1'b1;
+        end
+        if (scrub_epoch != if_epoch[scrub_owner]) begin
+          stream_left[scrub_marked_stream] <= 1'b1;
+        end
+      end
+      if (break_active) begin
+        stream_broken[break_active_stream] <= 1'b1;
+      end
+      if (break_setup) begin
+        stream_broken[break_setup_stream] <= 1'b1;
+      end
+      if (decide_valid && decide_fresh) begin
+        stream_broken[decide_request.stream] <= 1'b0;
+        stream_left[decide_request.stream] <= 1'b0;
+      end
+    end
+  end
+
+  // Memory port: write the newest decision's context, read for the next request or the scrub
   assign ctr_ce = write_pending || (lookup_valid && lookup_open);
   assign ctr_we = write_pending;
   assign ctr_addr = write_pending ? write_a_stream : lookup_request.stream;
   assign ctr_wdata = {write_a_context.iv, write_a_context.ctr};
-  assign len_ce = ctr_ce;
+  assign len_ce = ctr_ce || scrub_read;
   assign len_we = write_pending;
-  assign len_addr = ctr_addr;
+  assign len_addr = scrub_read ? scrub_stream : ctr_addr;
   assign len_wdata = {23'h0, write_a_context.aad_bytes, write_a_context.broken, write_a_context.generation,
                       write_a_context.slot, write_a_context.epoch, write_a_context.owner};
 

@@ -109,13 +109,16 @@ module dpe_ghash #(
   end
 
   // Copy of the last step flag for the wide selects
-  // The step only moves while busy, so this equals busy && last_step. It is a register of its own to keep
-  // the 256 select loads off busy and last_step, which start the staging control.
+  // This equals busy && last_step. It is a register of its own to keep the 256 select loads off busy and
+  // last_step, which start the staging control. A one-step multiplier is in its last step whenever busy, so
+  // the flag follows the accept.
   always_ff @(posedge clk) begin
     if (rst) begin
       product_select <= 1'b0;
+    end else if (STEPS == 1) begin
+      product_select <= accept;
     end else begin
-      product_select <= busy && step[STEPS-2];
+      product_select <= busy && step[(STEPS == 1) ? 0 : STEPS-2];
     end
   end
 

@@ -47,6 +47,11 @@ module dpe_staging #(
   output logic [31:0]           retire_record,
   output logic                  retire_credit,
 
+  output logic                  break_active,
+  output logic [7:0]            break_active_stream,
+  output logic                  break_setup,
+  output logic [7:0]            break_setup_stream,
+
   output logic                  busy
 );
 
@@ -532,6 +537,7 @@ module dpe_staging #(
   logic [63:0]  data_bits;
   logic [127:0] length_block;
   logic         just_activated;
+  logic         data_fed;
   logic         length_feed;
   logic         save_tag;
   logic         finish_wait;
@@ -638,8 +644,10 @@ module dpe_staging #(
   assign data_bits = {25'h0, active.stream_blocks, 7'b0000000} - {56'h0, 8'd128 - {final_bytes, 3'b000}};
 
   // Register the length block a cycle ahead of its feed
-  // The last payload beat keeps the multiplier busy for the next cycle, so final_bytes is settled a cycle
-  // before the feed. The record is not, in the cycle after a start, so the feed waits out that cycle.
+  // final_bytes settles at the edge after the last data beat and the length block one edge later. A two-step
+  // multiplier is busy in between. A one-step multiplier is free at once, so there the feed waits a cycle
+  // after each data beat. The record is not settled in the cycle after a start either, so the feed waits
+  // out that cycle too.
   always_ff @(posedge clk) begin
     length_block <= {aad_bits, data_bits};
   end
@@ -647,8 +655,10 @@ module dpe_staging #(
   always_ff @(posedge clk) begin
     if (rst) begin
       just_activated <= 1'b0;
+      data_fed <= 1'b0;
     end else begin
       just_activated <= activate;
+      data_fed <= (DIGIT_BITS == 128) && in_process && (in_kind == KIND_DATA);
     end
   end
 
@@ -661,7 +671,7 @@ module dpe_staging #(
   assign payload_done = (aad_left == '0) && (data_left == '0)
                      && !(in_valid && !in_next && (in_kind != KIND_TAG))
                      && !(spare_valid && !spare_next && (spare_kind != KIND_TAG));
-  assign length_now = !just_activated
+  assign length_now = !just_activated && !data_fed
                    && ((active_state == ACTIVE_LENGTH)
                        || ((active_state == ACTIVE_BEATS) && payload_done && active_accepted && active.last
                            && !cancelled && !dropping && !aborted));
@@ -1144,6 +1154,24 @@ module dpe_staging #(
         chain_valid <= 1'b0;
       end
     end
+  end
+
+  // Report the breaks that only this unit sees to the counter unit
+  // A cancelled or aborted request that leaves its stream open breaks it there, and a request that passed the
+  // counter unit but fails the check here keeps its stream open and broken, also a last-of-stream request.
+  always_ff @(posedge clk) begin
+    if (rst || bist_clear) begin
+      break_active <= 1'b0;
+      break_setup <= 1'b0;
+    end else begin
+      break_active <= closing && (cancelled || aborted) && !active.last;
+      break_setup <= activate && setup_accepted && !setup_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    break_active_stream <= active.stream;
+    break_setup_stream <= setup_record.stream;
   end
 
   // Active record on its own clock gate, so that activate drives one cell instead of the whole record
