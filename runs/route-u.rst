@@ -268,3 +268,10 @@ the global route (7135089) cured what run T's ECO could not (25 pins there). The
 clock buffer and the trunk buffer above it, four key-load leaves and three of the global-route trim's delay
 buffers) and reached 40.7 ps, under the plan's 50 ps. Setup went from -28.7 to +5.1 ps by 786 cells to SL, and
 the one hold miss (-4.7 ps, on a path that no swap had touched) by one cell one flavor slower.
+
+Run V's whole sign-off run (``signoff run signoff/dpe.toml --record``, on 8 jobs) ran to its end and rewrote
+``runs/signoff.csv``, but its verdict line and report were not read before the machine and the build folder were
+replaced, so nothing of it is recorded: ``runs/signoff.csv`` keeps run T's figures, and ``signoff/pending`` keeps
+run T's ``electrical`` row. The ECO stage's own slew figure above is at SS alone. Run V's own clock report at
+6_final read 40.7 ps of clk skew at SS, 42.4 at TT and 44.9 at FF (insertion at SS 401.0 to 441.7 ps), under
+the plan's 50 ps; that run's database is lost with the folder.
