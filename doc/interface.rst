@@ -106,7 +106,8 @@ Key load
    * - [135:134]
      - command: 0 load, 1 erase, 2 and 3 reserved (accepted and ignored)
 
-A load clears the slot's valid bit, waits until every request that the block holds has left, writes the round keys
+A load clears the slot's valid bit, waits until every request that the block holds at that time has left, writes
+the round keys
 and the hash subkey H = E(K, 0), increments the slot's key generation and sets the valid bit. An erase does the same
 with zero key material and leaves the valid bit clear. Descriptors accepted from 4 edges after the key word was
 accepted are checked against the cleared valid bit; for descriptors accepted earlier the order is free. The slot is
@@ -152,8 +153,8 @@ IV || (2 + *k*). Each stream is one GCM message: its AAD, its data split over it
 at the end of its last-of-stream request.
 
 ``desc_ready`` never drops because two descriptors of one interface follow each other, so back-to-back descriptors
-are accepted on consecutive edges. It is high whenever the block holds fewer than 8 descriptors without a completion
-record, except during reset, the register-file sweep and BIST, and except for at most two cycles while a ring write
+are accepted on consecutive edges. It is high whenever fewer than 8 accepted descriptors lack a completion record
+accepted on ``cpl``, except during reset, the register-file sweep and BIST, and except for at most two cycles while a ring write
 to IF_STATE, IF_QUOTA or IF_TAGS waits for its turn in the quota pipeline. With more descriptors held it may drop.
 Every descriptor, admitted or rejected, gets exactly one completion record, in the order the descriptors were
 accepted.
@@ -219,7 +220,7 @@ its owner interface, the owner's run epoch, the slot, the slot's key generation 
   depends on it may see either state: a later request of the owner fails with status 7 or is aborted with status 8,
   and another interface's first-of-stream request for the owner's stream passes or fails with status 7.
 - The stream closes after a last-of-stream request that passed every check. A rejected last-of-stream request
-  does not close it.
+  does not close it. A cancelled or aborted last-of-stream request also closes it.
 - A stream may be reopened by a first-of-stream request while older requests of it are still in the block. Those
   complete with the old IV, counters and tag state.
 
@@ -229,7 +230,8 @@ Payload
 Each request takes, in admission order, ceil(AAD bytes / 16) AAD beats, its data beats, and on a last-of-stream
 decrypt request one more beat with the expected tag. The count depends only on the descriptor, whatever its
 status. A rejected request's beats are still sent by the fabric and are consumed and dropped. The fabric must send every beat of every accepted descriptor, in order. When it has no more
-data for a request it sends a cancel beat in its place, which ends the request.
+data for a request it sends a cancel beat in its place, which ends the request. Payload beats may be offered before
+their descriptor is accepted; they move when ``pay_in_ready`` allows.
 
 .. list-table:: ``pay_in_side``
    :header-rows: 1
@@ -245,7 +247,8 @@ data for a request it sends a cancel beat in its place, which ends the request.
 
 Output beats follow the input beats one for one, except that a rejected request produces none, and a last-of-stream
 encrypt request ends with one extra beat, the tag. AAD passes through unchanged. Data beats leave encrypted (or
-decrypted) as keystream XOR input. On a last-of-stream decrypt request the expected-tag beat is replaced by the
+decrypted) as keystream XOR input. GHASH takes every data block as ciphertext, the output of an encrypt request and
+the input of a decrypt request, so the requests of one stream may differ in direction. On a last-of-stream decrypt request the expected-tag beat is replaced by the
 computed tag, with the check result.
 
 .. list-table:: ``pay_out_side``
@@ -317,11 +320,12 @@ A request is in the block until it leaves it, at the edge given under completion
 while it is in the block, the request completes with status 8, except when its last output beat is already on its
 way to ``pay_out`` (below). A leave from run after the request has left changes neither its status nor its credit
 bit, even while its completion record still waits on ``cpl_ready``. The leave takes effect at an edge after the
-ring write starts and before its response is sent. It has no fixed timing against payload, so whether a given
-request's output has started is free.
+ring write starts and before its response is sent. The credit bits and the output beats may see it at different
+edges of that window. It has no fixed timing against payload, so whether a given request's output has started is
+free.
 
-If the output of an aborted request has not started, the request produces no output and its input beats are
-dropped. Otherwise up to two of its output beats can already be on their way to ``pay_out``: the beat offered when
+An aborted request none of whose beats is among those on their way produces either no output or every output beat
+with zero data, the last with the abort flag; which one is free. Its input beats are dropped. Otherwise up to two of its output beats can already be on their way to ``pay_out``: the beat offered when
 the leave takes effect, which must keep its data under the handshake rule, and at most one beat after it. These
 leave unchanged. Every later output beat (the tag beat included) still leaves, with zero data, and the last one
 carries the abort flag. At most one beat of the request that is first offered after the ring response can
@@ -350,7 +354,8 @@ the place of the cancel beat in the request.
    * - any other beat, the expected-tag beat included
      - 16
 
-A cancelled or aborted request breaks its stream. A request that the stream checks reject produces no output, and
+A cancelled or aborted request breaks its stream. Every later request of the stream sees the break, also one
+accepted before the cancel beat or the leave. A request that the stream checks reject produces no output, and
 its cancel beat is consumed and dropped like its other input beats. When these events meet on one request, it
 completes with the status in the table. A leave from run counts only if it reaches the request while it is in the
 block.
@@ -427,7 +432,8 @@ Register ring
 The ring runs on ``ring_clk``. A request frame is a command byte (0x00 read, 0x01 write), an address byte and, for
 a write, four data bytes, least significant first. The response is a status byte (0x00 done, 0x01 error, 0x02 no
 such register) followed, for a read, by four data bytes, least significant first. A command byte with other bits set
-gives status 0x01 after a frame of the length that bit 0 selects. The slave takes one frame at a time.
+gives status 0x01 after a frame of the length that bit 0 selects. A frame of read length is answered with four
+data bytes whatever its status; after an error they are zero. The slave takes one frame at a time.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -448,7 +454,8 @@ gives status 0x01 after a frame of the length that bit 0 selects. The slave take
    * - 0x02
      - BIST
      - RW
-     - write: [9:0] macro select, [31] start. Read: [9:0] fail, [16] done, [17] running
+     - write: [9:0] macro select, [31] start; bits [30:10] are ignored, and a start with select 0 runs only the
+       sweep. Read: [9:0] fail, [16] done, [17] running
    * - 0x10, 0x11
      - SLOT_VALID0, SLOT_VALID1
      - RO
@@ -474,7 +481,8 @@ gives status 0x01 after a frame of the length that bit 0 selects. The slave take
      - WO
      - [7:0] tag limit
 
-Write-only registers read as zero. A write to a read-only register, or a write that a rule below refuses, returns
+Write-only registers read as zero. The run epochs and the BIST register read 0 after reset, and BIST keeps the
+epochs. Bits outside the named fields read 0. A write to a read-only register, or a write that a rule below refuses, returns
 status 0x01 and changes nothing. Any other address returns 0x02.
 
 Interface states
@@ -484,17 +492,20 @@ States are 0 unlocked, 1 locked, 2 run and 3 error. The allowed writes are unloc
 field becomes the bound slot), locked to run, locked to unlocked, run to unlocked, run to error, locked to error and
 error to unlocked. Writing the current state is allowed and changes nothing. Locked to run is refused while the
 interface is draining. Leaving run increments the run epoch, clears the interface's issued and returned tag counts,
-and sets draining until every request held by the block at that time has left. A state write takes effect before
+and sets draining until every request held by the block at that time has left. Draining clears at most 2 edges
+after the last of those requests has left. The bound slot changes only with an unlocked-to-locked write. Reset and
+BIST set it to 0. A state write takes effect before
 its ring response is sent, so every descriptor accepted after the response sees it.
 
-IF_QUOTA and IF_TAGS writes are refused while the interface is in run. After reset and after BIST every interface
-is unlocked, bound to slot 0, with rate 0, burst 0 and tag limit 0.
+IF_QUOTA and IF_TAGS writes are refused while the interface is in run. After reset, and from a BIST start on, every
+interface is unlocked, bound to slot 0, with rate 0, burst 0 and tag limit 0. A ring write accepted while BIST or
+its sweep runs takes effect and is kept.
 
 Memory BIST
 ~~~~~~~~~~~
 
-A start is accepted only when no interface is in run, the block holds no request, the key loader is idle and no
-sweep is running; otherwise the write returns 0x01. A start clears every slot's valid bit and closes every stream.
+A start is accepted only when no interface is in run, the block holds no request, the key loader is idle, no
+sweep is running and BIST is not running; otherwise the write returns 0x01. A start clears every slot's valid bit and closes every stream.
 While BIST runs, ``desc_ready``, ``key_ready`` and ``pay_in_ready`` are low. The macros are numbered 0 to 9: the
 four round-key banks, the hash-subkey memory, the counter memory, the partial-tag memory, the length memory and the
 two register files. After BIST the register files are swept as after reset.

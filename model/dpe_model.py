@@ -271,7 +271,7 @@ class DpeModel:
             key = 0
         slot.round_keys = sm4_round_keys(key)
         slot.h = sm4_encrypt_block(slot.round_keys, 0)
-        slot.generation = (slot.generation + 1) & 0xFF
+        slot.generation += 1
         slot.valid = command == 0
 
     def load_key(self, slot, key, command=0):
@@ -315,11 +315,11 @@ class DpeModel:
         if address == 0x12:
             return RING_DONE, getattr(self, "slot_select", 0)
         if address == 0x13:
-            return RING_DONE, self.slots[getattr(self, "slot_select", 0)].generation
+            return RING_DONE, self.slots[getattr(self, "slot_select", 0)].generation & 0xFF
         if 0x40 <= address < 0x80:
             interface = self.interfaces[address - 0x40]
             draining = self.draining(interface)
-            return RING_DONE, interface.state | interface.slot << 8 | int(draining) << 16 | interface.epoch << 24
+            return RING_DONE, interface.state | interface.slot << 8 | int(draining) << 16 | (interface.epoch & 0xFF) << 24
         if 0x80 <= address < 0x100:
             return RING_DONE, 0
         if address in (0x01, 0x02):
@@ -455,7 +455,8 @@ class DpeModel:
             if not stream.open or stream.owner != request.interface:
                 return STREAM_REJECT
             if stream.broken or stream.slot != request.slot \
-                    or stream.generation != self.slots[request.slot].generation:
+                    or stream.generation != self.slots[request.slot].generation \
+                    or self.interfaces[stream.owner].epoch != stream.epoch:
                 self.mark_broken(stream, request)
                 return STREAM_REJECT
         request.message = self.streams[request.stream]
@@ -467,8 +468,15 @@ class DpeModel:
         stream.broken = True
         pending = [r for r in self.requests if r.number > request.number and r.admitted
                    and not r.finished and r.message is stream]
-        if pending:
-            raise Unspecified("a stream broke while a later request of it was already admitted")
+        for later in pending:
+            if later.produced:
+                raise Unspecified("a stream broke while a later request of it had output")
+            later.status = STREAM_REJECT
+            later.admitted = False
+            if later.last:
+                if self.streams[later.stream] is not stream:
+                    raise Unspecified("a stream broke after another request had opened it again")
+                stream.open = True
 
     # payload in
 
@@ -592,7 +600,7 @@ class DpeModel:
 
     def leave_run(self, index):
         interface = self.interfaces[index]
-        interface.epoch = (interface.epoch + 1) & 0xFF
+        interface.epoch += 1
         interface.issued = 0
         interface.returns = []
         interface.drain_set = set(self.held())
