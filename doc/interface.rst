@@ -113,7 +113,8 @@ with zero key material and leaves the valid bit clear. Descriptors accepted from
 accepted are checked against the cleared valid bit; for descriptors accepted earlier the order is free. The slot is
 valid again for descriptors accepted from the edge at which ``key_ready`` is high again. For descriptors accepted in
 the 4 edges before that the outcome is free. ``key_ready`` is low while a command is in
-progress, and during reset, the register-file sweep and memory BIST.
+progress, and during reset, the register-file sweep and memory BIST. After 60 commands in quick succession a
+further command can also wait up to 2,600 edges while the block rechecks its open streams.
 
 Descriptors
 -----------
@@ -272,13 +273,13 @@ computed tag, with the check result.
      - interface
 
 ``pay_in_ready`` can be high in consecutive cycles, because the block holds two input beats. Data beats are
-processed at one per two ``clk`` cycles at most, the rate of the keystream pipeline and of GHASH, so the sustained
-rate of a stream is one beat per two cycles.
+processed at the rate of the keystream pipeline and of GHASH, one every 32/``STAGES`` cycles: one per two ``clk``
+cycles with ``STAGES`` = 16, and one per cycle with ``STAGES`` = 32. That is also the sustained rate of a stream.
 
 Throughput
 ~~~~~~~~~~
 
-Each request costs the multiplier two cycles for every AAD block, every data block and, on a last-of-stream
+With ``STAGES`` = 16, each request costs the multiplier two cycles for every AAD block, every data block and, on a last-of-stream
 request, the length block. Back-to-back requests of two or more data blocks keep it busy without a gap. The
 following runs of 40 requests are held to the cycle counts in the table. The count is the edge number at which
 the last output beat is accepted less the edge number at which the first input beat is accepted. Each run starts

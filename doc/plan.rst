@@ -58,7 +58,25 @@ never use a register-file port. They are counted in a flop array that the credit
 
 The counter unit takes one request every second cycle. It reads the stream's counter and length words (or takes
 them from its write-back register when the previous request was of the same stream), applies the stream checks,
-writes the context back, and hands the counter range to an issue task. Counter blocks go into the keystream
+writes the context back, and hands the counter range to an issue task. A cancel or an abort is seen only in the
+staging unit, which also rejects a later request of a stream that such an event has broken. It reports both to
+the counter unit, which then keeps the stream open and marked broken for its owner, so a rejected
+last-of-stream request never lets another interface take the stream.
+
+The stream context holds 8-bit copies of the slot's key generation and the owner's run epoch, which wrap after
+256 loads or leaves. In the cycles that lookups and write-backs leave the memory port free, the counter unit reads
+each open stream's length word in turn and marks the stream broken if its slot's generation has moved, or left if
+its owner's epoch has. A stream with a request in the pipeline is passed over, because that request's own checks
+see the change. After seven cycles without a free port the unit holds back one lookup, so a pass over the 256
+streams takes at most about 2,600 cycles. Once 60 key commands have committed in a pass, the key loader starts no
+further command until the pass ends, so no generation can come round to the same value between two reads of a
+stream. A leave takes three ring writes of several ``ring_clk`` cycles each, so 256 of them last far longer than
+two passes. Marks clear when the stream is opened again.
+
+Every leave and key load waits on its own target: the count of headers accepted up to its edge, a header accepted
+at that edge included. Fewer than 32 requests are held between acceptance and retirement, so five bits of the
+accepted and retired counts identify each target. Draining of each interface, and the key loader's fence, end at
+the edge after the retired count reaches the target, whatever other leave or load is waiting. Counter blocks go into the keystream
 pipeline ahead of the payload. The staging unit reads the slot's hash subkey and the stream's partial tag for the
 next request while the current one streams, and keeps the GHASH accumulator across requests of one stream.
 
@@ -92,7 +110,7 @@ With ``STAGES`` = 16 each block passes the pipeline twice, so one block enters e
 The recirculation register beside stage 0 ends the long return from stage 15. Round-key bank *g* holds rounds
 8\ *g* to 8\ *g*\ +7 of all 64 slots. Banks 0 and 1 are read only on one phase and banks 2 and 3 only on the
 other, so the key loader writes a bank in the cycles where it is not read. ``STAGES`` = 32 doubles the stages and
-the GHASH digit and gives one block a cycle. The first synthesis counted 106,381 cells at 16 stages and 150,664 at
+the GHASH digit and gives one block a cycle, 135.7 Gb/s. The first synthesis counted 106,381 cells at 16 stages and 150,664 at
 32, so 16 stages is the value nearest to the 50,000 cells of the requirements.
 
 GHASH digit
@@ -102,12 +120,19 @@ GHASH must absorb one block every second cycle. A digit-serial multiplier with 6
 steps, and the next block's multiplication starts in the cycle after the last step, so there is no bubble. The
 64-bit digit is about 20,000 cells, and its worst register-to-register path was 560 ps at LVT SS before layout.
 
+At 32 stages the 128-bit digit does a block in one step, so the multiplier is in its last step whenever it is
+busy, and the product select follows the accept instead of the step before the last. The length block is
+registered from the last data beat's byte count one edge after that beat, which a two-step multiplier covers with
+its second step. A one-step multiplier would take the length block in the very next cycle, so there the length
+feed waits a cycle after each data beat.
+
 Keystream FIFO
 ~~~~~~~~~~~~~~
 
-A block leaves the pipeline 35 edges after it is issued. At one block every second cycle about 18 blocks are in
-flight, so the keystream FIFO holds 20 blocks, and the counter unit issues a block only while the FIFO has a free
-entry for every block in flight. The FIFO never overflows, and the pipeline never waits for the consumer.
+A block reaches the keystream FIFO about 35 edges after it is issued, and its consumption reaches the counter unit
+a cycle or two after it leaves the FIFO. At one block every second cycle about 18 blocks are in flight, so the
+keystream FIFO holds 20 blocks at 16 stages. At one block a cycle about 37 are in flight, so it holds 40 at 32
+stages. The counter unit issues a block only while the FIFO has a free entry for every block in flight. The FIFO never overflows, and the pipeline never waits for the consumer.
 
 The issue side must also see enough requests to fill those 18 blocks. A one-block request that ends its stream
 takes two blocks (its data and J0), so the counter unit keeps up to eight requests between its lookup and the
@@ -426,7 +451,15 @@ Timing
 ------
 
 The constraints are in ps and fF, one file per mode. Setup is signed off at SS with 5% OCV, 28 ps setup and 8 ps
-hold uncertainty, and hold at SS and FF. The macros have typical views only and carry a 10% derate. Every wide input
+hold uncertainty, and hold at SS and FF. The macros have typical views only. Their delays and their own setup checks are scaled to the corner by the kit's
+spread of a flop's clock-to-output, the nearest cell timing to a memory's. Over the DFFHQN cells of the three
+thresholds and every point of their tables, SS over TT runs from 1.317 to 1.585 and FF over TT from 0.673 to
+0.814. With the 10% kept for a typical-only view, the late derate at SS is 1.585 x 1.10 = 1.744 and the early
+derate at FF is 0.673 x 0.90 = 0.605. The other side of each corner, and TT, keep 0.90 and 1.10. Hold checks of the
+macros are never taken below their typical value plus 10%, and at SS they scale with the late factor. A session
+with both repair corners loaded, as in the flow, takes 1.744 late and 0.605 early. ``scripts/macro_derate.py``
+derives the factors from the kit's Liberty and checks them against the constraints. Every timing figure that
+involves a macro is therefore an estimate. Every wide input
 is registered at the port and every wide output leaves from a register. Port drivers are ``BUFx4_ASAP7_75t_R`` and
 loads are 4 fF. LVT is the first threshold (flops and clock tree). SLVT is used only where repair needs it and stays
 at most 35% of cells, and RVT recovers leakage later.
