@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
+.PHONY: all ci bench bench-stages32 cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
 
 all: ci
 
@@ -35,6 +35,10 @@ formal-staging:
 # Bench, lock and design checks through the sign-off command
 bench:
 	signoff run signoff/dpe.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff-bench
+
+# The same bench runs against a 32-stage build
+bench-stages32:
+	scripts/bench_stages.sh
 
 signoff-ci:
 	signoff run signoff/dpe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff-ci
