@@ -29,8 +29,9 @@ class Case:
     def add(self, kind, payload=0):
         self.records.append(kind << 248 | payload)
 
-    def key(self, slot):
-        key = self.rng.getrandbits(128)
+    def key(self, slot, key=None):
+        if key is None:
+            key = self.rng.getrandbits(128)
         self.model.load_key(slot, key)
         self.add(KEY, slot << 128 | key)
         return key.to_bytes(16, "big")
@@ -312,6 +313,108 @@ def case_admission(rng):
     return cases
 
 
+# RFC 8998 appendix A.1: the SM4-GCM example
+RFC8998_KEY = bytes.fromhex("0123456789abcdeffedcba9876543210")
+RFC8998_IV = bytes.fromhex("00001234567800000000abcd")
+RFC8998_AAD = bytes.fromhex("feedfacedeadbeeffeedfacedeadbeefabaddad2")
+RFC8998_PLAINTEXT = bytes.fromhex("aaaaaaaaaaaaaaaabbbbbbbbbbbbbbbbccccccccccccccccdddddddddddddddd"
+                                  "eeeeeeeeeeeeeeeeffffffffffffffffeeeeeeeeeeeeeeeeaaaaaaaaaaaaaaaa")
+RFC8998_CIPHERTEXT = bytes.fromhex("17f399f08c67d5ee19d0dc9969c4bb7d5fd46fd3756489069157b282bb200735"
+                                   "d82710ca5c22f0ccfa7cbf93d496ac15a56834cbcf98c397b4024a2691233b8d")
+RFC8998_TAG = bytes.fromhex("83de3541e4c2b58177e065a9bf7b62ec")
+
+
+def case_rfc8998(rng):
+    cases = []
+    check(reference_gcm(RFC8998_KEY, RFC8998_IV, RFC8998_AAD, RFC8998_PLAINTEXT) == (RFC8998_CIPHERTEXT, RFC8998_TAG),
+          "rfc8998: the cryptography package disagrees with the RFC")
+    for name, decrypt in (("rfc8998_encrypt", False), ("rfc8998_decrypt", True)):
+        purpose = {
+            "rfc8998_encrypt": ["RFC 8998 appendix A.1 on interface 9, stream 77, slot 5: 20 AAD bytes in two beats",
+                                "and 4 data blocks; the tag beat is 83de3541e4c2b58177e065a9bf7b62ec."],
+            "rfc8998_decrypt": ["Decrypt of the RFC 8998 appendix A.1 ciphertext with its tag as the expected",
+                                "tag: plaintext out, no mismatch bit, status 0."],
+        }[name]
+        case = Case(name, purpose, rng)
+        case.key(5, int.from_bytes(RFC8998_KEY, "big"))
+        case.configure(9, 5)
+        case.descriptor(9, 77, 5, decrypt=decrypt, first=True, last=True, aad_length=len(RFC8998_AAD), blocks=4,
+                        iv=RFC8998_IV)
+        case.send(bytes_to_blocks(RFC8998_AAD), len(RFC8998_AAD) % 16, aad=True)
+        case.send(bytes_to_blocks(RFC8998_CIPHERTEXT if decrypt else RFC8998_PLAINTEXT))
+        if decrypt:
+            case.beat(int.from_bytes(RFC8998_TAG, "big"))
+        data, tag = output_data(case, 9)
+        check(tag == RFC8998_TAG, f"{name}: model tag {tag.hex() if tag else None}")
+        check(data == (RFC8998_PLAINTEXT if decrypt else RFC8998_CIPHERTEXT), f"{name}: data differ")
+        check(bits(case.outputs[-1][1], 8, 8) == 0, f"{name}: mismatch bit set")
+        case.finish()
+        status = bits(case.records[-2], 17, 14)
+        check(status == 0, f"{name}: status {status}")
+        cases.append(case)
+    return cases
+
+
+def case_shapes(rng):
+    """One whole-stream request per shape, each checked against the cryptography package."""
+    cases = []
+    shapes = (
+        ("aad_partial_data", False, 32, 23, ["32 AAD bytes in two whole beats and 23 data bytes, so only the last data",
+                                             "beat is partial (7 valid bytes)."]),
+        ("partial_data", False, 0, 45, ["No AAD and 45 data bytes: the last data beat carries 13 bytes."]),
+        ("partial_data_decrypt", True, 0, 45, ["Decrypt with no AAD and 45 data bytes, last beat partial, right tag."]),
+        ("aad_only", False, 37, 0, ["AAD only: 37 bytes in three beats, the last partial, and no data; the",
+                                    "request ends with the tag beat."]),
+        ("data_only", False, 0, 64, ["No AAD and 4 whole data blocks."]),
+    )
+    for name, decrypt, aad_length, data_length, purpose in shapes:
+        case = Case(name, purpose, rng)
+        key = case.key(6)
+        case.configure(14, 6)
+        iv, aad, plaintext = gcm_message(rng, aad_length, data_length)
+        ciphertext, tag = reference_gcm(key, iv, aad, plaintext)
+        case.descriptor(14, 90, 6, decrypt=decrypt, first=True, last=True, aad_length=aad_length,
+                        blocks=(data_length + 15) // 16, iv=iv)
+        if aad:
+            case.send(bytes_to_blocks(aad), len(aad) % 16 or 16, aad=True)
+        source = ciphertext if decrypt else plaintext
+        if source:
+            case.send(bytes_to_blocks(source), len(source) % 16 or 16)
+        if decrypt:
+            case.beat(int.from_bytes(tag, "big"))
+        check(output_data(case, 14) == ((plaintext if decrypt else ciphertext), tag),
+              f"{name}: differs from the cryptography package")
+        case.finish()
+        cases.append(case)
+    return cases
+
+
+def case_stream_partial(rng):
+    cases = []
+    for name, decrypt in (("stream_partial", False), ("stream_partial_decrypt", True)):
+        case = Case(name, [f"One stream over three requests ({'decrypt' if decrypt else 'encrypt'}): 5 AAD bytes and 2 blocks,",
+                           "then 1 block, then 2 blocks whose last carries 9 bytes."], rng)
+        key = case.key(11)
+        case.configure(21, 11)
+        iv, aad, plaintext = gcm_message(rng, 5, 16 * 4 + 9)
+        ciphertext, tag = reference_gcm(key, iv, aad, plaintext)
+        source = bytes_to_blocks(ciphertext if decrypt else plaintext)
+        case.descriptor(21, 140, 11, decrypt=decrypt, first=True, aad_length=5, blocks=2, iv=iv)
+        case.send(bytes_to_blocks(aad), 5, aad=True)
+        case.send(source[:2])
+        case.descriptor(21, 140, 11, decrypt=decrypt, blocks=1)
+        case.send(source[2:3])
+        case.descriptor(21, 140, 11, decrypt=decrypt, last=True, blocks=2)
+        case.send(source[3:], 9)
+        if decrypt:
+            case.beat(int.from_bytes(tag, "big"))
+        check(output_data(case, 21) == ((plaintext if decrypt else ciphertext), tag),
+              f"{name}: differs from the cryptography package")
+        case.finish()
+        cases.append(case)
+    return cases
+
+
 def check_case_file(path):
     """Return a list of format errors of one case file."""
     errors = []
@@ -339,6 +442,7 @@ def check_case_file(path):
 def generate():
     rng = random.Random(SEED)
     cases = case_gcm(rng) + case_stream(rng) + case_interleave(rng) + case_bandwidth(rng) + case_admission(rng)
+    cases += case_rfc8998(rng) + case_shapes(rng) + case_stream_partial(rng)
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     for case in cases:
         path = CASE_DIR / f"{case.name}.hex"
