@@ -76,7 +76,9 @@
       "+test=bist",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",
-      "+test=both_reset +seed=4"
+      "+test=both_reset +seed=4",
+      "+test=streams",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

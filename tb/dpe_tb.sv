@@ -31,8 +31,10 @@ module dpe_tb;
 
   localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
   localparam int ID_VALUE = 32'h44504531;
-  localparam string DEFAULT_CASES =
-    "gcm_encrypt,gcm_decrypt,gcm_decrypt_bad_tag,stream_three,interleave,bandwidth_stream,wrong_slot,not_run,aad_not_first";
+  localparam string DEFAULT_CASES = {
+    "rfc8998_encrypt,rfc8998_decrypt,gcm_encrypt,gcm_decrypt,gcm_decrypt_bad_tag,stream_three,interleave,",
+    "bandwidth_stream,wrong_slot,not_run,aad_not_first,aad_partial_data,partial_data,partial_data_decrypt,aad_only,",
+    "data_only,stream_partial,stream_partial_decrypt"};
 
   // Clocks
   real period_ns = 0.943;
@@ -53,6 +55,9 @@ module dpe_tb;
 
   // Run control
   string test_name = "workload";
+
+  // Round stages of the build under test, named by +stages since the bench does not look inside dut
+  int    stages = 16;
   int    seed = 1;
   int    errors = 0;
   string first_error = "";
@@ -216,6 +221,13 @@ module dpe_tb;
   int reject_cancel_status [16];
 
   longint window_start = -1, window_end = -1, window_bytes = 0;
+
+  // Leaves from run of interface 0 in the stream checks, and the ring writes they took
+  int leave_cycles = 0, leave_writes = 0;
+
+  // Output beat edges of the long-stream rate check
+  bit     rate_track = 0;
+  longint rate_out_edges [$];
   longint last_out_edge = -1;
 
   // Output beat on offer, with the edge at which it was first offered
@@ -1002,6 +1014,7 @@ module dpe_tb;
 
       if (out_fire) begin
         last_out_edge = edge_count;
+        if (rate_track) rate_out_edges.push_back(edge_count);
         out_data_q.push_back(pay_out_data);
         out_side_q.push_back(pay_out_side);
         out_edge_q.push_back(edge_count);
@@ -1655,6 +1668,7 @@ module dpe_tb;
       out_ready_mode = 2;
       cpl_ready_pct = 100;
       in_gap_pct = 0;
+      stream_rate();
 
       foreach (blocks[run]) begin
         req_c batch [$];
@@ -1694,6 +1708,40 @@ module dpe_tb;
 
       out_ready_mode = 0;
       cpl_ready_pct = 95;
+    endtask
+
+    // One stream of 1023 data blocks with every port free. A stream moves one block every 32 / STAGES cycles, so
+    // from the 100th to the 900th data beat the input accepts and the output beats must each span 800 periods,
+    // within 1% (8 cycles at 32 stages, 16 at 16), which leaves room for a stray bubble but not for a slower rate.
+    static task automatic stream_rate();
+      req_c r;
+      int period = 32 / stages;
+      longint in_span, out_span, expected = 800 * period;
+      longint tolerance = (expected + 99) / 100;
+      drain();
+      rate_out_edges.delete();
+      rate_track = 1;
+      r = make_request(0, 1, 0, 0, 1, 1, 0, 1023);
+      send(r, 0);
+      wait_done(r, 40000);
+      rate_track = 0;
+      if (!r.done || r.in_edges.size() < 900 || rate_out_edges.size() < 900) begin
+        fail($sformatf("stream rate: 1023-block request gives %0d input and %0d output beats", r.in_edges.size(),
+                       rate_out_edges.size()));
+        return;
+      end
+      in_span = r.in_edges[899] - r.in_edges[99];
+      out_span = rate_out_edges[899] - rate_out_edges[99];
+      progress($sformatf("stream rate at %0d stages: data beats 100 to 900 accepted over %0d cycles (%0.3f a beat), output over %0d (%0.3f a beat), expected %0d +- %0d",
+                         stages, in_span, real'(in_span) / 800.0, out_span, real'(out_span) / 800.0, expected,
+                         tolerance));
+      if (in_span < expected - tolerance || in_span > expected + tolerance)
+        fail($sformatf("stream rate: pay_in takes 800 data beats in %0d cycles (one per %0.3f), expected one per %0d at %0d stages",
+                       in_span, real'(in_span) / 800.0, period, stages));
+      if (out_span < expected - tolerance || out_span > expected + tolerance)
+        fail($sformatf("stream rate: pay_out gives 800 data beats in %0d cycles (one per %0.3f), expected one per %0d at %0d stages",
+                       out_span, real'(out_span) / 800.0, period, stages));
+      drain();
     endtask
 
     // Admit exactly the tag limit while no tag can return
@@ -3196,6 +3244,313 @@ module dpe_tb;
       quiet_traffic(6, 1000);
     endtask
 
+
+    // Stream and drain checks
+
+    // Wait for a request and hold its status to the value that the named check expects
+    static task automatic expect_status(string check, req_c r, int want);
+      wait_done(r);
+      progress($sformatf("%s: request %0d (if %0d stream %0d) ends with status %0d, expected %0d", check, r.id, r.iface,
+                         r.stream, r.status, want));
+      if (r.done && r.status != want)
+        fail($sformatf("%s: request %0d (if %0d stream %0d) ends with status %0d, expected %0d", check, r.id, r.iface,
+                       r.stream, r.status, want));
+    endtask
+
+    static task automatic send_expect(string check, req_c r, int want);
+      send(r);
+      expect_status(check, r, want);
+    endtask
+
+    // Close a stream through its owner's next first-of-stream request, which must pass. It carries neither AAD nor
+    // data, so its tag is E(K, J0) alone.
+    static task automatic owner_reopens(string check, int iface, int stream);
+      send_expect({check, ", owner reopens"}, make_request(iface, stream, ifaces[iface].slot, 0, 1, 1, 0, 0), 0);
+    endtask
+
+    // Interface 0 opens a stream and sends a last-of-stream request that admission rejects. The stream stays open,
+    // broken and owned, so interface 1 cannot take it.
+    static task automatic rejected_last(string check, int stream, int reject_status);
+      req_c r;
+      send_expect({check, ", open"}, make_request(0, stream, 0, 0, 1, 0, 0, 2), 0);
+      case (reject_status)
+        2: r = make_request(0, stream, 1, 0, 0, 1, 0, 1);
+        default: r = make_request(0, stream, 0, 0, 0, 1, 16, 1);
+      endcase
+      send_expect({check, ", rejected last-of-stream"}, r, reject_status);
+      send_expect({check, ", other interface's first-of-stream"}, make_request(1, stream, 1, 0, 1, 1, 0, 1), 7);
+      drain();
+      send_expect({check, ", owner's next request"}, make_request(0, stream, 0, 0, 0, 1, 0, 1), 7);
+      owner_reopens(check, 0, stream);
+    endtask
+
+    // A request of interface 2, tag limit 1, holds its only tag while its output waits, so its last-of-stream
+    // request is refused for tag quota
+    static task automatic quota_rejected_last(string check, int stream);
+      req_c opener, last, other;
+      configure(2, 0, 255, 4000, 1);
+      out_ready_mode = 1;
+      opener = make_request(2, stream, 0, 0, 1, 0, 0, 1);
+      send(opener);
+      wait_sent();
+      cycles(60);
+      last = make_request(2, stream, 0, 0, 0, 1, 0, 1);
+      other = make_request(1, stream, 1, 0, 1, 1, 0, 1);
+      send(last);
+      send(other);
+      wait_sent();
+      cycles(60);
+
+      // Release the opener's output; the records follow in order
+      out_ready_mode = 0;
+      expect_status({check, ", open"}, opener, 0);
+      expect_status({check, ", rejected last-of-stream"}, last, 4);
+      expect_status({check, ", other interface's first-of-stream"}, other, 7);
+      drain();
+      send_expect({check, ", owner's next request"}, make_request(2, stream, 0, 0, 0, 1, 0, 1), 7);
+      owner_reopens(check, 2, stream);
+    endtask
+
+    // Open a stream of the interface with a request that completes
+    static task automatic open_stream(string check, int iface, int stream);
+      send_expect({check, ", open"}, make_request(iface, stream, ifaces[iface].slot, 0, 1, 0, 0, 2), 0);
+    endtask
+
+    // Take interface 0 out of run and back, every seventh time through error, with every response checked
+    static task automatic leave_and_return(int count);
+      repeat (count) begin
+        leave_cycles++;
+        if (leave_cycles % 7 == 0) begin
+          wr(8'h40, 32'h3, 0);
+          wr(8'h40, 32'h0, 0);
+          leave_writes++;
+        end else wr(8'h40, 32'h0, 0);
+        wr(8'h40, 32'h1, 0);
+        wr(8'h40, 32'h2, 0);
+        leave_writes += 3;
+      end
+    endtask
+
+    static task automatic test_streams();
+      int counts [3] = '{256, 255, 257};
+      int key_streams [3] = '{33, 34, 35};
+      int run_streams [3] = '{44, 45, 46};
+      longint start;
+      load_key(0, random_block());
+      load_key(1, random_block());
+      load_key(3, random_block());
+      configure(0, 0, 255, 4000, 16);
+      configure(1, 1, 255, 4000, 16);
+      desc_rate_check = 1;
+      progress("interfaces 0 and 1 in run on slots 0 and 1");
+
+      // Break stream 42 with a cancel, then reject its last-of-stream request
+      send_expect("cancel_rejected_last (a) cancel", make_request(0, 42, 0, 0, 1, 0, 0, 3, 16, 1), 9);
+      send_expect("cancel_rejected_last (b) last-of-stream", make_request(0, 42, 0, 0, 0, 1, 0, 1), 7);
+      send_expect("cancel_rejected_last (c) interface 1 first-of-stream", make_request(1, 42, 1, 0, 1, 1, 0, 1), 7);
+      drain();
+      owner_reopens("cancel_rejected_last", 0, 42);
+
+      // Abort the opening request; the owner's leave from run frees the stream for another interface
+      begin
+        req_c victim = make_request(0, 43, 0, 0, 1, 0, 0, 3);
+        in_gap_pct = 100;
+        send(victim);
+        wait_sent();
+        cycles(60);
+        wr(8'h40, 32'h0, 0);
+        in_gap_pct = 0;
+        expect_status("abort_rejected_last (a) abort", victim, 8);
+        wr(8'h40, 32'h1, 0);
+        wr(8'h40, 32'h2, 0);
+        send_expect("abort_rejected_last (b) last-of-stream", make_request(0, 43, 0, 0, 0, 1, 0, 1), 7);
+        send_expect("abort_rejected_last (c) interface 1 first-of-stream", make_request(1, 43, 1, 0, 1, 1, 0, 0), 0);
+      end
+
+      // Reject last-of-stream requests at admission
+      rejected_last("wrong_slot_rejected_last", 47, 2);
+      rejected_last("malformed_rejected_last", 48, 6);
+      quota_rejected_last("quota_rejected_last", 49);
+      drain();
+
+      // Load slot 3 between stream openings, so that stream 35 sees 257 loads, stream 33 256 and stream 34 255
+      configure(1, 3, 255, 4000, 16);
+      start = edge_count;
+      open_stream("key_generation_wrap", 1, 35);
+      load_key(3, random_block());
+      open_stream("key_generation_wrap", 1, 33);
+      load_key(3, random_block());
+      open_stream("key_generation_wrap", 1, 34);
+      for (int k = 0; k < 255; k++) load_key(3, random_block());
+      progress($sformatf("key_generation_wrap: 257 loads of slot 3 in %0d edges", edge_count - start));
+      foreach (key_streams[k]) begin
+        string check = $sformatf("key_generation_wrap, %0d loads", counts[k]);
+        send_expect({check, ", last-of-stream"}, make_request(1, key_streams[k], 3, 0, 0, 1, 0, 2), 7);
+        drain();
+        send_expect({check, ", broken"}, make_request(1, key_streams[k], 3, 0, 0, 0, 0, 1), 7);
+        owner_reopens(check, 1, key_streams[k]);
+      end
+
+      // Take the owner out of run as often; its next request fails (B1) or interface 1 takes the stream (B2)
+      configure(1, 1, 255, 4000, 16);
+      for (int pass = 0; pass < 2; pass++) begin
+        string name = pass ? "epoch_wrap B2" : "epoch_wrap B1";
+        longint writes_start;
+        int writes;
+        open_stream(name, 0, 46);
+        leave_and_return(1);
+        open_stream(name, 0, 44);
+        leave_and_return(1);
+        open_stream(name, 0, 45);
+        writes_start = edge_count;
+        writes = leave_writes;
+        leave_and_return(255);
+        writes = leave_writes - writes;
+        progress($sformatf("%s: 257 leaves from run of interface 0, the last 255 by %0d ring writes in %0d edges (%0.1f edges, %0.1f ns a write)",
+                           name, writes, edge_count - writes_start, real'(edge_count - writes_start) / real'(writes),
+                           real'(edge_count - writes_start) * period_ns / real'(writes)));
+        foreach (run_streams[k]) begin
+          string check = $sformatf("%s, %0d leaves", name, counts[k]);
+          if (pass == 0) begin
+            send_expect({check, ", owner's last-of-stream"}, make_request(0, run_streams[k], 0, 0, 0, 1, 0, 1), 7);
+            drain();
+            send_expect({check, ", broken"}, make_request(0, run_streams[k], 0, 0, 0, 0, 0, 1), 7);
+            owner_reopens(check, 0, run_streams[k]);
+          end else begin
+            send_expect({check, ", interface 1 first-of-stream"}, make_request(1, run_streams[k], 1, 0, 1, 1, 0, 0), 0);
+            drain();
+          end
+        end
+      end
+      drain();
+      progress($sformatf("%0d descriptors checked", retired_count));
+    endtask
+
+    // Read IF_STATE and check the state, bound slot, draining bit and run epoch
+    static task automatic expect_state(string check, int iface, int state, bit draining, int epoch);
+      logic [31:0] value;
+      string want;
+      want = $sformatf("state %0d, slot %0d, %0s, epoch %0d", state, ifaces[iface].slot,
+                       draining ? "draining" : "not draining", epoch);
+      reg_read(8'h40 + iface, value);
+      progress($sformatf("%s: IF_STATE of interface %0d reads %h, expected %s", check, iface, value, want));
+      if (value[1:0] != state || value[13:8] != ifaces[iface].slot || value[16] != draining || value[31:24] != 8'(epoch))
+        fail($sformatf("%s: IF_STATE of interface %0d reads %h, expected %s", check, iface, value, want));
+    endtask
+
+    static task automatic read_epoch(int iface, output int epoch);
+      logic [31:0] value;
+      reg_read(8'h40 + iface, value);
+      epoch = value[31:24];
+    endtask
+
+    // Release exactly the given number of output beats, then hold pay_out_ready low again
+    static task automatic release_beats(int count);
+      int waited = 0;
+      int beats_before = rate_out_edges.size();
+      rate_track = 1;
+      out_release = count;
+      out_ready_mode = 3;
+      while (out_release > 0 && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      out_ready_mode = 1;
+      rate_track = 0;
+      if (rate_out_edges.size() - beats_before != count)
+        fail($sformatf("%0d output beats left, %0d released", rate_out_edges.size() - beats_before, count));
+    endtask
+
+    // Send a one-block whole-stream request of interface 2 and wait until its descriptor is taken
+    static task automatic send_held(ref req_c held [$], input int stream);
+      held.push_back(make_request(2, stream, 2, 0, 1, 1, 0, 1));
+      send(held[held.size() - 1], 0);
+      wait_sent();
+    endtask
+
+    static task automatic test_drain();
+      req_c held [$];
+      longint released_edge;
+      block_t new_key = random_block();
+      int waited = 0;
+      int epoch [2];
+      for (int i = 0; i < 3; i++) begin
+        load_key(i, random_block());
+        configure(i, i, 255, 4000, 16);
+      end
+      read_epoch(0, epoch[0]);
+      read_epoch(1, epoch[1]);
+      desc_rate_check = 1;
+      out_ready_mode = 1;
+      progress("interfaces 0, 1 and 2 in run on slots 0, 1 and 2, pay_out_ready low");
+
+      // Take interfaces 0 and 1 out of run with different requests held
+      send_held(held, 5);
+      cycles(150);
+      wr(8'h40, 32'h0, 0);
+      send_held(held, 6);
+      cycles(150);
+      wr(8'h41, 32'h0, 0);
+      expect_state("drain_leaves, before release", 1, 0, 1, epoch[1] + 1);
+      send_held(held, 7);
+      cycles(150);
+      release_beats(4);
+      released_edge = rate_out_edges[rate_out_edges.size() - 1];
+      cycles(50);
+      progress($sformatf("drain_leaves: requests A and B left by edge %0d, C still held: %0d completions of 3",
+                         released_edge, int'(held[0].done) + int'(held[1].done) + int'(held[2].done)));
+      if (!held[0].done || !held[1].done || held[2].done)
+        fail("drain_leaves: requests A and B should have left and C should be held");
+      expect_state("drain_leaves, A and B gone", 0, 0, 0, epoch[0] + 1);
+      expect_state("drain_leaves, A and B gone", 1, 0, 0, epoch[1] + 1);
+      wr(8'h41, 32'h1 | (1 << 8), 0);
+      wr(8'h41, 32'h2, 0);
+      expect_state("drain_leaves, run again with C held", 1, 2, 0, epoch[1] + 1);
+      out_ready_mode = 0;
+      drain();
+      wr(8'h40, 32'h1, 0);
+      wr(8'h40, 32'h2, 0);
+
+      // Start a key load of slot 1 behind A, then take interface 0 out of run with A and B held and C following
+      held.delete();
+      out_ready_mode = 1;
+      send_held(held, 8);
+      cycles(150);
+      key_q.push_back({2'd0, 6'd1, new_key});
+      while (!slots[1].busy && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!slots[1].busy) fail("drain_key_load: key word for slot 1 not accepted");
+      send_held(held, 9);
+      cycles(150);
+      wr(8'h40, 32'h0, 0);
+      send_held(held, 10);
+      cycles(150);
+      if (!slots[1].busy) fail("drain_key_load: load of slot 1 ended while request A was held");
+      release_beats(4);
+      waited = 0;
+      while (slots[1].busy && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      bench_key[1] = new_key;
+      if (slots[1].busy) fail("drain_key_load: load of slot 1 does not end once A has left");
+      cycles(50);
+      progress($sformatf("drain_key_load: load of slot 1 ended at edge %0d after A and B left by %0d, C still held: %0d completions of 3",
+                         slots[1].ready_edge, rate_out_edges[rate_out_edges.size() - 1],
+                         int'(held[0].done) + int'(held[1].done) + int'(held[2].done)));
+      if (!held[0].done || !held[1].done || held[2].done)
+        fail("drain_key_load: requests A and B should have left and C should be held");
+      expect_state("drain_key_load, A and B gone", 0, 0, 0, epoch[0] + 2);
+      wr(8'h40, 32'h1, 0);
+      wr(8'h40, 32'h2, 0);
+      expect_state("drain_key_load, run again with C held", 0, 2, 0, epoch[0] + 2);
+      out_ready_mode = 0;
+      drain();
+      progress($sformatf("%0d descriptors checked", retired_count));
+    endtask
+
     // Known-answer cases
 
     static task automatic sends_idle(int limit = 20000);
@@ -3356,6 +3711,7 @@ module dpe_tb;
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stages=%d", stages));
     void'($urandom(seed));
     model_reset();
     if (model_selftest() != 0) begin
@@ -3363,6 +3719,11 @@ module dpe_tb;
       finish_run();
     end
     $display("test %s: model self-test passed (SM4 example, SM4-GCM example)", test_name);
+    if (stages != 16 && stages != 32) begin
+      fail($sformatf("+stages=%0d names no build; 16 and 32 are the choices", stages));
+      finish_run();
+    end
+    $display("test %s: judging a %0d-stage build", test_name, stages);
     bench_tasks::power_on();
     case (test_name)
       "workload": bench_tasks::test_workload();
@@ -3374,6 +3735,8 @@ module dpe_tb;
       "core_reset": bench_tasks::test_core_reset();
       "ring_reset": bench_tasks::test_ring_reset();
       "both_reset": bench_tasks::test_both_reset();
+      "streams": bench_tasks::test_streams();
+      "drain": bench_tasks::test_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic_on = 0;
