@@ -219,5 +219,5 @@ def test_case_checker_rejects_bad_files(tmp_path):
 def test_cases_regenerate_identically():
     written = {path.name: path.read_text() for path in gen_cases.CASE_DIR.glob("*.hex")}
     cases = gen_cases.generate()
-    assert len(cases) == 9
+    assert len(cases) == 18
     assert {f"{case.name}.hex": case.text() for case in cases} == written
