@@ -91,6 +91,7 @@ module dpe_counter #(
 
   // Stream open flags
   logic [255:0] stream_open;
+  logic         decide_fresh;
 
   // Marks kept beside the contexts until the stream is opened again
   // stream_broken: broken by a cancel, an abort or a check that only the staging unit makes, or opened under
@@ -166,20 +167,23 @@ module dpe_counter #(
       lookup_request <= head_request;
       lookup_iv <= iv_head;
       lookup_open <= stream_open[head_request.stream];
-      lookup_broken <= stream_broken[head_request.stream];
-      lookup_left <= stream_left[head_request.stream];
+      lookup_broken <= stream_broken[head_request.stream] && !reopening(head_request.stream);
+      lookup_left <= stream_left[head_request.stream] && !reopening(head_request.stream);
+    end else begin
+      lookup_broken <= lookup_broken && !reopening(lookup_request.stream);
+      lookup_left <= lookup_left && !reopening(lookup_request.stream);
     end
     memory_request <= lookup_request;
     memory_iv <= lookup_iv;
     memory_open <= lookup_open;
-    memory_broken <= lookup_broken;
-    memory_left <= lookup_left;
+    memory_broken <= lookup_broken && !reopening(lookup_request.stream);
+    memory_left <= lookup_left && !reopening(lookup_request.stream);
     check_request <= memory_request;
     check_iv <= memory_iv;
     check_blocks_less2 <= 32'(memory_request.data_blocks) - 32'd2;
     check_open <= memory_open;
-    check_broken <= memory_broken;
-    check_left <= memory_left;
+    check_broken <= memory_broken && !reopening(memory_request.stream);
+    check_left <= memory_left && !reopening(memory_request.stream);
   end
 
   // Register the memory outputs
@@ -209,26 +213,19 @@ module dpe_counter #(
   logic [7:0] write_a_stream;
   context_t   write_a_context;
   logic       write_a_open;
-  logic       write_a_fresh;
   logic       write_b_valid;
   logic [7:0] write_b_stream;
   context_t   write_b_context;
   logic       write_b_open;
-  logic       write_b_fresh;
 
   // Select stage: the newest context of the stream and the epochs and generation that the checks use
   logic       bypass_a;
   logic       bypass_b;
-  logic       fresh_a;
-  logic       fresh_b;
   context_t   current;
   logic       current_open;
-  logic       current_marks;
 
   assign current = bypass_a ? write_a_context : (bypass_b ? write_b_context : check_read);
   assign current_open = bypass_a ? write_a_open : (bypass_b ? write_b_open : check_open);
-  // Marks read at lookup predate an opening decided since
-  assign current_marks = !fresh_a && !fresh_b;
 
   request_t    decide_request;
   logic [95:0] decide_iv;
@@ -249,6 +246,11 @@ module dpe_counter #(
       decide_valid <= check_valid;
     end
   end
+
+  // Marks read before an opening decided in this cycle are dropped with it
+  function automatic logic reopening(input logic [7:0] stream);
+    return decide_valid && decide_fresh && (decide_request.stream == stream);
+  endfunction
 
   // Sum each bypass source before the select, so the stream compare runs beside the adders
   logic [31:0] read_ctr_blocks;
@@ -271,8 +273,8 @@ module dpe_counter #(
       decide_iv <= check_iv;
       decide_current <= current;
       decide_open <= current_open;
-      decide_broken <= check_broken && current_marks;
-      decide_left <= check_left && current_marks;
+      decide_broken <= check_broken && !reopening(check_request.stream);
+      decide_left <= check_left && !reopening(check_request.stream);
       owner_epoch <= if_epoch[current.owner];
       generation_now <= slot_generation[check_request.slot];
       epoch_now <= if_epoch[check_request.iface];
@@ -363,7 +365,6 @@ module dpe_counter #(
   // Compare the streams one stage early against the write-back registers as they will be after
   // this edge, so the selects below come straight from flops
   logic match_decide;
-  logic decide_fresh;
   logic match_a;
   logic match_b;
 
@@ -377,23 +378,15 @@ module dpe_counter #(
     if (rst) begin
       bypass_a <= 1'b0;
       bypass_b <= 1'b0;
-      fresh_a <= 1'b0;
-      fresh_b <= 1'b0;
     end else if (bist_clear) begin
       bypass_a <= 1'b0;
       bypass_b <= 1'b0;
-      fresh_a <= 1'b0;
-      fresh_b <= 1'b0;
     end else if (write_enable) begin
       bypass_a <= match_decide;
       bypass_b <= match_a;
-      fresh_a <= match_decide && decide_fresh;
-      fresh_b <= match_a && write_a_fresh;
     end else begin
       bypass_a <= match_a;
       bypass_b <= match_b;
-      fresh_a <= match_a && write_a_fresh;
-      fresh_b <= match_b && write_b_fresh;
     end
   end
 
@@ -416,11 +409,9 @@ module dpe_counter #(
       write_a_stream <= decide_request.stream;
       write_a_context <= next_context;
       write_a_open <= next_open;
-      write_a_fresh <= decide_fresh;
       write_b_stream <= write_a_stream;
       write_b_context <= write_a_context;
       write_b_open <= write_a_open;
-      write_b_fresh <= write_a_fresh;
     end
   end
 
@@ -457,6 +448,7 @@ module dpe_counter #(
   logic       scrub_read;
   logic       scrub_loaded;
   logic       scrub_marking;
+  logic [7:0] scrub_read_stream;
   logic [7:0] scrub_marked_stream;
   logic [7:0] scrub_generation;
   logic [5:0] scrub_slot;
@@ -510,9 +502,10 @@ module dpe_counter #(
 
   always_ff @(posedge clk) begin
     if (scrub_read) begin
-      scrub_marked_stream <= scrub_stream;
+      scrub_read_stream <= scrub_stream;
     end
     if (scrub_loaded) begin
+      scrub_marked_stream <= scrub_read_stream;
       scrub_generation <= len_rdata[27:20];
       scrub_slot <= len_rdata[19:14];
       scrub_epoch <= len_rdata[13:6];
@@ -524,10 +517,10 @@ module dpe_counter #(
   logic scrub_reopened;
   logic scrub_reopened_late;
 
-  assign scrub_reopened = decide_valid && decide_fresh && (decide_request.stream == scrub_marked_stream);
+  assign scrub_reopened = reopening(scrub_marked_stream);
 
   always_ff @(posedge clk) begin
-    scrub_reopened_late <= scrub_loaded && scrub_reopened;
+    scrub_reopened_late <= scrub_loaded && reopening(scrub_read_stream);
   end
 
   always_ff @(posedge clk) begin
