@@ -77,11 +77,11 @@ signoff: flow-final
 	echo "signoff: own checks exit $$own, sign-off run exit $$run"; \
 	test $$own -eq 0 -a $$run -eq 0
 
-# Everything CI runs on a landing. The flow through global placement runs beside the bench, coverage and
-# mutants, with 8 flow threads and 6 simulation jobs on the 15 cores.
+# Everything CI runs on a landing. The flow through global placement runs beside the bench (both builds),
+# coverage and mutants, with 8 flow threads and 6 simulation jobs on the 15 cores.
 ci:
 	$(MAKE) early FLOW_THREADS=8 > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) model-test formal signoff-ci SIGNOFF_THREADS=6; status=$$?; \
+	$(MAKE) model-test formal signoff-ci bench-stages32 SIGNOFF_THREADS=6; status=$$?; \
 	wait $$flow; flow_status=$$?; cat build/ci-flow.log; \
 	echo "ci: flow and early checks exit $$flow_status, model, proofs and bench exit $$status"; \
 	test $$status -eq 0 -a $$flow_status -eq 0

@@ -49,8 +49,10 @@ exists for the implementation flow only.
      - ``constraints/dpe_shift.sdc``
      - ``scan_en``, ``rst_n`` and ``ring_rst_n`` at 1
 
-Both modes use 28 ps of setup and 8 ps of hold uncertainty, a 5% derate on cells and nets, and a 10% derate on the
-macros, which have typical views only. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The block
+Both modes use 28 ps of setup and 8 ps of hold uncertainty and a 5% derate on cells and nets. The macros have
+typical views only, so their delays and setup checks are scaled to the corner from the kit's spread (1.744 late
+at SS, 0.605 early at FF, 10% either side at TT), and their hold checks are never taken below the typical value
+plus 10% (the plan's Timing section). Every figure that involves a macro is an estimate. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The block
 is timed at SS (0.63 V, 100 C). The input and output budgets count from the mean arrival of the clock at the
 block's registers, so you should budget the chip's side of each interface against that arrival.
 
