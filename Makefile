@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench bench-stages32 cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
+.PHONY: all ci bench bench-stages32 derate-check cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
 
 all: ci
 
@@ -31,6 +31,11 @@ formal:
 # empty keystream FIFO (8 minutes on 4 threads on an idle machine, up to 30 allowed; outside CI)
 formal-staging:
 	formal/staging_equiv.sh
+
+# Memory derates: the constraints hold the factors derived from the kit, and a file with other factors fails
+derate-check:
+	python3 scripts/macro_derate.py --check constraints/dpe_func.sdc constraints/dpe_shift.sdc
+	! python3 scripts/macro_derate.py --check tests/cases/macro_derate_bad.sdc
 
 # Bench, lock and design checks through the sign-off command
 bench:
@@ -81,7 +86,7 @@ signoff: flow-final
 # coverage and mutants, with 8 flow threads and 6 simulation jobs on the 15 cores.
 ci:
 	$(MAKE) early FLOW_THREADS=8 > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) model-test formal signoff-ci bench-stages32 SIGNOFF_THREADS=6; status=$$?; \
+	$(MAKE) model-test derate-check formal signoff-ci bench-stages32 SIGNOFF_THREADS=6; status=$$?; \
 	wait $$flow; flow_status=$$?; cat build/ci-flow.log; \
 	echo "ci: flow and early checks exit $$flow_status, model, proofs and bench exit $$status"; \
 	test $$status -eq 0 -a $$flow_status -eq 0

@@ -203,7 +203,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, and beside them the flow through global placement with its checks and `signoff run --early` on the placed database; 53 min 15 s for ec21fc9 on a clean clone (CI=true, empty HOME), beside the own IR-peak check and a global route (54 min 31 s for 2972ca7, 41 min 33 s for 68a7c4a beside a detailed route), over the 20 minutes it aims at: the flow's synthesis (813 s) and global placement (1,516 s) in that run set its length |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the bench on the 32-stage build, and beside them the flow through global placement with its checks and `signoff run --early` on the placed database; 53 min 15 s for ec21fc9 on a clean clone (CI=true, empty HOME), beside the own IR-peak check and a global route (54 min 31 s for 2972ca7, 41 min 33 s for 68a7c4a beside a detailed route), over the 20 minutes it aims at: the flow's synthesis (813 s) and global placement (1,516 s) in that run set its length |
 | `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
 | `make formal-staging` | a bounded search that tells survivor 99 apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, then the project's own checks (clock report, scan shift, four-state reset, memory BIST on the netlist, hand-off views and their checks) and `signoff run` of every check; an own check that fails does not stop the sign-off run, and either failing fails the target (several hours on 8 threads) |
@@ -211,6 +211,8 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 | `make bist-netlist` | memory BIST of all ten macros over the ring on the final netlist, then the same run with one stuck cell, which must fail on that macro alone |
 | `make own-checks-selftest` | the netlist checks on the faults they plant, each of which must fail, and the ECO's footprint comparison, which must refuse other sizes and functions |
 | `make bench` | lock, design and bench through `signoff` |
+| `make bench-stages32` | every bench run on a 32-stage build of the block (a copy of `rtl/dpe.sv` with `STAGES` = 32 in `build/`), with `+stages=32` |
+| `make derate-check` | derives the memories' corner derates from the kit's Liberty (`scripts/macro_derate.py`), holds both modes' constraints to them, and must fail on a file with other factors (in CI) |
 | `make ci-flow` | synthesis, floorplan, power grid, scan and global placement, with the constraint, memory, supply and floorplan checks |
 | `make flow-place-timing` | setup repair from the global placement, slew repair, legalization and a second setup pass, with the timing of both modes |
 | `make flow-eco` | the ECO stage on the routed database, by `FLOW_ECO`: `swap` (the default) first trims the clk tree's skew by flavor swaps of its leaf buffers (`flow/clock_vt_trim.tcl`), then swaps the drivers of pins over the slew limit and every cell on paths under 5 ps at SS to SL, keeps the clock tree out, puts back swaps on hold paths under 2 ps, then slows by one flavor step a data-path cell with 25 ps of setup to spare on each hold path still under 2 ps, and makes the swaps on the routed database in a second session (`flow/eco_swap.tcl`, `flow/eco_swap_apply.tcl`); `1` repairs with new cells and routes them (`flow/eco.tcl`, `flow/eco_route.tcl`), which has not fitted the machine on this block (`runs/eco-p.rst`); `0` passes the routed database on unchanged |
