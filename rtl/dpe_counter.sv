@@ -441,6 +441,7 @@ module dpe_counter #(
   // its slot's generation cannot come round to the same value between two reads. A leave from run takes
   // three ring writes of several ring cycles each, which keeps 256 of them far longer than two passes. A
   // stream that a request holds in the pipeline is passed over, because that request's own checks see it.
+  // The scrub reads only in cycles where no lookup can start, so its port select comes from registers.
   logic [7:0] scrub_stream;
   logic [2:0] scrub_wait;
   logic       scrub_port_free;
@@ -457,13 +458,12 @@ module dpe_counter #(
   logic [6:0] scrub_commits;
 
   assign scrub_port_free = !write_pending && !(lookup_valid && lookup_open);
-  assign scrub_in_use = (start_lookup && (head_request.stream == scrub_stream))
-                     || (lookup_valid && (lookup_request.stream == scrub_stream))
+  assign scrub_in_use = (lookup_valid && (lookup_request.stream == scrub_stream))
                      || (memory_valid && (memory_request.stream == scrub_stream))
                      || (check_valid && (check_request.stream == scrub_stream))
                      || (decide_valid && (decide_request.stream == scrub_stream))
                      || ((write_delay || write_pending) && (write_a_stream == scrub_stream));
-  assign scrub_read = stream_open[scrub_stream] && scrub_port_free && !scrub_in_use;
+  assign scrub_read = !phase && stream_open[scrub_stream] && scrub_port_free && !scrub_in_use;
   assign scrub_urgent = (scrub_wait == 3'd7);
   assign scrub_hold = (scrub_commits >= 7'd60);
 
@@ -482,7 +482,7 @@ module dpe_counter #(
       scrub_commits <= '0;
     end else begin
       // Step past a closed stream, a read or a stream in use
-      if (!stream_open[scrub_stream] || scrub_read || scrub_in_use) begin
+      if (!stream_open[scrub_stream] || scrub_read || (!phase && scrub_in_use)) begin
         scrub_stream <= scrub_stream + 1'b1;
         scrub_wait <= '0;
       end else if (!scrub_urgent) begin
@@ -492,7 +492,7 @@ module dpe_counter #(
       scrub_marking <= scrub_loaded;
 
       // Count key commits in the pass
-      if ((scrub_stream == 8'd255) && (!stream_open[scrub_stream] || scrub_read || scrub_in_use)) begin
+      if ((scrub_stream == 8'd255) && (!stream_open[scrub_stream] || scrub_read || (!phase && scrub_in_use))) begin
         scrub_commits <= 7'(slot_commit);
       end else if (slot_commit && (scrub_commits != 7'd127)) begin
         scrub_commits <= scrub_commits + 1'b1;
