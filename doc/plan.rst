@@ -397,7 +397,8 @@ Memories
      - one read and one write per cycle
 
 Each macro sits behind a wrapper that multiplexes the BIST port and holds the enables low while ``scan_en`` is
-high. Macro outputs are registered before any logic. No macro content is trusted after reset or BIST: slot valid
+high. The SRAM outputs are registered before any logic. The register files' bucket word feeds the refill's
+elapsed-time subtraction directly, which makes it the tightest path out of a macro. No macro content is trusted after reset or BIST: slot valid
 bits and stream-open bits are flops.
 
 Floorplan

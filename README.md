@@ -9,12 +9,22 @@ returns each request's credits once its tag has left the block. The block is fla
 ![Routed block, run S (run T changes only cell flavors)](runs/route-s.png)
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
-(4f8f4d8, d7c86d8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or timing after the clock
-tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its goal (7204285, d593cbf); each change
-names its report or test in its commit and in `runs/place-repair.rst`, `runs/tree-third.rst` or
-`runs/workload-rate.rst`. The flow is scripted from synthesis to GDS, with an ECO stage on the routed database.
+(4f8f4d8, d7c86d8, and 06544ba to aee9789), for the paths that failed placed timing (47a776f, b241529, 35cef41) or
+timing after the clock tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its
+goal (7204285, d593cbf); each change names its report or test in its commit and in `runs/place-repair.rst`,
+`runs/tree-third.rst`, `runs/workload-rate.rst` or `runs/stream-repairs.rst`. The flow is scripted from synthesis
+to GDS, with an ECO stage on the routed database.
 
-Run T is the block as it stands. It is run S's routed database (flow of 07aad14, RTL of d593cbf: no overflow at
+The latest RTL changes (06544ba, f804538, aee9789) repair five faults that new bench checks found: wrong tags and
+half the stream rate at 32 stages, a stream broken by a cancel and then taken by another interface, streams that
+outlived 256 key loads or leaves, and draining that outlasted the requests held at a leave. Every bench run
+passes on both builds (`runs/stream-repairs.rst`). The constraints now scale the memories to each corner from the
+kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing section) in place of a flat 10%, so every
+timing figure that involves a memory is an estimate. No layout of this RTL has been routed yet: run W (aee9789)
+is the layout in progress (`runs/route-w.rst`), and run T below is the layout of the RTL of d593cbf, timed with the
+old 10% memory derate. Its figures are of that RTL and those constraints.
+
+Run T is the last routed block. It is run S's routed database (flow of 07aad14, RTL of d593cbf: no overflow at
 global route, 0.0 ps setup and +6.3 ps hold at its end; detailed route with no router violation in 3 h 41 min on
 10 threads at a peak of 36.4 GiB, without swap; `runs/route-s.rst`) taken through the ECO stage of eae6b4c and the
 final stage. The ECO stage (`flow/eco_swap.tcl`) swaps cells between the kit's L, R and SL flavors, which share
@@ -31,11 +41,17 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 
 ## Targets and results
 
+The layout figures below are of run T, the RTL of d593cbf with a 10% memory derate, and those that involve a
+memory rest on its typical-only view: estimates. Run W's figures, with the current RTL and memory derates, are in
+`runs/route-w.rst`.
+
 | target | limit | measured | source |
 |---|---|---|---|
 | payload rate, workload run | at least 50 Gb/s | 50.47 Gb/s on seed 1 over 120,000 cycles: met (seeds 1 to 8: 50.02 to 50.55, mean 50.33); 50.47 in run T's sign-off run | bench `workload` at 3236133 (RTL of d593cbf), runs/workload-rate.rst; `signoff` goals, run T |
 | payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 and d593cbf |
 | bench | at most 12 runs, under 40 s | pass | `signoff` run T (eae6b4c), runs/signoff.csv |
+| bench on both builds, with the stream, drain and 32-stage checks | every run passes at 16 and 32 stages | pass: 12 runs each; 32 stages 29.5 s of runs | `signoff run --only design,bench` and `make bench-stages32` at aee9789, runs/stream-repairs.rst |
+| stream rate by build | one block every 32/`STAGES` cycles | 1,600 cycles for 800 data beats at 16 stages, 800 at 32: met | bench `pace`, stream rate check, aee9789 |
 | mutants | 26 of 30, 14 of 20 in control | pass: 28 of 30, 19 of 20 in control; survivors 10 and 15 proved invisible at the ports (`make formal`), 99 listed | `signoff` run T (eae6b4c), runs/signoff.csv |
 | coverage | 90% of lines and branches | pass: 98.9% of lines, 98.5% of branches | `signoff` run T (eae6b4c), runs/signoff.csv |
 | synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 132,085 logic cells, buffers and ties aside (145,934 in all) | `signoff` size, run T |
