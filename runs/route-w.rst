@@ -1,0 +1,42 @@
+Run W: the repaired RTL with corner-scaled memory derates
+=========================================================
+
+Run W lays out the RTL of the stream, drain and 32-stage repairs (``runs/stream-repairs.rst``) with the memory
+derates of the plan's Timing section: 1.744 late at SS and 0.605 early at FF on the memories' delays and setup
+checks, hold checks never under their typical value plus 10%. The flow is unchanged from run V's. Every stage runs
+on 8 threads.
+
+First start: f804538, to the placement
+--------------------------------------
+
+The first start ran from f804538 and was stopped in its clock-tree stage, once the placement had shown where the
+new logic stood. Synthesis took 764 s (154,384 cells), global placement 1,245 s, placement repair 261 s and the
+setup repair 462 s (``flow/place_timing.tcl``):
+
+.. code-block:: text
+
+   mode func, corner SS, database 3_7_place_timing
+     clk WNS -0.0 ps, TNS -0.0 ps
+     ring_clk WNS 376.4 ps, TNS 0.0 ps
+     cells 155107, cell area 21615.3 um2, memories 11759.9 um2, core 56425.8 um2
+     utilization 59.1% of the core, 48.4% of the area left by the memories, SLVT 2.0% of cells
+   mode shift, corner SS, database 3_7_place_timing
+     clk WNS 770.3 ps, TNS 0.0 ps
+
+A scratch session on that database with the functional constraints at SS (placement parasitics) listed the worst
+paths into and out of the memories:
+
+.. code-block:: text
+
+   setup from macro: slack 0.1 ps  u_bucket_rf/u_ram/rdata_out[27] -> u_admission/a2_elapsed[23]$_DFF_P_/D
+   setup to macro: slack 0.1 ps  u_admission/u_request_fifo/read_pointer[1]$_SDFFE_PN0P_/QN -> u_len_mem/u_ram/addr_in[0]
+
+The first is the bucket register file's read data (380.2 ps at SS with the new derate, 240 ps with the old one)
+through the refill's 24-bit subtraction. The second ran through the counter unit's new scrub, whose read select
+compared the request FIFO's head with the scrubbed stream. The scrub now reads only in cycles where no lookup can
+start, so its select comes from registers (aee9789), and the flow was started again from that commit.
+
+``signoff run --early`` on the first start's placed database passed ``sdc`` (23 items), ``constrained`` (19),
+``exceptions`` (3) and ``placement``. Its effective constraints show the per-corner memory derates, for example
+at SS ``set_timing_derate -cell_delay -late 1.744000`` and ``-cell_check -early 1.744000`` on each memory, and at
+FF ``-cell_delay -early 0.605000`` with ``-cell_check -early 1.100000``.
