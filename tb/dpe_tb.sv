@@ -1472,17 +1472,17 @@ module dpe_tb;
       repeat (n) @(negedge clk);
     endtask
 
-    static task automatic load_key(int slot, block_t key, int command = 0);
+    static task automatic load_key(int slot, block_t key, int command = 0, int limit = 20000);
       int waited = 0;
       @(negedge clk);
       key_q.push_back({command[1:0], slot[5:0], key});
       if (command == 0) bench_key[slot] = key;
-      while ((key_q.size() > 0 || slots[slot].busy) && waited < 20000) begin
+      while ((key_q.size() > 0 || slots[slot].busy) && waited < limit) begin
         @(negedge clk);
         waited++;
       end
-      if (waited >= 20000) fail($sformatf("key command to slot %0d does not complete", slot));
-      while (!key_ready && waited < 20000) begin
+      if (waited >= limit) fail($sformatf("key command to slot %0d does not complete in %0d edges", slot, limit));
+      while (!key_ready && waited < limit) begin
         @(negedge clk);
         waited++;
       end
@@ -3331,6 +3331,110 @@ module dpe_tb;
       end
     endtask
 
+    // Interface 1 opens stream 36 on slot 3, which is then loaded 256 times while interface 0 floods its open stream
+    // 37 on slot 0 with requests that carry no payload. The block takes them at its full rate of one record every
+    // third edge, which the set-up of each request in the staging unit limits, so a stream check and its context
+    // write-back follow every third edge while the generation of slot 3 comes round.
+    static task automatic key_generation_wrap_busy();
+      // Load time allowed: about 140 edges idle, the wait for the held flood requests, and 2,600 for the recheck
+      int load_limit = 3000;
+      string check = "key_generation_wrap_busy";
+      int saved_cpl_ready_pct = cpl_ready_pct;
+      req_c flood [$];
+      req_c next;
+      bit loads_running = 0, loads_done = 0;
+      int longest = 0, offer_gaps = 0, window_records = 0, loads = 0, good = 0;
+      longint loads_start = 0, loads_end = 0, previous = -1;
+      real interval;
+
+      // Raise interface 0's tag limit above what the flood holds, then open both streams
+      configure(0, 0, 255, 4000, 255);
+      open_stream(check, 1, 36);
+      open_stream({check, ", busy stream"}, 0, 37);
+      drain();
+
+      // Flood and load
+      cpl_ready_pct = 100;
+      fork
+        begin
+          while (!loads_done) begin
+            // Keep two flood descriptors queued so that one is offered on every edge
+            while (desc_q.size() < 2) begin
+              next = make_request(0, 37, 0, 0, 0, 0, 0, 0, 16, -1, 0, flood.size() % 256);
+              send(next, 0);
+              flood.push_back(next);
+            end
+            @(negedge clk);
+            if (loads_running && !desc_valid) offer_gaps++;
+          end
+        end
+        begin
+          // Let the flood fill the block before the first load
+          cycles(64);
+          progress($sformatf("%s: flood of interface 0 on stream 37 running, %0d requests offered", check, flood.size()));
+          loads_start = edge_count;
+          loads_running = 1;
+          for (int k = 0; k < 256; k++) begin
+            longint start = edge_count;
+            int took;
+            load_key(3, random_block(), 0, load_limit + 1);
+            took = int'(edge_count - start);
+            if (took > longest) longest = took;
+            loads++;
+            if (took > load_limit) begin
+              fail($sformatf("%s: load %0d of slot 3 takes %0d edges, more than %0d", check, k + 1, took, load_limit));
+              break;
+            end
+            if ((k + 1) % 64 == 0)
+              progress($sformatf("%s: %0d loads of slot 3 done, %0d flood requests offered", check, k + 1, flood.size()));
+          end
+          loads_end = edge_count;
+          loads_running = 0;
+          loads_done = 1;
+        end
+      join
+
+      // Collect every record
+      drain();
+      cpl_ready_pct = saved_cpl_ready_pct;
+
+      // Check every flood record
+      foreach (flood[k]) begin
+        if (!flood[k].done || flood[k].status != 0) begin
+          fail($sformatf("%s: flood request %0d of %0d %0s", check, k, flood.size(),
+                         flood[k].done ? $sformatf("ends with status %0d", flood[k].status) : "has no record"));
+          break;
+        end
+        if (flood[k].cpl_edge <= previous) begin
+          fail($sformatf("%s: flood request %0d completes at edge %0d, not after the one before", check, k,
+                         flood[k].cpl_edge));
+          break;
+        end
+        previous = flood[k].cpl_edge;
+        good++;
+        if (flood[k].cpl_edge > loads_start && flood[k].cpl_edge <= loads_end) window_records++;
+      end
+
+      // Measure the flood rate and the load times
+      interval = real'(loads_end - loads_start) / real'((window_records > 0) ? window_records : 1);
+      progress($sformatf("%s: %0d of %0d flood requests completed with status 0 in order; %0d loads in %0d edges, %0d flood records among them, one every %0.3f edges, %0d edges without a flood offer",
+                         check, good, flood.size(), loads, loads_end - loads_start, window_records, interval, offer_gaps));
+      progress($sformatf("%s: longest load %0d edges, limit %0d", check, longest, load_limit));
+      if (loads != 256) fail($sformatf("%s: %0d of 256 loads done", check, loads));
+      if (offer_gaps > 0) fail($sformatf("%s: no flood descriptor on offer at %0d edges during the loads", check, offer_gaps));
+      // Fail a flood slower than the block's full rate, because it would leave the recheck of open streams more free
+      // cycles than the busiest traffic does
+      if (interval > 3.05)
+        fail($sformatf("%s: one flood record every %0.3f edges during the loads, expected one every 3", check, interval));
+
+      // Check the wrapped stream and the busy stream
+      send_expect({check, ", 256 loads, last-of-stream"}, make_request(1, 36, 3, 0, 0, 1, 0, 2), 7);
+      send_expect({check, ", busy stream last-of-stream"}, make_request(0, 37, 0, 0, 0, 1, 0, 1), 0);
+      drain();
+      owner_reopens(check, 1, 36);
+      configure(0, 0, 255, 4000, 16);
+    endtask
+
     static task automatic test_streams();
       int counts [3] = '{256, 255, 257};
       int key_streams [3] = '{33, 34, 35};
@@ -3390,6 +3494,7 @@ module dpe_tb;
         send_expect({check, ", broken"}, make_request(1, key_streams[k], 3, 0, 0, 0, 0, 1), 7);
         owner_reopens(check, 1, key_streams[k]);
       end
+      key_generation_wrap_busy();
 
       // Take the owner out of run as often; its next request fails (B1) or interface 1 takes the stream (B2)
       configure(1, 1, 255, 4000, 16);
