@@ -71,6 +71,15 @@ On f804538 all 12 runs pass in both builds: at 16 stages through ``signoff run -
 runs; the bench's own workload reads 74.11 Gb/s there). The stream rate check reads 1,600 cycles for 800 beats at
 16 stages and 800 at 32, against one beat every 32/STAGES cycles within 1%.
 
+The mutant run at f804538 (``signoff run --only design,bench,coverage,mutants``) passed both bars, with one new
+survivor: the scrub's seven-cycle wait inverted, so that it never holds back a lookup. The check
+``key_generation_wrap_busy`` (1e90467) then floods the stream checks with empty requests, one record every 3.000
+edges, during 256 loads of the wrapped stream's slot, with the longest load at 188 edges (186 at 32 stages). On
+scratch copies of the counter unit it failed without the 60-command hold (the wrapped stream ended with status 0)
+and with a scrub that reads only while the pipeline is empty (load 60 took 3,002 edges against a bound of 3,000),
+and it passed with the hold-back removed. The staging unit's three-cycle setup keeps lookups to one every third
+edge, so the port is free in two cycles of six and the hold-back is never needed. The survivor stays listed.
+
 Not covered: a first-of-stream request of another interface that the counter unit checks after the owner's
 last-of-stream request but before the staging unit has rejected that request on a break passes and takes the
 stream. The bench sends each step after the previous completion record, so it never reaches that window.

@@ -180,6 +180,16 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   The edge at which a leave takes effect cannot be seen at the ports, so the bench bounds the unchanged beats by
   the write's ring response only.
 - While `pay_out_valid` is low, `pay_out_data` and `pay_out_side` hold old values (35cef41).
+- A mutant that keeps the stream scrub from ever holding back a lookup (the seven-cycle wait in
+  `rtl/dpe_counter.sv`) survives. The check `key_generation_wrap_busy` of the streams run floods the stream checks
+  with empty requests during 256 key loads, and it fails on a copy of the counter unit without the 60-command hold
+  and on one that scrubs only while its pipeline is empty. It cannot reach the hold-back: the staging unit sets up a
+  request in three cycles, so lookups come at most every third edge (one flood record every 3.000 edges in both
+  builds) and leave the memory port free in two cycles of six. The hold-back stays as a guard that no input reaches
+  (reasoning from that rate, not a proof).
+- A first-of-stream request of another interface that the counter unit checks after the owner's last-of-stream
+  request, but before the staging unit has rejected that request on a break, passes and takes the stream. The
+  bench sends each step after the previous completion record and never reaches that window.
 
 ## Documents
 
