@@ -57,8 +57,8 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$out/obj/bench" +verilator+seed+1 $run +stages=32 +period_ns=0.943 > "$log" 2>&1
   code=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
+  seconds=$(python3 -c "import sys; print(round(float(sys.argv[1]) - float(sys.argv[2]), 2))" "$(date +%s.%N)" "$start")
+  total=$(python3 -c "import sys; print(round(float(sys.argv[1]) + float(sys.argv[2]), 2))" "$total" "$seconds")
   last=$(grep -v -e '^- ' -e '^\s*$' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     printf 'PASS  %-32s %6.2f s\n' "$run" "$seconds"
