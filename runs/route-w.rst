@@ -40,3 +40,30 @@ start, so its select comes from registers (aee9789), and the flow was started ag
 ``exceptions`` (3) and ``placement``. Its effective constraints show the per-corner memory derates, for example
 at SS ``set_timing_derate -cell_delay -late 1.744000`` and ``-cell_check -early 1.744000`` on each memory, and at
 FF ``-cell_delay -early 0.605000`` with ``-cell_check -early 1.100000``.
+
+Run W: aee9789
+--------------
+
+Synthesis 752 s (153,736 cells), global placement 1,586 s and the two repair stages 313 s and 579 s, with the
+CI dry run sharing the machine:
+
+.. code-block:: text
+
+   mode func, corner SS, database 3_7_place_timing
+     clk WNS 0.0 ps, TNS 0.0 ps
+     ring_clk WNS 326.1 ps, TNS 0.0 ps
+     cells 153927, cell area 21522.3 um2, memories 11759.9 um2, core 56425.8 um2
+     utilization 59.0% of the core, 48.2% of the area left by the memories, SLVT 1.7% of cells
+   mode shift, corner SS: clk WNS 732.0 ps, TNS 0.0 ps
+
+The same scratch session on this database:
+
+.. code-block:: text
+
+   setup from macro: slack 25.7 ps  u_bucket_rf/u_ram/rdata_out[28] -> u_admission/a2_elapsed[22]$_DFF_P_/D
+   setup to macro: slack 0.3 ps  u_counter/scrub_stream[0]$_SDFFE_PP0P_/QN -> u_len_mem/u_ram/addr_in[2]
+
+The path into the length memory now starts at the scrub's own pointer, through the 256-way select of its open
+flag, and was repaired to 0.3 ps. Its endpoint check is the memory's setup at 1.744 times 50 ps. A registered
+open flag of the next stream would take the select off this path; it has not been made, and the RTL stays at
+aee9789 for this run.
