@@ -518,3 +518,34 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - not counted
      - not measured
+   * - :doc:`route-u` V
+     - 96c65eb (run U5 routed, then the ECO stage)
+     - detailed route (0 violations after 7 passes, 3 h 21 min, peak 37.1 GiB), ECO stage, final; its whole
+       sign-off run was not read before the build folder was lost
+     - -28.7 routed, +5.1 after the ECO stage (ECO's own extraction)
+     - not read
+     - +4.0 after the ECO stage
+     - none
+     - 0 router violations; sign-off not read
+     - not counted
+     - not measured
+   * - :doc:`route-w` W, first start
+     - f804538 (repaired RTL, corner-scaled memory derates)
+     - setup repair after placement; stopped in the tree step
+     - -0.0 placed
+     - -0.0
+     - not timed
+     - no route
+     - no layout
+     - 155,107
+     - 21,615.3 cells, 11,759.9 memories
+   * - :doc:`route-w` W
+     - aee9789 (repaired RTL, corner-scaled memory derates)
+     - setup repair after placement, then the tree and global route
+     - 0.0 placed
+     - 0.0
+     - not timed
+     - no route yet
+     - no layout
+     - 153,927
+     - 21,522.3 cells, 11,759.9 memories
