@@ -67,3 +67,31 @@ The path into the length memory now starts at the scrub's own pointer, through t
 flag, and was repaired to 0.3 ps. Its endpoint check is the memory's setup at 1.744 times 50 ps. A registered
 open flag of the next stream would take the select off this path; it has not been made, and the RTL stays at
 aee9789 for this run.
+
+Run W: tree and global route, as far as they ran
+------------------------------------------------
+
+The tree stage took 4,098 s (the CI dry run shared the machine for its first half). Its report after the tree
+and its repair (``4_1_cts.log``):
+
+.. code-block:: text
+
+   wns max -288.46          (before the repair)
+   tns max -48025.63
+   [INFO RSZ-0032] Inserted 6459 hold buffers.
+   wns max -52.35           (after the repair)
+   tns max -13155.67
+
+The global-route stage was still in its repair when this record was written. Its leaf trim ended at a spread of
+59.2 ps over 21,980 clk sinks (452.1 to 511.3 ps, median 470.4 ps), and timing with global-route parasitics read:
+
+.. code-block:: text
+
+   worst slack max -90.4
+   worst slack min -27.6
+   [INFO RSZ-0046] Found 678 endpoints with hold violations.
+
+Against run S (-41.6 ps after the tree, 5,344 hold buffers) and run U5 (-49.0 ps at global route), setup after
+the tree is 10.8 ps worse and at global route 41.4 ps worse, and the tree took 1,115 more hold buffers. The worst
+paths were not yet read, so how much of this the memory derates cause, and how much the new RTL, is not known.
+No detailed route of run W has been started, and the ECO, final and sign-off stages have not run.

@@ -21,7 +21,8 @@ outlived 256 key loads or leaves, and draining that outlasted the requests held 
 passes on both builds (`runs/stream-repairs.rst`). The constraints now scale the memories to each corner from the
 kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing section) in place of a flat 10%, so every
 timing figure that involves a memory is an estimate. No layout of this RTL has been routed yet: run W (aee9789)
-is the layout in progress (`runs/route-w.rst`), and run T below is the layout of the RTL of d593cbf, timed with the
+is the layout in progress (`runs/route-w.rst`: setup met after placement, -52.4 ps after the tree's repair and
+-90.4 ps at global route before its repair, hold -27.6 ps there; not routed), and run T below is the layout of the RTL of d593cbf, timed with the
 old 10% memory derate. Its figures are of that RTL and those constraints.
 
 Run T is the last routed block. It is run S's routed database (flow of 07aad14, RTL of d593cbf: no overflow at
