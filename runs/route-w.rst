@@ -68,8 +68,8 @@ flag, and was repaired to 0.3 ps. Its endpoint check is the memory's setup at 1.
 open flag of the next stream would take the select off this path; it has not been made, and the RTL stays at
 aee9789 for this run.
 
-Run W: tree and global route, as far as they ran
-------------------------------------------------
+Run W: tree and global route
+----------------------------
 
 The tree stage took 4,098 s (the CI dry run shared the machine for its first half). Its report after the tree
 and its repair (``4_1_cts.log``):
@@ -82,16 +82,37 @@ and its repair (``4_1_cts.log``):
    wns max -52.35           (after the repair)
    tns max -13155.67
 
-The global-route stage was still in its repair when this record was written. Its leaf trim ended at a spread of
-59.2 ps over 21,980 clk sinks (452.1 to 511.3 ps, median 470.4 ps), and timing with global-route parasitics read:
+The first global-route stage was stopped with its session. The stage ran again from the saved tree database of
+the same build folder (the stage hashes were unchanged) in 4,627 s on 8 threads, and repeated the first start's
+figures wherever both logs reach. Its leaf trim ended at a spread of 59.2 ps over 21,980 clk sinks (452.1 to
+511.3 ps, median 470.4 ps). Global routing left no overflow (24.4% of the resources used, 1,614,360 um), and the
+stage's repair (``5_1_grt.log``) read:
 
 .. code-block:: text
 
-   worst slack max -90.4
-   worst slack min -27.6
-   [INFO RSZ-0046] Found 678 endpoints with hold violations.
+   worst slack max -90.4     (global-route parasitics, before the repair)
+   worst slack min -27.6     678 endpoints
+   setup repair:  final  2317 resized (2202 Vt), 64 inserted   WNS -5.929   45 endpoints left
+   hold repair:   771 hold buffers                              WNS +10.0 (repair's own figure)
+   worst slack max -13.4     (after both repairs and the port buffers)
+   worst slack min 2.2
 
-Against run S (-41.6 ps after the tree, 5,344 hold buffers) and run U5 (-49.0 ps at global route), setup after
-the tree is 10.8 ps worse and at global route 41.4 ps worse, and the tree took 1,115 more hold buffers. The worst
-paths were not yet read, so how much of this the memory derates cause, and how much the new RTL, is not known.
-No detailed route of run W has been started, and the ECO, final and sign-off stages have not run.
+The ends of the setup repair were the staging unit's output data (``pay_out_data``) and the skid groups; the hold
+repair ended on scan inputs (``constant_key``, ``key_state``, ``command_key`` in the key-load unit).
+
+A scratch session on the tree database (SS alone, placement parasitics, propagated clocks; the script is not
+committed) listed the 401 worst setup endpoints, none positive, by unit:
+
+.. code-block:: text
+
+   endpoints  worst ps  from -> to
+          20   -110.7   u_keyload -> u_keyload      (key_state -> substituted_held)
+         108    -65.3   u_staging -> u_staging
+          36    -64.5   u_keystream -> u_keystream
+         193    -53.8   u_counter -> u_counter      (stream_broken among them)
+           4    -48.5   u_admission -> u_counter
+           1    -19.9   u_bucket_rf -> u_admission  (the memory read with the 1.744 derate)
+
+So after the tree only one memory path stands among the worst 401, and the derate is not what sets the slack;
+the key-load unit's substitution, the staging unit and the counter unit's stream flags are. Detailed routing
+started from this global route with -13.4 ps of setup and +2.2 ps of hold.

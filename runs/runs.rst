@@ -541,11 +541,11 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 21,615.3 cells, 11,759.9 memories
    * - :doc:`route-w` W
      - aee9789 (repaired RTL, corner-scaled memory derates)
-     - setup repair after placement, then the tree and global route
-     - 0.0 placed
-     - 0.0
-     - not timed
-     - no route yet
-     - no layout
+     - global route and its repair; detailed route started
+     - 0.0 placed, -52.4 after the tree, -13.4 at global route
+     - 0.0 placed, -13,155.7 after the tree
+     - +2.2 at global route (771 hold buffers there, 6,459 in the tree)
+     - 0 (global route)
+     - no layout yet
      - 153,927
      - 21,522.3 cells, 11,759.9 memories
