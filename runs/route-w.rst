@@ -116,3 +116,9 @@ committed) listed the 401 worst setup endpoints, none positive, by unit:
 So after the tree only one memory path stands among the worst 401, and the derate is not what sets the slack;
 the key-load unit's substitution, the staging unit and the counter unit's stream flags are. Detailed routing
 started from this global route with -13.4 ps of setup and +2.2 ps of hold.
+
+The detailed route started at 02:42 on 10 threads and was stopped in its first pass (10% of the first
+iteration reached, no violation count yet), because two more faults had been found in this RTL (a break report
+applied to a stream that later requests had moved on, and five-bit fence targets with 33 requests held). The
+block is to be laid out once with their mends, so the route of this RTL was not finished. Run X lays out the
+mended RTL with the same flow.

@@ -541,7 +541,7 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 21,615.3 cells, 11,759.9 memories
    * - :doc:`route-w` W
      - aee9789 (repaired RTL, corner-scaled memory derates)
-     - global route and its repair; detailed route started
+     - global route and its repair; detailed route stopped in its first pass
      - 0.0 placed, -52.4 after the tree, -13.4 at global route
      - 0.0 placed, -13,155.7 after the tree
      - +2.2 at global route (771 hold buffers there, 6,459 in the tree)
