@@ -549,3 +549,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout yet
      - 153,927
      - 21,522.3 cells, 11,759.9 memories
+   * - :doc:`route-x` X
+     - c72a423 (late-break and fence mends)
+     - setup repair after placement; the tree running
+     - -20.7 placed (an output port on the ideal clock)
+     - -20.9 placed
+     - not timed
+     - no route yet
+     - no layout
+     - 162,825
+     - 22,777.6 cells, 11,759.9 memories
