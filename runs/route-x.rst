@@ -34,3 +34,22 @@ The first is an output port whose budget counts from the ideal clock edge; the p
 the repair after the tree times them with it. The second is new: the break queue's read pointer selects the
 queued stream, which then selects that stream's message number out of 256. A registered head of the queue would
 take the first select off the path; it has not been made, and the run goes on at c72a423.
+
+Tree
+----
+
+The tree stage took 1,835 s with the machine to itself (run W's 4,098 s shared it with a CI dry run). From
+``4_1_cts.log``:
+
+.. code-block:: text
+
+   wns max -297.06          (before the repair; run W -288.46)
+   tns max -73829.74
+   [INFO RSZ-0032] Inserted 6246 hold buffers.     (run W 6,459)
+   wns max -52.54           (after the repair; run W -52.35)
+   tns max -5815.75         (run W -13,155.67)
+   worst slack min 7.76
+
+So after the tree the mended RTL stands where run W did in worst setup slack, with less than half of its total.
+The global-route stage started from this database.
+

@@ -551,9 +551,9 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 21,522.3 cells, 11,759.9 memories
    * - :doc:`route-x` X
      - c72a423 (late-break and fence mends)
-     - setup repair after placement; the tree running
-     - -20.7 placed (an output port on the ideal clock)
-     - -20.9 placed
+     - the tree; global route running
+     - -20.7 placed (an output port on the ideal clock), -52.5 after the tree
+     - -20.9 placed, -5,815.8 after the tree
      - not timed
      - no route yet
      - no layout
