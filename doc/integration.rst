@@ -273,9 +273,9 @@ To run BIST:
 
 March C- takes 10 ``clk`` cycles per word, so 640 cycles for a 64-word macro, 2,560 for a 256-word macro and
 12,160 (11.5 us) for all ten. The register files are then swept for 64 cycles. While BIST runs, ``desc_ready``,
-``key_ready`` and ``pay_in_ready`` are low. A start clears every key slot's valid bit and closes every stream, and
-afterwards every interface is unlocked, bound to slot 0, with rate, burst and tag limit 0. Key generations are
-kept. You must load the keys again before traffic.
+``key_ready`` and ``pay_in_ready`` are low. A start clears every key slot's valid bit, closes every stream and sets every
+interface to unlocked, bound to slot 0, with rate, burst and tag limit 0. Ring writes made while BIST runs are
+kept, and so are key generations. You must load the keys again before traffic.
 
 ``scripts/bist_netlist.sh`` runs this sequence on a gate netlist of the block and ``make bist-netlist`` runs it on
 the finished netlist with a stuck-cell self-test. On the placed netlist of 373bc3c every macro passed and BIST read

@@ -274,7 +274,9 @@ computed tag, with the check result.
 
 ``pay_in_ready`` can be high in consecutive cycles, because the block holds two input beats. Data beats are
 processed at the rate of the keystream pipeline and of GHASH, one every 32/``STAGES`` cycles: one per two ``clk``
-cycles with ``STAGES`` = 16, and one per cycle with ``STAGES`` = 32. That is also the sustained rate of a stream.
+cycles with ``STAGES`` = 16, and one per cycle with ``STAGES`` = 32. With ``STAGES`` = 16 that is also the
+sustained rate of a stream. With ``STAGES`` = 32 it holds within a request, and each request also costs two
+cycles, three on a last-of-stream request, so a stream of 16-block requests moves one block per 1.125 cycles.
 
 Throughput
 ~~~~~~~~~~

@@ -59,9 +59,16 @@ never use a register-file port. They are counted in a flop array that the credit
 The counter unit takes one request every second cycle. It reads the stream's counter and length words (or takes
 them from its write-back register when the previous request was of the same stream), applies the stream checks,
 writes the context back, and hands the counter range to an issue task. A cancel or an abort is seen only in the
-staging unit, which also rejects a later request of a stream that such an event has broken. It reports both to
-the counter unit, which then keeps the stream open and marked broken for its owner, so a rejected
-last-of-stream request never lets another interface take the stream.
+staging unit, which also rejects a later request of a stream that such an event has broken. By then later
+requests of the stream may already have been decided, so each report names the message of the request that
+caused it (a 4-bit count of the stream's passed first-of-stream requests; fewer than 16 requests are decided
+between a request and its report). The counter unit queues the report and passes it down its pipeline like a
+request, ahead of the next one. When the stream is still in that message, the report keeps it open and marks it
+broken for its owner, and when a first-of-stream request has begun a newer message, the report is dropped. A
+last-of-stream request that is not first closes the stream in the counter unit, but a report can still keep it
+open. Until the staging unit has started that request, a first-of-stream request of the same stream from
+another interface waits at the head of the request FIFO, so it is checked against the stream as the staging
+unit leaves it. The staging unit starts no request while fewer than five of the eight report entries are free.
 
 The stream context holds 8-bit copies of the slot's key generation and the owner's run epoch, which wrap after
 256 loads or leaves. In the cycles that lookups and write-backs leave the memory port free, the counter unit reads
@@ -74,8 +81,9 @@ stream. A leave takes three ring writes of several ``ring_clk`` cycles each, so 
 two passes. Marks clear when the stream is opened again.
 
 Every leave and key load waits on its own target: the count of headers accepted up to its edge, a header accepted
-at that edge included. Fewer than 32 requests are held between acceptance and retirement, so five bits of the
-accepted and retired counts identify each target. Draining of each interface, and the key loader's fence, end at
+at that edge included. At most 33 requests are held between acceptance and retirement: 16 in admission and the
+request FIFO, 8 in the counter unit's pipeline and record FIFO, 1 in the staging unit's setup and 8 with a
+completion record reserved. Six bits of the accepted and retired counts therefore identify each target. Draining of each interface, and the key loader's fence, end at
 the edge after the retired count reaches the target, whatever other leave or load is waiting. Counter blocks go into the keystream
 pipeline ahead of the payload. The staging unit reads the slot's hash subkey and the stream's partial tag for the
 next request while the current one streams, and keeps the GHASH accumulator across requests of one stream.
@@ -110,7 +118,8 @@ With ``STAGES`` = 16 each block passes the pipeline twice, so one block enters e
 The recirculation register beside stage 0 ends the long return from stage 15. Round-key bank *g* holds rounds
 8\ *g* to 8\ *g*\ +7 of all 64 slots. Banks 0 and 1 are read only on one phase and banks 2 and 3 only on the
 other, so the key loader writes a bank in the cycles where it is not read. ``STAGES`` = 32 doubles the stages and
-the GHASH digit and gives one block a cycle, 135.7 Gb/s. The first synthesis counted 106,381 cells at 16 stages and 150,664 at
+the GHASH digit and gives one block a cycle within a request, 135.7 Gb/s. Each request then costs two more
+cycles, three on a last-of-stream request, so a stream of 16-block requests moves one block per 1.125 cycles. The first synthesis counted 106,381 cells at 16 stages and 150,664 at
 32, so 16 stages is the value nearest to the 50,000 cells of the requirements.
 
 GHASH digit

@@ -43,7 +43,7 @@ module dpe #(
 
   localparam int DIGIT_BITS = (STAGES == 32) ? 128 : 64;
   localparam int REQUEST_BITS = 66;
-  localparam int STAGE_BITS = 110;
+  localparam int STAGE_BITS = 114;
   // Keystream credits cover the round trip from issue to consumption, about 20 edges at 16 stages and 37 at 32
   localparam int KEYSTREAM_DEPTH = (STAGES == 32) ? 40 : 20;
 
@@ -432,8 +432,12 @@ module dpe #(
   logic         pause_issue;
   logic         break_active;
   logic [7:0]   break_active_stream;
+  logic [3:0]   break_active_message;
   logic         break_setup;
   logic [7:0]   break_setup_stream;
+  logic [3:0]   break_setup_message;
+  logic         closer_done;
+  logic         break_room;
 
   // Stop issue while the key loader waits for a bank, which only the one-pass pipeline needs
   assign pause_issue = (STAGES == 32) && (bank_write != '0);
@@ -476,8 +480,12 @@ module dpe #(
     .stage_head           (stage_head),
     .break_active         (break_active),
     .break_active_stream  (break_active_stream),
+    .break_active_message (break_active_message),
     .break_setup          (break_setup),
     .break_setup_stream   (break_setup_stream),
+    .break_setup_message  (break_setup_message),
+    .closer_done          (closer_done),
+    .break_room           (break_room),
     .slot_commit          (slot_commit),
     .scrub_hold           (scrub_hold),
     .busy                 (counter_busy)
@@ -668,8 +676,12 @@ module dpe #(
     .retire_credit (retire_credit),
     .break_active  (break_active),
     .break_active_stream (break_active_stream),
+    .break_active_message (break_active_message),
     .break_setup   (break_setup),
     .break_setup_stream (break_setup_stream),
+    .break_setup_message (break_setup_message),
+    .closer_done   (closer_done),
+    .break_room    (break_room),
     .busy          (staging_busy)
   );
 

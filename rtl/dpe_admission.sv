@@ -1029,14 +1029,14 @@ module dpe_admission #(
   end
 
   // Fences: each leave and key load waits for the requests held at its edge
-  // Headers are counted as they are accepted, and a header accepted at the event's edge counts as held. Fewer
-  // than 32 requests are ever held between acceptance and retirement, so five bits of both counts identify the
-  // target, and each waiter keeps its own.
-  logic [4:0]  accept_seq;
-  logic [4:0]  accept_seq_next;
-  logic [4:0]  held_target;
-  logic [4:0]  drain_target [64];
-  logic [4:0]  key_target;
+  // Headers are counted as they are accepted, and a header accepted at the event's edge counts as held. At most
+  // 33 requests are held between acceptance and retirement, so six bits of both counts identify the target,
+  // and each waiter keeps its own.
+  logic [5:0]  accept_seq;
+  logic [5:0]  accept_seq_next;
+  logic [5:0]  held_target;
+  logic [5:0]  drain_target [64];
+  logic [5:0]  key_target;
   logic        key_waiting;
 
   assign held_target = header_accept ? accept_seq_next : accept_seq;
@@ -1044,7 +1044,7 @@ module dpe_admission #(
   always_ff @(posedge clk) begin
     if (rst) begin
       accept_seq <= '0;
-      accept_seq_next <= 5'd1;
+      accept_seq_next <= 6'd1;
     end else if (header_accept) begin
       accept_seq <= accept_seq_next;
       accept_seq_next <= accept_seq_next + 1'b1;
@@ -1059,7 +1059,7 @@ module dpe_admission #(
       end else if (leave_vector[i]) begin
         if_draining[i] <= 1'b1;
         drain_target[i] <= held_target;
-      end else if (retire_seq[4:0] == drain_target[i]) begin
+      end else if (retire_seq[5:0] == drain_target[i]) begin
         if_draining[i] <= 1'b0;
       end
     end
@@ -1071,11 +1071,11 @@ module dpe_admission #(
       key_target <= '0;
       fence_done <= 1'b0;
     end else begin
-      fence_done <= key_waiting && !fence_request && (retire_seq[4:0] == key_target);
+      fence_done <= key_waiting && !fence_request && (retire_seq[5:0] == key_target);
       if (fence_request) begin
         key_waiting <= 1'b1;
         key_target <= held_target;
-      end else if (retire_seq[4:0] == key_target) begin
+      end else if (retire_seq[5:0] == key_target) begin
         key_waiting <= 1'b0;
       end
     end

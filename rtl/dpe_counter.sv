@@ -1,7 +1,7 @@
 // Stream checks and counter-block issue
 module dpe_counter #(
   parameter int REQUEST_BITS = 66,
-  parameter int STAGE_BITS = 110,
+  parameter int STAGE_BITS = 114,
   parameter int STAGE_DEPTH = 8,
   parameter int KEYSTREAM_DEPTH = 20,
   parameter int TASK_DEPTH = 8
@@ -45,8 +45,12 @@ module dpe_counter #(
 
   input  logic                    break_active,
   input  logic [7:0]              break_active_stream,
+  input  logic [3:0]              break_active_message,
   input  logic                    break_setup,
   input  logic [7:0]              break_setup_stream,
+  input  logic [3:0]              break_setup_message,
+  input  logic                    closer_done,
+  output logic                    break_room,
   input  logic                    slot_commit,
   output logic                    scrub_hold,
 
@@ -94,10 +98,17 @@ module dpe_counter #(
   logic         decide_fresh;
 
   // Marks kept beside the contexts until the stream is opened again
-  // stream_broken: broken by a cancel, an abort or a check that only the staging unit makes, or opened under
-  // an older key generation. stream_left: the owner has left run since the stream was opened.
+  // stream_broken: opened under an older key generation. stream_left: the owner has left run since the
+  // stream was opened.
   logic [255:0] stream_broken;
   logic [255:0] stream_left;
+
+  // Message numbers
+  // Each first-of-stream request that passes starts a new message. A break that the staging unit reports
+  // names the message of the request that caused it, and is dropped once the stream has moved on to a newer
+  // one. Fewer than 16 requests are decided between a request's decision and its break report, so four bits
+  // tell the messages apart.
+  logic [3:0] stream_message [256];
 
   // Lookup stage: one request every second cycle
   logic     lookup_valid;
@@ -119,6 +130,19 @@ module dpe_counter #(
   logic     lookup_left;
   logic     memory_left;
   logic     check_left;
+  logic [3:0] lookup_message;
+  logic [3:0] memory_message;
+  logic [3:0] check_message;
+  logic     lookup_break;
+  logic     memory_break;
+  logic     check_break;
+  logic [3:0] lookup_break_message;
+  logic [3:0] memory_break_message;
+  logic [3:0] check_break_message;
+  logic [3:0] decide_message;
+  logic [3:0] fresh_message;
+  logic       decide_break;
+  logic [3:0] decide_break_message;
   logic     scrub_urgent;
   logic     decide_valid;
 
@@ -127,7 +151,14 @@ module dpe_counter #(
   logic [3:0] occupants;
   logic       phase;
   logic       start_lookup;
+  logic       start_break;
+  logic       start_request;
+  logic       head_clear;
   request_t   head_request;
+  request_t   break_request;
+  logic [3:0] break_count;
+  logic [7:0] break_stream_head;
+  logic [3:0] break_message_head;
 
   // Start lookups on one phase only, so reads and write-backs never meet on the port
   always_ff @(posedge clk) begin
@@ -140,15 +171,26 @@ module dpe_counter #(
 
   assign head_request = request_t'(request_head);
   assign occupants = 4'(lookup_valid) + 4'(memory_valid) + 4'(check_valid) + 4'(decide_valid);
-  assign start_lookup = phase
-                     && !request_empty
-                     && (!head_request.first || !iv_empty)
-                     && ((stage_count + occupants) < 4'(STAGE_DEPTH))
-                     && ((task_count + occupants) < 4'(TASK_DEPTH))
-                     && !scrub_urgent;
 
-  assign request_pop = start_lookup;
-  assign iv_pop = start_lookup && head_request.first;
+  // A queued break report goes ahead of the next request. It needs no room downstream, since it writes
+  // only its stream's context.
+  assign start_break = phase && (break_count != '0) && !scrub_urgent;
+  assign start_request = phase
+                      && !start_break
+                      && !request_empty
+                      && (!head_request.first || (!iv_empty && head_clear))
+                      && ((stage_count + occupants) < 4'(STAGE_DEPTH))
+                      && ((task_count + occupants) < 4'(TASK_DEPTH))
+                      && !scrub_urgent;
+  assign start_lookup = start_break || start_request;
+
+  assign request_pop = start_request;
+  assign iv_pop = start_request && head_request.first;
+
+  always_comb begin
+    break_request = '0;
+    break_request.stream = break_stream_head;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,28 +204,43 @@ module dpe_counter #(
     end
   end
 
+  // Capture the stream's flags and message number; an opening decided meanwhile replaces them
+  request_t lookup_next;
+
+  assign lookup_next = start_break ? break_request : head_request;
+
   always_ff @(posedge clk) begin
     if (start_lookup) begin
-      lookup_request <= head_request;
+      lookup_request <= lookup_next;
       lookup_iv <= iv_head;
-      lookup_open <= stream_open[head_request.stream];
-      lookup_broken <= stream_broken[head_request.stream] && !reopening(head_request.stream);
-      lookup_left <= stream_left[head_request.stream] && !reopening(head_request.stream);
+      lookup_break <= start_break;
+      lookup_break_message <= break_message_head;
+      lookup_open <= stream_open[lookup_next.stream];
+      lookup_broken <= stream_broken[lookup_next.stream] && !reopening(lookup_next.stream);
+      lookup_left <= stream_left[lookup_next.stream] && !reopening(lookup_next.stream);
+      lookup_message <= reopening(lookup_next.stream) ? fresh_message : stream_message[lookup_next.stream];
     end else begin
       lookup_broken <= lookup_broken && !reopening(lookup_request.stream);
       lookup_left <= lookup_left && !reopening(lookup_request.stream);
+      lookup_message <= reopening(lookup_request.stream) ? fresh_message : lookup_message;
     end
     memory_request <= lookup_request;
     memory_iv <= lookup_iv;
     memory_open <= lookup_open;
     memory_broken <= lookup_broken && !reopening(lookup_request.stream);
     memory_left <= lookup_left && !reopening(lookup_request.stream);
+    memory_message <= reopening(lookup_request.stream) ? fresh_message : lookup_message;
+    memory_break <= lookup_break;
+    memory_break_message <= lookup_break_message;
     check_request <= memory_request;
     check_iv <= memory_iv;
     check_blocks_less2 <= 32'(memory_request.data_blocks) - 32'd2;
     check_open <= memory_open;
     check_broken <= memory_broken && !reopening(memory_request.stream);
     check_left <= memory_left && !reopening(memory_request.stream);
+    check_message <= reopening(memory_request.stream) ? fresh_message : memory_message;
+    check_break <= memory_break;
+    check_break_message <= memory_break_message;
   end
 
   // Register the memory outputs
@@ -275,6 +332,9 @@ module dpe_counter #(
       decide_open <= current_open;
       decide_broken <= check_broken && !reopening(check_request.stream);
       decide_left <= check_left && !reopening(check_request.stream);
+      decide_message <= reopening(check_request.stream) ? fresh_message : check_message;
+      decide_break <= check_break;
+      decide_break_message <= check_break_message;
       owner_epoch <= if_epoch[current.owner];
       generation_now <= slot_generation[check_request.slot];
       epoch_now <= if_epoch[check_request.iface];
@@ -300,7 +360,14 @@ module dpe_counter #(
     issue_task = 1'b0;
     stream_blocks = decide_ctr_blocks;
 
-    if (decide_request.status != 4'd0) begin
+    if (decide_break) begin
+      // Keep the stream open and broken, unless a first-of-stream request has since begun a new message
+      if (decide_message == decide_break_message) begin
+        next_context.broken = 1'b1;
+        next_open = 1'b1;
+        update = 1'b1;
+      end
+    end else if (decide_request.status != 4'd0) begin
       // Break the owner's stream after a rejection at admission
       if (decide_open && (decide_current.owner == decide_request.iface)) begin
         next_context.broken = 1'b1;
@@ -370,6 +437,18 @@ module dpe_counter #(
 
   assign write_enable = decide_valid && update;
   assign decide_fresh = decide_request.first && issue_task;
+  assign fresh_message = decide_message + 4'd1;
+
+  // Message numbers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 256; i++) begin
+        stream_message[i] <= '0;
+      end
+    end else if (decide_valid && decide_fresh) begin
+      stream_message[decide_request.stream] <= fresh_message;
+    end
+  end
   assign match_decide = (decide_request.stream == memory_request.stream);
   assign match_a = write_a_valid && (write_a_stream == memory_request.stream);
   assign match_b = write_b_valid && (write_b_stream == memory_request.stream);
@@ -416,23 +495,134 @@ module dpe_counter #(
   end
 
   // Open flags follow the decide stage
-  // A break reported by the staging unit reopens the stream, broken, because a request that the staging unit
-  // rejects never closes it. A decision in the same cycle is newer and wins.
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_open <= '0;
     end else if (bist_clear) begin
       stream_open <= '0;
+    end else if (decide_valid && update) begin
+      stream_open[decide_request.stream] <= next_open;
+    end
+  end
+
+  // Break reports from the staging unit
+  // The staging unit sees cancels, aborts and its own stream check only after later requests of the stream
+  // have been decided here. Each report waits in this queue and then passes through the pipeline like a
+  // request, so that it meets the stream as the decisions before it left it. The staging unit starts no
+  // request while fewer than five entries are free, which leaves room for the reports still on their way.
+  localparam int BREAK_DEPTH = 8;
+
+  logic [7:0] break_stream [BREAK_DEPTH];
+  logic [3:0] break_message [BREAK_DEPTH];
+  logic [2:0] break_write;
+  logic [2:0] break_read;
+  logic [3:0] break_pushes;
+
+  assign break_pushes = 4'(break_active) + 4'(break_setup);
+  assign break_stream_head = break_stream[break_read];
+  assign break_message_head = break_message[break_read];
+  assign break_room = (break_count <= 4'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      break_write <= '0;
+      break_read <= '0;
+      break_count <= '0;
+    end else if (bist_clear) begin
+      break_write <= '0;
+      break_read <= '0;
+      break_count <= '0;
     end else begin
-      if (break_active) begin
-        stream_open[break_active_stream] <= 1'b1;
+      break_write <= break_write + 3'(break_pushes);
+      break_read <= break_read + 3'(start_break);
+      break_count <= break_count + break_pushes - 4'(start_break);
+    end
+  end
+
+  // Queue the active request's report ahead of the one for the request that starts after it
+  always_ff @(posedge clk) begin
+    if (break_active) begin
+      break_stream[break_write] <= break_active_stream;
+      break_message[break_write] <= break_active_message;
+    end
+    if (break_setup) begin
+      break_stream[break_write + 3'(break_active)] <= break_setup_stream;
+      break_message[break_write + 3'(break_active)] <= break_setup_message;
+    end
+  end
+
+  // Closing requests ahead of the staging unit's checks
+  // A last-of-stream request that is not first closes the stream here, but a break reported later can
+  // keep it open. Until the staging unit has started it, a first-of-stream request of the stream from
+  // another interface waits, so that it meets the stream as the staging unit leaves it. These requests are
+  // started in the order decided here, so the list is a FIFO. At most nine decided requests wait for the
+  // staging unit, and one more is on its way out.
+  localparam int CLOSER_DEPTH = 16;
+
+  logic [7:0]              closer_stream [CLOSER_DEPTH];
+  logic [5:0]              closer_iface [CLOSER_DEPTH];
+  logic [CLOSER_DEPTH-1:0] closer_valid;
+  logic [3:0]              closer_write;
+  logic [3:0]              closer_read;
+  logic                    closer_push;
+  logic                    closer_ahead;
+
+  assign closer_push = decide_valid && !decide_break && issue_task && !decide_request.first && decide_request.last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closer_valid <= '0;
+      closer_write <= '0;
+      closer_read <= '0;
+    end else if (bist_clear) begin
+      closer_valid <= '0;
+      closer_write <= '0;
+      closer_read <= '0;
+    end else begin
+      if (closer_push) begin
+        closer_valid[closer_write] <= 1'b1;
+        closer_write <= closer_write + 1'b1;
       end
-      if (break_setup) begin
-        stream_open[break_setup_stream] <= 1'b1;
+      if (closer_done) begin
+        closer_valid[closer_read] <= 1'b0;
+        closer_read <= closer_read + 1'b1;
       end
-      if (decide_valid && update) begin
-        stream_open[decide_request.stream] <= next_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (closer_push) begin
+      closer_stream[closer_write] <= decide_request.stream;
+      closer_iface[closer_write] <= decide_request.iface;
+    end
+  end
+
+  // Find a closing request of the head's stream from another interface, also among the requests still
+  // being checked here
+  function automatic logic closing_other(input request_t request, input logic is_break, input request_t head);
+    return !is_break && (request.status == 4'd0) && !request.first && request.last
+        && (request.stream == head.stream) && (request.iface != head.iface);
+  endfunction
+
+  always_comb begin
+    closer_ahead = (lookup_valid && closing_other(lookup_request, lookup_break, head_request))
+                || (memory_valid && closing_other(memory_request, memory_break, head_request))
+                || (check_valid && closing_other(check_request, check_break, head_request))
+                || (decide_valid && closing_other(decide_request, decide_break, head_request));
+    for (int i = 0; i < CLOSER_DEPTH; i++) begin
+      if (closer_valid[i] && (closer_stream[i] == head_request.stream) && (closer_iface[i] != head_request.iface)) begin
+        closer_ahead = 1'b1;
       end
+    end
+  end
+
+  // Judge the head a cycle ahead. Lookups start only on every second cycle, and the head can change in
+  // between only by arriving in an empty FIFO.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_clear <= 1'b0;
+    end else begin
+      head_clear <= !request_empty && !closer_ahead;
     end
   end
 
@@ -445,6 +635,7 @@ module dpe_counter #(
   logic [7:0] scrub_stream;
   logic [2:0] scrub_wait;
   logic       scrub_port_free;
+  logic       lookup_reads;
   logic       scrub_in_use;
   logic       scrub_read;
   logic       scrub_loaded;
@@ -457,7 +648,7 @@ module dpe_counter #(
   logic [5:0] scrub_owner;
   logic [6:0] scrub_commits;
 
-  assign scrub_port_free = !write_pending && !(lookup_valid && lookup_open);
+  assign scrub_port_free = !write_pending && !lookup_reads;
   assign scrub_in_use = (lookup_valid && (lookup_request.stream == scrub_stream))
                      || (memory_valid && (memory_request.stream == scrub_stream))
                      || (check_valid && (check_request.stream == scrub_stream))
@@ -539,12 +730,6 @@ module dpe_counter #(
           stream_left[scrub_marked_stream] <= 1'b1;
         end
       end
-      if (break_active) begin
-        stream_broken[break_active_stream] <= 1'b1;
-      end
-      if (break_setup) begin
-        stream_broken[break_setup_stream] <= 1'b1;
-      end
       if (decide_valid && decide_fresh) begin
         stream_broken[decide_request.stream] <= 1'b0;
         stream_left[decide_request.stream] <= 1'b0;
@@ -553,7 +738,9 @@ module dpe_counter #(
   end
 
   // Memory port: write the newest decision's context, read for the next request or the scrub
-  assign ctr_ce = write_pending || (lookup_valid && lookup_open);
+  // A break report reads the context of a closed stream too, since it may open the stream again.
+  assign lookup_reads = lookup_valid && (lookup_open || lookup_break);
+  assign ctr_ce = write_pending || lookup_reads;
   assign ctr_we = write_pending;
   assign ctr_addr = write_pending ? write_a_stream : lookup_request.stream;
   assign ctr_wdata = {write_a_context.iv, write_a_context.ctr};
@@ -573,7 +760,8 @@ module dpe_counter #(
     staged_request.status = check_status;
   end
 
-  assign stage_push_data = {stream_blocks, next_context.aad_bytes, staged_request};
+  assign stage_push_data = {decide_fresh ? fresh_message : decide_message, stream_blocks, next_context.aad_bytes,
+                            staged_request};
 
   logic [$clog2(STAGE_DEPTH+1)-1:0] stage_fill;
 
@@ -584,7 +772,7 @@ module dpe_counter #(
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
-    .push      (decide_valid),
+    .push      (decide_valid && !decide_break),
     .push_data (stage_push_data),
     .pop       (stage_pop),
     .pop_second (1'b0),
@@ -710,6 +898,6 @@ module dpe_counter #(
   end
 
   assign busy = lookup_valid || memory_valid || check_valid || decide_valid || task_valid || write_delay
-             || write_pending;
+             || write_pending || (break_count != '0);
 
 endmodule

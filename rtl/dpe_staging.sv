@@ -1,6 +1,6 @@
 // Payload staging, keystream XOR and tag handling
 module dpe_staging #(
-  parameter int STAGE_BITS = 110,
+  parameter int STAGE_BITS = 114,
   parameter int KEYSTREAM_DEPTH = 20,
   parameter int DIGIT_BITS = 64,
   parameter int RETIRE_DEPTH = 8
@@ -49,13 +49,18 @@ module dpe_staging #(
 
   output logic                  break_active,
   output logic [7:0]            break_active_stream,
+  output logic [3:0]            break_active_message,
   output logic                  break_setup,
   output logic [7:0]            break_setup_stream,
+  output logic [3:0]            break_setup_message,
+  output logic                  closer_done,
+  input  logic                  break_room,
 
   output logic                  busy
 );
 
   typedef struct packed {
+    logic [3:0]  message;
     logic [31:0] stream_blocks;
     logic [11:0] stream_aad;
     logic [7:0]  epoch;
@@ -930,7 +935,8 @@ module dpe_staging #(
   assign chain_valid_now = finish_done ? (save_tag || (chain_valid && !active_accepted)) : chain_valid;
   assign chain_stream_now = (finish_done && save_tag) ? active.stream : chain_stream;
   assign closing = finish_done && active_accepted && (active.last || cancelled || aborted);
-  assign activate = ((active_state == ACTIVE_IDLE) || finish_done) && (setup_state == SETUP_READY) && cpl_room;
+  assign activate = ((active_state == ACTIVE_IDLE) || finish_done) && (setup_state == SETUP_READY) && cpl_room
+                 && break_room;
   assign reserve = activate;
   assign ghash_load = activate && setup_pass && !setup_stale;
   assign ghash_keep = setup_chain;
@@ -1159,19 +1165,25 @@ module dpe_staging #(
   // Report the breaks that only this unit sees to the counter unit
   // A cancelled or aborted request that leaves its stream open breaks it there, and a request that passed the
   // counter unit but fails the check here keeps its stream open and broken, also a last-of-stream request.
+  // Each report names the request's message, and the counter unit drops it once a newer message has begun.
+  // The counter unit also hears when a closing request that it passed has been started here.
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
       break_active <= 1'b0;
       break_setup <= 1'b0;
+      closer_done <= 1'b0;
     end else begin
       break_active <= closing && (cancelled || aborted) && !active.last;
       break_setup <= activate && setup_accepted && !setup_pass;
+      closer_done <= activate && setup_accepted && !setup_record.first && setup_record.last;
     end
   end
 
   always_ff @(posedge clk) begin
     break_active_stream <= active.stream;
+    break_active_message <= active.message;
     break_setup_stream <= setup_record.stream;
+    break_setup_message <= setup_record.message;
   end
 
   // Active record on its own clock gate, so that activate drives one cell instead of the whole record

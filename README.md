@@ -188,9 +188,6 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   request in three cycles, so lookups come at most every third edge (one flood record every 3.000 edges in both
   builds) and leave the memory port free in two cycles of six. The hold-back stays as a guard that no input reaches
   (reasoning from that rate, not a proof).
-- A first-of-stream request of another interface that the counter unit checks after the owner's last-of-stream
-  request, but before the staging unit has rejected that request on a break, passes and takes the stream. The
-  bench sends each step after the previous completion record and never reaches that window.
 
 ## Documents
 
