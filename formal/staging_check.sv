@@ -7,7 +7,7 @@ module staging_check (
   input  logic           hold,
   input  logic           bist_clear,
   input  logic           stage_empty,
-  input  logic [109:0]   stage_head,
+  input  logic [113:0]   stage_head,
   input  logic           ks_out_valid,
   input  logic [127:0]   ks_out_block,
   input  logic [511:0]   if_epoch_flat,
@@ -17,7 +17,8 @@ module staging_check (
   input  logic [127:0]   pay_in_data,
   input  logic [15:0]    pay_in_side,
   input  logic           pay_out_ready,
-  input  logic           cpl_room
+  input  logic           cpl_room,
+  input  logic           break_room
 );
 
   (* gclk *) logic step;
@@ -43,6 +44,7 @@ module staging_check (
     .in_pay_in_side   (pay_in_side),
     .in_pay_out_ready (pay_out_ready),
     .in_cpl_room      (cpl_room),
+    .in_break_room    (break_room),
     .gold_ks_consumed (ks_consumed),
     .trigger          (trigger)
   );
@@ -52,12 +54,12 @@ module staging_check (
   logic [1:0]  steps = '0;
   logic        past_clk;
   logic        rising;
-  logic [1286:0] inputs;
-  logic [1286:0] past_inputs;
+  logic [1291:0] inputs;
+  logic [1291:0] past_inputs;
 
   assign inputs = {rst, scan_en, hold, bist_clear, stage_empty, stage_head, ks_out_valid, ks_out_block,
                    if_epoch_flat, hk_rdata, tag_rdata, pay_in_valid, pay_in_data, pay_in_side, pay_out_ready,
-                   cpl_room};
+                   cpl_room, break_room};
   assign rising = started && clk && !past_clk;
 
   always_ff @(posedge step) begin
@@ -115,7 +117,7 @@ module staging_pop_check (
   input  logic           hold,
   input  logic           bist_clear,
   input  logic           stage_empty,
-  input  logic [109:0]   stage_head,
+  input  logic [113:0]   stage_head,
   input  logic           ks_out_valid,
   input  logic [127:0]   ks_out_block,
   input  logic [511:0]   if_epoch_flat,
@@ -125,7 +127,8 @@ module staging_pop_check (
   input  logic [127:0]   pay_in_data,
   input  logic [15:0]    pay_in_side,
   input  logic           pay_out_ready,
-  input  logic           cpl_room
+  input  logic           cpl_room,
+  input  logic           break_room
 );
 
   (* gclk *) logic step;
@@ -164,6 +167,7 @@ module staging_pop_check (
     .pay_out_data  (),
     .pay_out_side  (),
     .cpl_room      (cpl_room),
+    .break_room    (break_room),
     .reserve       (),
     .retire_valid  (),
     .retire_record (),
@@ -178,12 +182,12 @@ module staging_pop_check (
   logic [1:0]  steps = '0;
   logic        past_clk;
   logic        rising;
-  logic [1286:0] inputs;
-  logic [1286:0] past_inputs;
+  logic [1291:0] inputs;
+  logic [1291:0] past_inputs;
 
   assign inputs = {rst, scan_en, hold, bist_clear, stage_empty, stage_head, ks_out_valid, ks_out_block,
                    if_epoch_flat, hk_rdata, tag_rdata, pay_in_valid, pay_in_data, pay_in_side, pay_out_ready,
-                   cpl_room};
+                   cpl_room, break_room};
   assign rising = started && clk && !past_clk;
 
   logic past_rst;
