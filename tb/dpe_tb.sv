@@ -3435,6 +3435,204 @@ module dpe_tb;
       configure(0, 0, 255, 4000, 16);
     endtask
 
+    // Send a batch with all payload held back, and let the payload follow 20 edges after its last descriptor beat
+    static task automatic send_payload_late(req_c batch [$]);
+      in_gap_pct = 100;
+      foreach (batch[k]) send(batch[k]);
+      wait_sent();
+      while (edge_count < batch[batch.size() - 1].iv_edge + 20) @(negedge clk);
+      in_gap_pct = 0;
+    endtask
+
+    // Cancels and an abort that the staging unit reports after later requests of the stream have passed the
+    // stream checks. Each break belongs to the stream as it stood when the broken request was accepted.
+    static task automatic late_breaks();
+      req_c batch [$];
+      req_c opener, taker;
+      string check;
+      load_key(2, random_block());
+      configure(2, 2, 255, 4000, 16);
+      progress("late_break: interfaces 0, 1 and 2 in run on slots 0, 1 and 2");
+
+      // Owner reopens behind the cancel
+      check = "late_break_reopen";
+      batch.push_back(make_request(0, 72, 0, 0, 1, 0, 0, 3, 16, 1));
+      batch.push_back(make_request(0, 72, 0, 0, 1, 0, 0, 1));
+      send_payload_late(batch);
+      expect_status({check, " (a) cancelled opener"}, batch[0], 9);
+      expect_status({check, " (b) second opener"}, batch[1], 0);
+      send_expect({check, " (c) owner's last-of-stream"}, make_request(0, 72, 0, 0, 0, 1, 0, 1), 0);
+      drain();
+
+      // Second opener closes the stream
+      check = "late_break_closed";
+      batch.delete();
+      batch.push_back(make_request(0, 60, 0, 0, 1, 0, 0, 3, 16, 1));
+      batch.push_back(make_request(0, 60, 0, 0, 1, 1, 0, 1));
+      send_payload_late(batch);
+      expect_status({check, " (a) cancelled opener"}, batch[0], 9);
+      expect_status({check, " (b) whole-stream opener"}, batch[1], 0);
+      batch.delete();
+      batch.push_back(make_request(2, 99, 2, 0, 1, 1, 0, 1));
+      batch.push_back(make_request(2, 98, 2, 0, 1, 1, 0, 1));
+      batch.push_back(make_request(1, 60, 1, 0, 1, 1, 0, 1));
+      foreach (batch[k]) send(batch[k]);
+      expect_status({check, " (c) interface 2 stream 99"}, batch[0], 0);
+      expect_status({check, " (d) interface 2 stream 98"}, batch[1], 0);
+      expect_status({check, " (e) interface 1 first-of-stream"}, batch[2], 0);
+      drain();
+
+      // Aborted opener, stream retaken
+      check = "late_abort_closed";
+      opener = make_request(2, 64, 2, 0, 1, 0, 0, 3);
+      in_gap_pct = 100;
+      send(opener);
+      wait_sent();
+      cycles(60);
+      wr(8'h42, 32'h0, 0);
+      batch.delete();
+      taker = make_request(1, 64, 1, 0, 1, 1, 0, 1);
+      batch.push_back(taker);
+      send_payload_late(batch);
+      expect_status({check, " (a) aborted opener"}, opener, 8);
+      expect_status({check, " (b) interface 1 whole stream"}, taker, 0);
+      batch.delete();
+      batch.push_back(make_request(1, 99, 1, 0, 1, 1, 0, 1));
+      batch.push_back(make_request(1, 98, 1, 0, 1, 1, 0, 1));
+      batch.push_back(make_request(0, 64, 0, 0, 1, 1, 0, 1));
+      foreach (batch[k]) send(batch[k]);
+      expect_status({check, " (c) interface 1 stream 99"}, batch[0], 0);
+      expect_status({check, " (d) interface 1 stream 98"}, batch[1], 0);
+      expect_status({check, " (e) interface 0 first-of-stream"}, batch[2], 0);
+      drain();
+      wr(8'h42, 32'h1 | (2 << 8), 0);
+      wr(8'h42, 32'h2, 0);
+
+      // Rejected last-of-stream behind the cancel
+      check = "late_break_rejected_last";
+      batch.delete();
+      batch.push_back(make_request(0, 68, 0, 0, 1, 0, 0, 3, 16, 1));
+      batch.push_back(make_request(0, 68, 0, 0, 0, 1, 0, 1));
+      batch.push_back(make_request(1, 68, 1, 0, 1, 1, 0, 1));
+      send_payload_late(batch);
+      expect_status({check, " (a) cancelled opener"}, batch[0], 9);
+      expect_status({check, " (b) owner's last-of-stream"}, batch[1], 7);
+      expect_status({check, " (c) interface 1 first-of-stream"}, batch[2], 7);
+      drain();
+      send_expect({check, " (d) owner reopens"}, make_request(0, 68, 0, 0, 1, 0, 0, 1), 0);
+      send_expect({check, " (e) owner's last-of-stream"}, make_request(0, 68, 0, 0, 0, 1, 0, 1), 0);
+      drain();
+    endtask
+
+    // Random requests of interfaces 0, 1 and 2 on streams 80 to 84, checked by the model in request order. Each
+    // interface mostly works through a stream of its own choosing, and three requests in ten take a random stream
+    // and random flags. Most batches hold their payload back, so that later requests pass the stream checks before
+    // an earlier cancel beat arrives. In two batches an interface leaves run with requests held, most of them on a
+    // stream of that batch alone (85 or 86), which the other two interfaces then try to take. Those requests carry
+    // no cancel beat, because a request both cancelled and aborted may end with either status. No last-of-stream
+    // request is cancelled, because the model leaves the stream open and broken after a cancelled last-of-stream
+    // request instead of closing it.
+    static task automatic random_streams(int batches, int per_batch);
+      req_c plan [$];
+      int batch_end [$], leave_iface [$], leave_at [$];
+      bit held [$];
+      int current [3] = '{-1, -1, -1};
+      int count [16];
+      int late = 0, next = 0;
+      string check = "random_streams";
+
+      // Plan every request before any time passes, so that the traffic depends on the seed alone and not on
+      // the block's timing
+      void'($urandom(seed));
+      for (int b = 0; b < batches; b++) begin
+        int leaving = (b == batches / 3) ? 1 : (b == 2 * batches / 3) ? 2 : -1;
+        int spare = (leaving >= 0) ? 84 + leaving : -1;
+        held.push_back(leaving >= 0 || $urandom_range(99) < 70);
+        leave_iface.push_back(leaving);
+        leave_at.push_back((leaving >= 0) ? plan.size() + 8 : -1);
+        for (int k = 0; k < per_batch; k++) begin
+          int iface, stream, aad, blocks, cancel_at = -1;
+          bit first, last;
+          if (leaving >= 0 && (k == 0 || k == 8)) current[leaving] = -1;
+          if (leaving >= 0 && k >= 8) iface = (leaving + 1 + $urandom_range(1)) % 3;
+          else if (leaving >= 0 && $urandom_range(3) != 0) iface = leaving;
+          else iface = $urandom_range(2);
+          if (leaving >= 0 && k >= 8 && $urandom_range(2) == 0) begin
+            stream = spare;
+            first = $urandom_range(1);
+            last = $urandom_range(1);
+          end else if ($urandom_range(9) < 3) begin
+            stream = 80 + $urandom_range(4);
+            first = ($urandom_range(99) < 40);
+            last = ($urandom_range(99) < 35);
+          end else begin
+            first = (current[iface] < 0);
+            if (first) current[iface] = (iface == leaving) ? spare : 80 + $urandom_range(4);
+            stream = current[iface];
+            last = ($urandom_range(99) < 35);
+          end
+          aad = (first && $urandom_range(3) == 0) ? $urandom_range(1, 40) : 0;
+          blocks = $urandom_range(3);
+          if (!last && iface != leaving && (aad + 15) / 16 + blocks > 0 && $urandom_range(99) < 15)
+            cancel_at = $urandom_range((aad + 15) / 16 + blocks - 1);
+          if (stream == current[iface] && (last || cancel_at >= 0)) current[iface] = -1;
+          plan.push_back(make_request(iface, stream, iface, ($urandom_range(3) == 0), first, last, aad, blocks,
+                                      $urandom_range(1, 16), cancel_at));
+        end
+        batch_end.push_back(plan.size());
+      end
+      configure(0, 0, 255, 4000, 64);
+      configure(1, 1, 255, 4000, 64);
+      configure(2, 2, 255, 4000, 64);
+      progress($sformatf("%s: %0d requests planned in %0d batches", check, plan.size(), batches));
+
+      for (int b = 0; b < batches; b++) begin
+        int waited = 0;
+        in_gap_pct = held[b] ? 100 : 0;
+        while (next < batch_end[b]) begin
+          send(plan[next]);
+          next++;
+
+          // Leave run mid-batch
+          if (next == leave_at[b]) begin
+            wait_sent();
+            cycles(30);
+            wr(8'h40 + leave_iface[b], 32'h0, 0);
+          end
+        end
+
+        // Release the held payload
+        while ((desc_q.size() > 0 || desc_cur != null) && waited < 300) begin
+          @(negedge clk);
+          waited++;
+        end
+        cycles(20);
+        in_gap_pct = 0;
+        drain();
+        if (leave_iface[b] >= 0) begin
+          wr(8'h40 + leave_iface[b], 32'h1 | (leave_iface[b] << 8), 0);
+          wr(8'h40 + leave_iface[b], 32'h2, 0);
+        end
+      end
+
+      // Statuses and late requests
+      foreach (plan[i]) begin
+        if (!plan[i].done) continue;
+        count[plan[i].status]++;
+        if (plan[i].status == 9 && plan[i].cancel_at >= 0)
+          for (int j = i + 1; j < plan.size(); j++)
+            if (plan[j].stream == plan[i].stream && plan[j].accept_edge < plan[i].last_in_edge) late++;
+      end
+      progress($sformatf("%s: %0d requests, status 0: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d; %0d accepted before an earlier cancel beat of their stream",
+                         check, plan.size(), count[0], count[7], count[8], count[9], count[10], late));
+      if (count[0] + count[7] + count[8] + count[9] + count[10] != plan.size())
+        fail($sformatf("%s: %0d of %0d requests completed with a stream-check status", check,
+                       count[0] + count[7] + count[8] + count[9] + count[10], plan.size()));
+      if (count[7] < 20 || count[8] < 2 || count[9] < 5 || late < 10)
+        fail($sformatf("%s: traffic too tame: %0d stream-check rejects, %0d aborts, %0d cancels, %0d requests behind a cancel",
+                       check, count[7], count[8], count[9], late));
+    endtask
+
     static task automatic test_streams();
       int counts [3] = '{256, 255, 257};
       int key_streams [3] = '{33, 34, 35};
@@ -3528,6 +3726,10 @@ module dpe_tb;
         end
       end
       drain();
+
+      // Late stream breaks
+      late_breaks();
+      random_streams(12, 24);
       progress($sformatf("%0d descriptors checked", retired_count));
     endtask
 
@@ -3571,6 +3773,103 @@ module dpe_tb;
       held.push_back(make_request(2, stream, 2, 0, 1, 1, 0, 1));
       send(held[held.size() - 1], 0);
       wait_sent();
+    endtask
+
+    // Request A of interface 2 keeps its output in the block while pay_out_ready is low, and locked interface 3
+    // fills the block behind it with descriptors that are refused with status 1 and carry no payload
+    static task automatic fill_behind(ref req_c held [$], input int count, input int stream);
+      held.push_back(make_request(2, stream, 2, 0, 1, 1, 0, 1));
+      send(held[held.size() - 1], 0);
+      for (int k = 1; k < count; k++) begin
+        held.push_back(make_request(3, 250, 3, 0, 0, 0, 0, 0));
+        send(held[held.size() - 1], 1);
+      end
+    endtask
+
+    // Interface 0 leaves run while the given number of requests of other interfaces are held
+    static task automatic drain_full(int count);
+      string check = $sformatf("drain_full, %0d held", count);
+      req_c held [$];
+      int epoch, taken = 0;
+      read_epoch(0, epoch);
+      out_ready_mode = 1;
+      fill_behind(held, count, 5);
+      wait_sent(2000);
+      cycles(100);
+      foreach (held[k]) if (held[k].accept_edge >= 0 && !held[k].done) taken++;
+      progress($sformatf("%s: %0d descriptors accepted and held, pay_out_ready low", check, taken));
+      if (taken != count) fail($sformatf("%s: %0d of %0d descriptors held in the block", check, taken, count));
+
+      wr(8'h40, 32'h0, 0);
+      expect_state({check, ", after leaving run"}, 0, 0, 1, epoch + 1);
+      wr(8'h40, 32'h1, 0);
+      wr(8'h40, 32'h2, 1);
+
+      // Release the held requests
+      out_ready_mode = 2;
+      drain();
+      expect_state({check, ", held requests gone"}, 0, ifaces[0].state, 0, epoch + 1);
+      wr(8'h40, 32'h2, 0);
+      out_ready_mode = 0;
+    endtask
+
+    // A load of slot 1 waits behind 32 held requests, eight of them on slot 1, which finish under the old key
+    static task automatic key_load_full();
+      string check = "key_load_full";
+      req_c held [$];
+      block_t new_key = random_block();
+      int waited = 0, high_edges = 0, done_ok = 0;
+      longint first_high = -1, left_edge = -1;
+      out_ready_mode = 1;
+      fill_behind(held, 24, 11);
+      for (int k = 0; k < 8; k++) begin
+        held.push_back(make_request(1, 64 + k, 1, 0, 1, 1, 0, 1));
+        send(held[held.size() - 1], 0);
+      end
+      wait_sent(2000);
+      cycles(100);
+      key_q.push_back({2'd0, 6'd1, new_key});
+      while (!slots[1].busy && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!slots[1].busy) fail($sformatf("%s: key word for slot 1 not accepted", check));
+
+      // Hold the output for three times as long as a load takes on an idle block
+      for (int k = 0; k < 400; k++) begin
+        @(negedge clk);
+        if (key_ready) begin
+          if (first_high < 0) first_high = edge_count + 1;
+          high_edges++;
+        end
+      end
+      progress($sformatf("%s: load of slot 1 accepted at edge %0d with 32 requests held, key_ready high on %0d of the next 400 edges",
+                         check, slots[1].command_edge, high_edges));
+      if (high_edges > 0)
+        fail($sformatf("%s: key_ready high again at edge %0d, %0d edges after the load of slot 1, with all 32 requests held",
+                       check, first_high, first_high - slots[1].command_edge));
+
+      // Release and finish the load
+      out_ready_mode = 2;
+      waited = 0;
+      while (slots[1].busy && waited < 4000) begin
+        @(negedge clk);
+        waited++;
+      end
+      bench_key[1] = new_key;
+      if (slots[1].busy) fail($sformatf("%s: load of slot 1 does not end once the output is released", check));
+      foreach (held[k]) wait_done(held[k]);
+      foreach (held[k]) begin
+        if (held[k].return_hi > left_edge) left_edge = held[k].return_hi;
+        if (k >= 24 && held[k].status == 0) done_ok++;
+      end
+      progress($sformatf("%s: the 32 requests left by edge %0d, key_ready high again at edge %0d; %0d of the 8 requests of slot 1 done",
+                         check, left_edge, slots[1].ready_edge, done_ok));
+      if (high_edges == 0 && slots[1].ready_edge <= left_edge)
+        fail($sformatf("%s: key_ready high again at edge %0d, before the last held request left at edge %0d", check,
+                       slots[1].ready_edge, left_edge));
+      out_ready_mode = 0;
+      drain();
     endtask
 
     static task automatic test_drain();
@@ -3653,6 +3952,11 @@ module dpe_tb;
       expect_state("drain_key_load, run again with C held", 0, 2, 0, epoch[0] + 2);
       out_ready_mode = 0;
       drain();
+
+      // Block at its fullest
+      wr(8'h43, 32'h1 | (3 << 8), 0);
+      for (int count = 30; count <= 33; count++) drain_full(count);
+      key_load_full();
       progress($sformatf("%0d descriptors checked", retired_count));
     endtask
 
