@@ -80,6 +80,43 @@ and with a scrub that reads only while the pipeline is empty (load 60 took 3,002
 and it passed with the hold-back removed. The staging unit's three-cycle setup keeps lookups to one every third
 edge, so the port is free in two cycles of six and the hold-back is never needed. The survivor stays listed.
 
-Not covered: a first-of-stream request of another interface that the counter unit checks after the owner's
-last-of-stream request but before the staging unit has rejected that request on a break passes and takes the
-stream. The bench sends each step after the previous completion record, so it never reaches that window.
+That left one window open: a first-of-stream request of another interface, checked by the counter unit after the
+owner's last-of-stream request but before the staging unit had rejected that request on a break, passed and took
+the stream.
+
+Late breaks and full fences
+---------------------------
+
+Two more faults of aee9789 were reported. The staging unit's break reports (f804538) were applied to the stream as
+it stood when they arrived, not as it stood for the request that caused them: a stream that a later first-of-stream
+request had reopened was marked broken, one that a later request had closed was reopened broken, and the window
+above stayed open. The leave and key-load fences compared five bits of the accepted and retired counts, on the
+plan's bound of fewer than 32 held requests, but the block holds up to 33. The bench gained the four directed cases
+and a random part of 288 requests in the ``streams`` run, and leaves with 30 to 33 held requests and a key load
+behind 32 in the ``drain`` run (cd0af97). On aee9789 they failed in both builds:
+
+.. code-block:: text
+
+   late_break_reopen (c) owner's last-of-stream: request 15975 (if 0 stream 72) ends with status 7, expected 0
+   late_break_closed (e) interface 1 first-of-stream: request 15980 (if 1 stream 60) ends with status 7, expected 0
+   late_abort_closed (e) interface 0 first-of-stream: request 15985 (if 0 stream 64) ends with status 7, expected 0
+   late_break_rejected_last (c) interface 1 first-of-stream: request 15988 (if 1 stream 68) ends with status 0, expected 7
+   random_streams: requests 16081, 16099 and 16202: status 7 but the stream checks pass
+   drain_full, 32 held, after leaving run: IF_STATE of interface 0 reads 05000000, expected state 0, slot 0, draining, epoch 5
+   key_load_full: key_ready high again at edge 6496, 136 edges after the load of slot 1, with all 32 requests held
+
+The mend (7c4a1c8) gives each stream a 4-bit message number, advanced by every first-of-stream request that
+passes. A report carries the message of the request that caused it, waits in an 8-entry queue and passes down the
+counter unit's pipeline like a request, ahead of the next one, so the write-back bypass and the open flags see it;
+it is dropped when the stream has begun a newer message. A first-of-stream request of another interface waits at
+the head of the request FIFO while a closing request of its stream, passed by the counter unit, has not yet been
+started in the staging unit. The fence targets have six bits, and the plan states the bound of 33.
+
+With the mend all 12 runs pass in both builds, and the added checks pass (random part: status 0 137 times, 7 127
+times, 8 4, 9 16, 10 4; 26 requests accepted before an earlier cancel beat of their stream). The workload reads
+50.47 Gb/s at 16 stages and 74.11 at 32, as before. Synthesis of run X counts 162,626 cells, 145,715 of them
+logic cells with buffers and ties aside against the ceiling of 150,000 (``signoff`` size), against 153,736 cells
+in run W: the message numbers of the 256 streams are 1,024 flops with their write and read selects.
+
+The random part sends no cancelled last-of-stream request, because the bench's model keeps such a stream open and
+broken, where the interface specification (Stream checks) closes it, and no request both cancelled and aborted.

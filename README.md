@@ -9,21 +9,24 @@ returns each request's credits once its tag has left the block. The block is fla
 ![Routed block, run S (run T changes only cell flavors)](runs/route-s.png)
 
 The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
-(4f8f4d8, d7c86d8, and 06544ba to aee9789), for the paths that failed placed timing (47a776f, b241529, 35cef41) or
+(4f8f4d8, d7c86d8, 06544ba to aee9789, and 7c4a1c8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or
 timing after the clock tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its
 goal (7204285, d593cbf); each change names its report or test in its commit and in `runs/place-repair.rst`,
 `runs/tree-third.rst`, `runs/workload-rate.rst` or `runs/stream-repairs.rst`. The flow is scripted from synthesis
 to GDS, with an ECO stage on the routed database.
 
-The latest RTL changes (06544ba, f804538, aee9789) repair five faults that new bench checks found: wrong tags and
-half the stream rate at 32 stages, a stream broken by a cancel and then taken by another interface, streams that
-outlived 256 key loads or leaves, and draining that outlasted the requests held at a leave. Every bench run
-passes on both builds (`runs/stream-repairs.rst`). The constraints now scale the memories to each corner from the
-kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing section) in place of a flat 10%, so every
-timing figure that involves a memory is an estimate. No layout of this RTL has been routed yet: run W (aee9789)
-is the layout in progress (`runs/route-w.rst`: setup met after placement, -52.4 ps after the tree's repair and
--90.4 ps at global route before its repair, hold -27.6 ps there; not routed), and run T below is the layout of the RTL of d593cbf, timed with the
-old 10% memory derate. Its figures are of that RTL and those constraints.
+The latest RTL changes (06544ba, f804538, aee9789, 7c4a1c8) repair seven faults that new bench checks found: wrong
+tags and half the stream rate at 32 stages, a stream broken by a cancel and then taken by another interface,
+streams that outlived 256 key loads or leaves, draining that outlasted the requests held at a leave, break reports
+that met a stream after later requests had moved it on, and fence targets too narrow for the 33 requests that the
+block can hold. Every bench run passes on both builds (`runs/stream-repairs.rst`). The constraints scale the
+memories to each corner from the kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing
+section) in place of a flat 10%, so every timing figure that involves a memory is an estimate.
+
+No layout of the current RTL has been routed yet. Run X (c72a423, `runs/route-x.rst`) is the layout in progress.
+Run W laid out aee9789, the RTL before the last mend, to global route without overflow at -13.4 ps setup and
++2.2 ps hold; its detailed route was stopped in its first pass (`runs/route-w.rst`). Run T below is the layout of
+the RTL of d593cbf, timed with the old 10% memory derate, and its figures are of that RTL and those constraints.
 
 Run T is the last routed block. It is run S's routed database (flow of 07aad14, RTL of d593cbf: no overflow at
 global route, 0.0 ps setup and +6.3 ps hold at its end; detailed route with no router violation in 3 h 41 min on
@@ -161,6 +164,10 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   the new leave-run sweep around a lone request's output (+test=abort) showed only the next request leaving one
   edge earlier, with the same data, order and records. The specification bounds no latency there, so a bench run
   written from it cannot catch this mutant. It stays a listed survivor.
+- The bench's model keeps a stream open and broken after a cancelled last-of-stream request, where the interface
+  specification (Stream checks) closes it, as the RTL does. The random part of the streams run therefore sends
+  no cancelled last-of-stream request, and none of its requests is both cancelled and aborted. The model has not
+  been mended.
 - The bench's model handles a request that is both cancelled and aborted (status 8 or 9, 28 points in
   +test=abort) and a leave from run between a request's acceptance and its stream checks (65 and 26 points). The
   cancel, empty-pipeline and core-reset-sweep checks were each seen to fail on a deliberately wrong expectation in
