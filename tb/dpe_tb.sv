@@ -3508,20 +3508,32 @@ module dpe_tb;
       wr(8'h42, 32'h1 | (2 << 8), 0);
       wr(8'h42, 32'h2, 0);
 
-      // Rejected last-of-stream behind the cancel
-      check = "late_break_rejected_last";
-      batch.delete();
-      batch.push_back(make_request(0, 68, 0, 0, 1, 0, 0, 3, 16, 1));
-      batch.push_back(make_request(0, 68, 0, 0, 0, 1, 0, 1));
-      batch.push_back(make_request(1, 68, 1, 0, 1, 1, 0, 1));
-      send_payload_late(batch);
-      expect_status({check, " (a) cancelled opener"}, batch[0], 9);
-      expect_status({check, " (b) owner's last-of-stream"}, batch[1], 7);
-      expect_status({check, " (c) interface 1 first-of-stream"}, batch[2], 7);
-      drain();
-      send_expect({check, " (d) owner reopens"}, make_request(0, 68, 0, 0, 1, 0, 0, 1), 0);
-      send_expect({check, " (e) owner's last-of-stream"}, make_request(0, 68, 0, 0, 0, 1, 0, 1), 0);
-      drain();
+      // Rejected last-of-stream behind the cancel, 16 passes
+      // Each pass also opens and closes a spare stream, so that it adds three entries to the counter unit's 16-entry
+      // list of closing requests and (b) lands once in every entry. Each pass takes new streams, so that the entries
+      // beside (b) never hold its stream.
+      for (int pass = 0; pass < 16; pass++) begin
+        int stream = 100 + pass;
+        int spare = 116 + pass;
+        check = $sformatf("late_break_rejected_last, stream %0d", stream);
+        batch.delete();
+        batch.push_back(make_request(0, stream, 0, 0, 1, 0, 0, 3, 16, 1));
+        batch.push_back(make_request(0, stream, 0, 0, 0, 1, 0, 1));
+        batch.push_back(make_request(1, stream, 1, 0, 1, 1, 0, 1));
+        send_payload_late(batch);
+        expect_status({check, " (a) cancelled opener"}, batch[0], 9);
+        expect_status({check, " (b) owner's last-of-stream"}, batch[1], 7);
+        expect_status({check, " (c) interface 1 first-of-stream"}, batch[2], 7);
+        drain();
+        send_expect({check, " (d) owner reopens"}, make_request(0, stream, 0, 0, 1, 0, 0, 1), 0);
+        send_expect({check, " (e) owner's last-of-stream"}, make_request(0, stream, 0, 0, 0, 1, 0, 1), 0);
+        drain();
+
+        // Spare stream of interface 2
+        send_expect({check, " (f) interface 2 spare opener"}, make_request(2, spare, 2, 0, 1, 0, 0, 1), 0);
+        send_expect({check, " (g) interface 2 spare last-of-stream"}, make_request(2, spare, 2, 0, 0, 1, 0, 1), 0);
+        drain();
+      end
     endtask
 
     // Random requests of interfaces 0, 1 and 2 on streams 80 to 84, checked by the model in request order. Each
