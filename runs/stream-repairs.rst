@@ -118,5 +118,12 @@ times, 8 4, 9 16, 10 4; 26 requests accepted before an earlier cancel beat of th
 logic cells with buffers and ties aside against the ceiling of 150,000 (``signoff`` size), against 153,736 cells
 in run W: the message numbers of the 256 streams are 1,024 flops with their write and read selects.
 
+A mutant run on this RTL with the bench of cd0af97 (``signoff run --only lock,design,bench,coverage,mutants``)
+left one new survivor: one entry of the closing-request list compared with its neighbour's stream. The directed
+case with the owner's rejected last-of-stream request then ran 16 times, with a spare closing request in each
+pass, so that the rejected request sits once in every list entry (980ad0c). Scratch copies with each of the 16
+entries miswired all failed the streams run, and the mutant run again passed (28 of 30 caught, 19 of 20 in
+control; survivors 10, 15 and 101, as listed in the README).
+
 The random part sends no cancelled last-of-stream request, because the bench's model keeps such a stream open and
 broken, where the interface specification (Stream checks) closes it, and no request both cancelled and aborted.

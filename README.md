@@ -158,7 +158,7 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   given that a record retires only for a request reserved earlier (assumed, not proved). The FIFO's head does
   differ while it is empty, and the completion unit never reads it then. In scan mode the edit is visible.
   In a gate netlist it would be a half-cycle path, which the proof does not cover.
-- Survivor 99 (the J0 block of an aborted request popped with its zero tag beat, and that of a normal one left to
+- Survivor 101 in the current draw, 99 in run T's (the J0 block of an aborted request popped with its zero tag beat, and that of a normal one left to
   the discard step) is not equivalent. `make formal-staging` finds the staging unit alone popping an empty
   keystream FIFO with it, and the unchanged unit never doing so to depth 24. In the whole block, port traces of
   the new leave-run sweep around a lone request's output (+test=abort) showed only the next request leaving one
@@ -194,7 +194,8 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   and on one that scrubs only while its pipeline is empty. It cannot reach the hold-back: the staging unit sets up a
   request in three cycles, so lookups come at most every third edge (one flood record every 3.000 edges in both
   builds) and leave the memory port free in two cycles of six. The hold-back stays as a guard that no input reaches
-  (reasoning from that rate, not a proof).
+  (reasoning from that rate, not a proof). The mutant run on the RTL of 7c4a1c8 with the bench of 980ad0c (28 of
+  30 caught, 19 of 20 in control; survivors 10, 15 and 101) did not draw it.
 
 ## Documents
 
@@ -236,7 +237,7 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 |---|---|
 | `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the bench on the 32-stage build, and beside them the flow through global placement with its checks and `signoff run --early` on the placed database; 53 min 15 s for ec21fc9 on a clean clone (CI=true, empty HOME), beside the own IR-peak check and a global route (54 min 31 s for 2972ca7, 41 min 33 s for 68a7c4a beside a detailed route), over the 20 minutes it aims at: the flow's synthesis (813 s) and global placement (1,516 s) in that run set its length |
 | `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
-| `make formal-staging` | a bounded search that tells survivor 99 apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
+| `make formal-staging` | a bounded search that tells survivor 101 (99 in run T's draw) apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, then the project's own checks (clock report, scan shift, four-state reset, memory BIST on the netlist, hand-off views and their checks) and `signoff run` of every check; an own check that fails does not stop the sign-off run, and either failing fails the target (several hours on 8 threads) |
 | `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode, and a Liberty model per corner and mode; `make views-check` holds the LEF's pins to `flow/pins.tcl` and each corner's model of each mode to the block's own port timing at that corner and mode |
 | `make bist-netlist` | memory BIST of all ten macros over the ring on the final netlist, then the same run with one stuck cell, which must fail on that macro alone |
