@@ -53,3 +53,37 @@ The tree stage took 1,835 s with the machine to itself (run W's 4,098 s shared i
 So after the tree the mended RTL stands where run W did in worst setup slack, with less than half of its total.
 The global-route stage started from this database.
 
+Global route: stopped by the router in the setup repair
+-------------------------------------------------------
+
+Global routing left no overflow (25.4% of the resources used, 1,684,777 um, run W 1,614,360). The leaf trim
+ended at a spread of 49.8 ps over 23,511 clk sinks (445.9 to 495.7 ps, median 470.9; run W 59.2). The setup
+repair of ``flow/post_grt.tcl`` then ran for about an hour and the stage ended after 4,583 s with an error of
+the incremental global router:
+
+.. code-block:: text
+
+   worst slack max -55.5            (global-route parasitics, before the trim)
+   worst slack min -37.4
+          0*    -73.132   u_staging/out_groups[4]$_DFFE_PP_/D        (setup repair, first line)
+       1380*    -39.369   u_staging/out_groups[13]$_DFFE_PP_/D
+       1440*    -61.898   u_staging/u_retire_fifo/g_slot[0].u_icg/ENA
+       1450*    -72.525   u_staging/u_retire_fifo/g_slot[0].u_icg/ENA
+       1488*    -39.369   u_staging/out_groups[13]$_DFFE_PP_/D       (back where it stood)
+       1520*    -39.369   u_staging/out_groups[13]$_DFFE_PP_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (480, 148) usage=65535 limit=3300
+   Error: global_route.tcl, 121 GRT-0228
+
+A usage of 65535 is an edge count that went below zero. It came after the repair had undone a batch of moves
+(1440 to 1488), which restores the global routes of the nets it had touched. A public OpenROAD report,
+"grt: routing congestion with 3D edge usage underflow" (The-OpenROAD-Project/OpenROAD issue 10254), describes
+the same underflow in incremental routing during repair_timing and names the restoring of guides as the likely
+cause; whether the build on this machine carries its fix was not checked. The global-route database was not
+written, so the tree database of this run is the last one saved.
+
+The repair itself was also short of run W's: after 1,380 passes it stood at -39.4 ps on the staging unit's
+output groups, where run W's ended at -5.9 ps, from -73.1 ps against run W's -90.4 ps. The break-queue path of
+the placement did not appear among the repair's worst endpoints. Not yet tried: the same stage with the setup
+repair split into bounded rounds, each closing the incremental route before the next, so that a round that is
+undone does not restore routes across rounds; and reading the staging unit's output-group paths at global route.
+

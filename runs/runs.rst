@@ -551,11 +551,11 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 21,522.3 cells, 11,759.9 memories
    * - :doc:`route-x` X
      - c72a423 (late-break and fence mends)
-     - the tree; global route running
-     - -20.7 placed (an output port on the ideal clock), -52.5 after the tree
+     - global route; its setup repair stopped by GRT-0228 (edge usage underflow), database not written
+     - -20.7 placed (an output port on the ideal clock), -52.5 after the tree, -39.4 in the repair at global route
      - -20.9 placed, -5,815.8 after the tree
-     - not timed
-     - no route yet
+     - -37.4 at global route before repair
+     - 0 (global route, before the repair)
      - no layout
      - 162,825
      - 22,777.6 cells, 11,759.9 memories
