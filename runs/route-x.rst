@@ -76,7 +76,7 @@ the incremental global router:
 
 A usage of 65535 is an edge count that went below zero. It came after the repair had undone a batch of moves
 (1440 to 1488), which restores the global routes of the nets it had touched. A public OpenROAD report,
-"grt: routing congestion with 3D edge usage underflow" (The-OpenROAD-Project/OpenROAD issue 10254), describes
+"grt: routing congestion with 3D edge usage underflow" in the OpenROAD project's issue tracker, describes
 the same underflow in incremental routing during repair_timing and names the restoring of guides as the likely
 cause; whether the build on this machine carries its fix was not checked. The global-route database was not
 written, so the tree database of this run is the last one saved.

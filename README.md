@@ -23,7 +23,10 @@ block can hold. Every bench run passes on both builds (`runs/stream-repairs.rst`
 memories to each corner from the kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing
 section) in place of a flat 10%, so every timing figure that involves a memory is an estimate.
 
-No layout of the current RTL has been routed yet. Run X (c72a423, `runs/route-x.rst`) is the layout in progress.
+No layout of the current RTL has been routed yet. Run X (c72a423, `runs/route-x.rst`) reached global route
+without overflow (-52.5 ps setup after the tree), but its setup repair there stood at -39.4 ps when the
+incremental global router stopped the stage with an edge-usage underflow (GRT-0228), so it wrote no global-route
+database and is to be run again from its tree database.
 Run W laid out aee9789, the RTL before the last mend, to global route without overflow at -13.4 ps setup and
 +2.2 ps hold; its detailed route was stopped in its first pass (`runs/route-w.rst`). Run T below is the layout of
 the RTL of d593cbf, timed with the old 10% memory derate, and its figures are of that RTL and those constraints.
