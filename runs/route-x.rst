@@ -83,7 +83,22 @@ written, so the tree database of this run is the last one saved.
 
 The repair itself was also short of run W's: after 1,380 passes it stood at -39.4 ps on the staging unit's
 output groups, where run W's ended at -5.9 ps, from -73.1 ps against run W's -90.4 ps. The break-queue path of
-the placement did not appear among the repair's worst endpoints. Not yet tried: the same stage with the setup
+the placement did not appear among the repair's worst endpoints. The same scratch session as for run W, on run X's tree database (SS alone, placement parasitics, propagated
+clocks), groups the worst 401 setup endpoints:
+
+.. code-block:: text
+
+   endpoints  worst ps  from -> to
+          30   -111.1   u_keyload -> u_keyload
+          61    -56.7   u_staging -> u_staging         (setup_record -> retire FIFO slot clock-gate enables)
+          42    -49.2   u_core_reset -> u_counter      (the reset of the streams' message numbers)
+          18    -47.6   pay_out_ready -> u_completion
+          31    -38.1   u_keystream -> u_keystream
+          60    -29.5   u_admission -> u_counter       (request FIFO read pointer -> lookup registers)
+
+The second group is new: the synchronous reset of the 1,024 message-number flops hangs on the core reset. The
+message numbers need no reset, because a report is only compared with a number that a decision has written; the
+RTL stays at c72a423 so that the next run can start from this tree. Not yet tried: the same stage with the setup
 repair split into bounded rounds, each closing the incremental route before the next, so that a round that is
 undone does not restore routes across rounds; and reading the staging unit's output-group paths at global route.
 
