@@ -96,7 +96,7 @@ clocks), groups the worst 401 setup endpoints:
           31    -38.1   u_keystream -> u_keystream
           60    -29.5   u_admission -> u_counter       (request FIFO read pointer -> lookup registers)
 
-The second group is new: the synchronous reset of the 1,024 message-number flops hangs on the core reset. The
+The third group is new: the synchronous reset of the 1,024 message-number flops hangs on the core reset. The
 message numbers need no reset, because a report is only compared with a number that a decision has written; the
 RTL stays at c72a423 so that the next run can start from this tree. Not yet tried: the same stage with the setup
 repair split into bounded rounds, each closing the incremental route before the next, so that a round that is
