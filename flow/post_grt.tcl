@@ -23,9 +23,40 @@ source $::env(DPE_ROOT)/flow/clock_protect.tcl
 set clock_cells [dpe_protect_clock]
 # Leave slew margin. The long data wires were buffered before the global route (flow/pre_grt.tcl).
 dpe_gates_released $clock_cells {repair_design -slew_margin 20 -verbose}
-# Bound the setup passes as after the tree: an unbounded repair at 150,000 cells did not end, and run N lost
-# 21.6 ps from the tree's estimate to the global route
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 300 -verbose
+# Setup repair in two bounded rounds. An unbounded repair at 150,000 cells did not end, and run N lost 21.6 ps
+# from the tree's estimate to the global route. On run X one repair of 300 passes went on past 1,500 iterations
+# on the staging unit's output groups and then stopped with GRT-0228 (an edge usage of 65535, a count that went
+# below zero in the incremental router), soon after the repair had undone a batch that held a cloned gate
+# (runs/route-x.rst). So the first round makes no new nets (threshold-voltage swaps and sizing), the
+# second leaves out gate cloning, each round is bounded in iterations, and the incremental route is closed and
+# opened again between rounds so that no undo reaches back across a round. Should the router stop a round all
+# the same, the round's error is printed, every net is routed again from scratch so that the usage is counted
+# anew, and the stage goes on to the hold repair; any other error stops the stage.
+proc dpe_setup_round {name args} {
+  puts "DPE setup round $name: repair_timing -setup $args"
+  if {[catch {repair_timing -setup {*}$args} message]} {
+    if {![string match "*GRT-0228*" $message]} {
+      error $message
+    }
+    puts "DPE setup round $name stopped by the router: $message"
+    puts "DPE setup round $name: every net routed again"
+    catch {global_route -end_incremental}
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_reroute.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    global_route -start_incremental
+    return 0
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "DPE setup round $name done"
+  report_worst_slack -max -digits 1
+  global_route -start_incremental
+  return 1
+}
+if {[dpe_setup_round 1 -setup_margin 0 -repair_tns 10 -sequence "vt_swap,sizeup" -max_iterations 500 -verbose]} {
+  dpe_setup_round 2 -setup_margin 0 -repair_tns 10 -skip_gate_cloning -max_iterations 600 -verbose
+}
 # Bound the hold repair: on run I it fixed all but a few scan inputs by 1,700 iterations and then added 20
 # buffers an iteration for nothing, at -20 ps on one SI pin
 repair_timing -hold -hold_margin 10 -max_iterations 3000 -verbose
