@@ -28,10 +28,11 @@ dpe_gates_released $clock_cells {repair_design -slew_margin 20 -verbose}
 # on the staging unit's output groups and then stopped with GRT-0228 (an edge usage of 65535, a count that went
 # below zero in the incremental router), soon after the repair had undone a batch that held a cloned gate
 # (runs/route-x.rst). So the first round makes no new nets (threshold-voltage swaps and sizing), the
-# second leaves out gate cloning, each round is bounded in iterations, and the incremental route is closed and
-# opened again between rounds so that no undo reaches back across a round. Should the router stop a round all
-# the same, the round's error is printed, every net is routed again from scratch so that the usage is counted
-# anew, and the stage goes on to the hold repair; any other error stops the stage.
+# second leaves out gate cloning. Closing the incremental route between the rounds, before legalization, stopped
+# run Y's first start with GRT-0116 (congestion), so both rounds share one incremental route, which is closed
+# after the hold repair and legalization as before. Should the router stop a round, the round's error is
+# printed, every net is routed again from scratch so that the usage is counted anew, and the stage goes on to
+# the hold repair; any other error stops the stage.
 proc dpe_setup_round {name args} {
   puts "DPE setup round $name: repair_timing -setup $args"
   if {[catch {repair_timing -setup {*}$args} message]} {
@@ -47,11 +48,8 @@ proc dpe_setup_round {name args} {
     global_route -start_incremental
     return 0
   }
-  global_route -end_incremental
-  estimate_parasitics -global_routing
   puts "DPE setup round $name done"
   report_worst_slack -max -digits 1
-  global_route -start_incremental
   return 1
 }
 if {[dpe_setup_round 1 -setup_margin 0 -repair_tns 10 -sequence "vt_swap,sizeup" -max_iterations 500 -verbose]} {
