@@ -558,7 +558,7 @@ module dpe_tb;
     bit admitted = !(status inside {[1:6]});
     int result_bit = admitted ? 1 : (1 << status);
     int mask;
-    bit left, late_leave, both;
+    bit left, late_leave, both, took;
     bit abort_seen = 0;
     longint leave_start, leave_end, leave_response;
     longint last_out = -1;
@@ -683,7 +683,8 @@ module dpe_tb;
     end else begin
       if (check == 7 && !(left && status == 8))
         fail($sformatf("%s: status %0d but the stream checks reject it", who, status));
-      if (check == 7 || (check == 2 && status == 8)) begin
+      took = !(check == 7 || (check == 2 && status == 8));
+      if (!took) begin
         // Aborted before the stream was taken: no output expected
       end else begin
         if (r.first) stream_open(r);
@@ -746,7 +747,11 @@ module dpe_tb;
                          status));
 
         if (abort_seen && credit) fail($sformatf("%s: aborted request returns a credit", who));
-        if (streams[r.stream].open && streams[r.stream].owner == r.iface) streams[r.stream].broken = 1;
+        // A last-of-stream request that passed the stream checks closes its stream however it ends
+        if (streams[r.stream].open && streams[r.stream].owner == r.iface) begin
+          if (r.last && took) streams[r.stream].open = 0;
+          else streams[r.stream].broken = 1;
+        end
       end else begin
         int want = 0;
         if (r.cancel_at >= 0) want = 9;
@@ -770,8 +775,8 @@ module dpe_tb;
         end
         if (exp_data.size() == 0 && (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge))
           fail($sformatf("%s: record before its input was consumed", who));
-        if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
-        else if (r.last) streams[r.stream].open = 0;
+        if (r.last) streams[r.stream].open = 0;
+        else if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
       end
     end
 
@@ -3437,10 +3442,12 @@ module dpe_tb;
 
     // Send a batch with all payload held back, and let the payload follow 20 edges after its last descriptor beat
     static task automatic send_payload_late(req_c batch [$]);
+      req_c final_request = batch[batch.size() - 1];
       in_gap_pct = 100;
       foreach (batch[k]) send(batch[k]);
       wait_sent();
-      while (edge_count < batch[batch.size() - 1].iv_edge + 20) @(negedge clk);
+      while (edge_count < ((final_request.iv_edge >= 0) ? final_request.iv_edge : final_request.accept_edge) + 20)
+        @(negedge clk);
       in_gap_pct = 0;
     endtask
 
@@ -3532,6 +3539,93 @@ module dpe_tb;
         // Spare stream of interface 2
         send_expect({check, " (f) interface 2 spare opener"}, make_request(2, spare, 2, 0, 1, 0, 0, 1), 0);
         send_expect({check, " (g) interface 2 spare last-of-stream"}, make_request(2, spare, 2, 0, 0, 1, 0, 1), 0);
+        drain();
+      end
+    endtask
+
+    // A cancelled last-of-stream request closes its stream. A closed stream has no owner, so interface 1 may open
+    // it at once, and the old owner's requests then meet a stream that is not its own.
+    static task automatic cancelled_last();
+      req_c batch [$];
+      string check = "cancelled_last_taken";
+
+      // Interface 1 takes the stream, the old owner is refused
+      send_expect({check, " (a) owner opens"}, make_request(0, 50, 0, 0, 1, 0, 0, 2), 0);
+      send_expect({check, " (b) owner's cancelled last-of-stream"}, make_request(0, 50, 0, 0, 0, 1, 0, 2, 16, 1), 9);
+      send_expect({check, " (c) interface 1 first-of-stream"}, make_request(1, 50, 1, 0, 1, 0, 0, 1), 0);
+      send_expect({check, " (d) owner's next request"}, make_request(0, 50, 0, 0, 0, 0, 0, 1), 7);
+      send_expect({check, " (e) owner's first-of-stream"}, make_request(0, 50, 0, 0, 1, 1, 0, 1), 7);
+      send_expect({check, " (f) interface 1 last-of-stream"}, make_request(1, 50, 1, 0, 0, 1, 0, 2, 9), 0);
+      owner_reopens(check, 0, 50);
+      drain();
+
+      // The owner's next request finds the stream closed and leaves it so
+      check = "cancelled_last_owner_first";
+      send_expect({check, " (a) owner opens"}, make_request(0, 51, 0, 1, 1, 0, 20, 1), 0);
+      send_expect({check, " (b) owner's last-of-stream cancelled on its tag beat"},
+                  make_request(0, 51, 0, 1, 0, 1, 0, 1, 16, 1), 9);
+      send_expect({check, " (c) owner's next request"}, make_request(0, 51, 0, 0, 0, 1, 0, 1), 7);
+      send_expect({check, " (d) interface 1 whole stream"}, make_request(1, 51, 1, 0, 1, 1, 0, 1, 5), 0);
+      owner_reopens(check, 0, 51);
+      drain();
+
+      // Interface 1 opens the stream before the cancel beat arrives, which must not break the new stream. Each pass
+      // closes three streams, so that (b) lands once in every entry of the counter unit's 16-entry list of closing
+      // requests.
+      for (int pass = 0; pass < 16; pass++) begin
+        int stream = 136 + pass;
+        int cancel_at = pass % 3;
+        check = $sformatf("cancelled_last_late, stream %0d, cancel on input beat %0d", stream, cancel_at + 1);
+        batch.delete();
+        batch.push_back(make_request(0, stream, 0, 0, 1, 0, 0, 1));
+        batch.push_back(make_request(0, stream, 0, 0, 0, 1, 0, 3, 6, cancel_at));
+        batch.push_back(make_request(1, stream, 1, 0, 1, 0, 16, 2));
+        batch.push_back(make_request(1, stream, 1, 1, 0, 0, 0, 1));
+        send_payload_late(batch);
+        expect_status({check, " (a) owner opens"}, batch[0], 0);
+        expect_status({check, " (b) owner's cancelled last-of-stream"}, batch[1], 9);
+        if (batch[3].accept_edge < 0 || batch[3].accept_edge >= batch[1].last_in_edge)
+          fail($sformatf("%s: interface 1's requests accepted by edge %0d, not before the cancel beat at %0d", check,
+                         batch[3].accept_edge, batch[1].last_in_edge));
+        expect_status({check, " (c) interface 1 first-of-stream"}, batch[2], 0);
+        expect_status({check, " (d) interface 1 next request"}, batch[3], 0);
+        send_expect({check, " (e) interface 1 last-of-stream"}, make_request(1, stream, 1, 0, 0, 1, 0, 1, 12), 0);
+        send_expect({check, " (f) owner's first-of-stream"}, make_request(0, stream, 0, 0, 1, 1, 0, 1), 0);
+        drain();
+      end
+    endtask
+
+    // The owner's last-of-stream request is aborted with its payload held, cancelled as well in the second pass, and
+    // closes its stream. Interface 1's first-of-stream request accepted behind it, before the leave, opens the stream.
+    static task automatic aborted_last();
+      for (int pass = 0; pass < 2; pass++) begin
+        int stream = 54 + pass;
+        string check = pass ? "cancelled_aborted_last" : "aborted_last";
+        string want = pass ? "8 or 9" : "8";
+        req_c last, taker;
+        send_expect({check, " (a) owner opens"}, make_request(0, stream, 0, 0, 1, 0, 0, 1), 0);
+        last = make_request(0, stream, 0, 0, 0, 1, 0, 2, 16, pass ? 1 : -1);
+        taker = make_request(1, stream, 1, 0, 1, 0, 0, 1);
+        in_gap_pct = 100;
+        send(last);
+        send(taker);
+        wait_sent();
+        cycles(60);
+        wr(8'h40, 32'h0, 0);
+        in_gap_pct = 0;
+        wait_done(last);
+        progress($sformatf("%s (b) owner's last-of-stream: request %0d (if 0 stream %0d) ends with status %0d, expected %s",
+                           check, last.id, stream, last.status, want));
+        if (!(last.status == 8 || (pass && last.status == 9)))
+          fail($sformatf("%s (b) owner's last-of-stream: request %0d (if 0 stream %0d) ends with status %0d, expected %s",
+                         check, last.id, stream, last.status, want));
+        expect_status({check, " (c) interface 1 first-of-stream"}, taker, 0);
+        wr(8'h40, 32'h1, 0);
+        wr(8'h40, 32'h2, 0);
+        send_expect({check, " (d) owner's next request"}, make_request(0, stream, 0, 0, 0, 1, 0, 1), 7);
+        send_expect({check, " (e) owner's first-of-stream"}, make_request(0, stream, 0, 0, 1, 1, 0, 1), 7);
+        send_expect({check, " (f) interface 1 last-of-stream"}, make_request(1, stream, 1, 0, 0, 1, 0, 2), 0);
+        owner_reopens(check, 0, stream);
         drain();
       end
     endtask
@@ -3664,6 +3758,8 @@ module dpe_tb;
       send_expect("cancel_rejected_last (c) interface 1 first-of-stream", make_request(1, 42, 1, 0, 1, 1, 0, 1), 7);
       drain();
       owner_reopens("cancel_rejected_last", 0, 42);
+      cancelled_last();
+      aborted_last();
 
       // Abort the opening request; the owner's leave from run frees the stream for another interface
       begin
