@@ -3634,17 +3634,17 @@ module dpe_tb;
     // interface mostly works through a stream of its own choosing, and three requests in ten take a random stream
     // and random flags. Most batches hold their payload back, so that later requests pass the stream checks before
     // an earlier cancel beat arrives. In two batches an interface leaves run with requests held, most of them on a
-    // stream of that batch alone (85 or 86), which the other two interfaces then try to take. Those requests carry
-    // no cancel beat, because a request both cancelled and aborted may end with either status. No last-of-stream
-    // request is cancelled, because the model leaves the stream open and broken after a cancelled last-of-stream
-    // request instead of closing it.
+    // stream of that batch alone (85 or 86), which the other two interfaces then try to take. Any request may carry
+    // a cancel beat, so some are both cancelled and aborted, and some cancelled last-of-stream requests are
+    // followed by another interface's first-of-stream request on the closed stream.
     static task automatic random_streams(int batches, int per_batch);
       req_c plan [$];
       int batch_end [$], leave_iface [$], leave_at [$];
       bit held [$];
       int current [3] = '{-1, -1, -1};
       int count [16];
-      int late = 0, next = 0;
+      int late = 0, next = 0, leaving_openers = 0;
+      int cancelled_last = 0, taken_after_cancel = 0, cancel_aborts = 0, cancel_abort_status [16];
       string check = "random_streams";
 
       // Plan every request before any time passes, so that the traffic depends on the seed alone and not on
@@ -3657,8 +3657,8 @@ module dpe_tb;
         leave_iface.push_back(leaving);
         leave_at.push_back((leaving >= 0) ? plan.size() + 8 : -1);
         for (int k = 0; k < per_batch; k++) begin
-          int iface, stream, aad, blocks, cancel_at = -1;
-          bit first, last;
+          int iface, stream, aad, blocks, beats, cancel_at = -1;
+          bit first, last, decrypt;
           if (leaving >= 0 && (k == 0 || k == 8)) current[leaving] = -1;
           if (leaving >= 0 && k >= 8) iface = (leaving + 1 + $urandom_range(1)) % 3;
           else if (leaving >= 0 && $urandom_range(3) != 0) iface = leaving;
@@ -3679,11 +3679,18 @@ module dpe_tb;
           end
           aad = (first && $urandom_range(3) == 0) ? $urandom_range(1, 40) : 0;
           blocks = $urandom_range(3);
-          if (!last && iface != leaving && (aad + 15) / 16 + blocks > 0 && $urandom_range(99) < 15)
-            cancel_at = $urandom_range((aad + 15) / 16 + blocks - 1);
+          decrypt = ($urandom_range(3) == 0);
+          beats = (aad + 15) / 16 + blocks + ((last && decrypt) ? 1 : 0);
+          if (beats > 0 && $urandom_range(99) < 15) cancel_at = $urandom_range(beats - 1);
+
+          // Every second opener of the leaving interface is cancelled, so that it is both cancelled and aborted
+          if (iface == leaving && k < 8 && first && beats > 0) begin
+            if (leaving_openers % 2 == 0) cancel_at = $urandom_range(beats - 1);
+            leaving_openers++;
+          end
           if (stream == current[iface] && (last || cancel_at >= 0)) current[iface] = -1;
-          plan.push_back(make_request(iface, stream, iface, ($urandom_range(3) == 0), first, last, aad, blocks,
-                                      $urandom_range(1, 16), cancel_at));
+          plan.push_back(make_request(iface, stream, iface, decrypt, first, last, aad, blocks, $urandom_range(1, 16),
+                                      cancel_at));
         end
         batch_end.push_back(plan.size());
       end
@@ -3721,22 +3728,42 @@ module dpe_tb;
         end
       end
 
-      // Statuses and late requests
+      // Statuses, late requests and the cases a cancel meets
       foreach (plan[i]) begin
         if (!plan[i].done) continue;
         count[plan[i].status]++;
         if (plan[i].status == 9 && plan[i].cancel_at >= 0)
           for (int j = i + 1; j < plan.size(); j++)
             if (plan[j].stream == plan[i].stream && plan[j].accept_edge < plan[i].last_in_edge) late++;
+        if (plan[i].cancel_at >= 0 && plan[i].aborted) begin
+          cancel_aborts++;
+          cancel_abort_status[plan[i].status]++;
+        end
+
+        // Next request of the stream after a cancelled last-of-stream request
+        if (plan[i].status == 9 && plan[i].last) begin
+          cancelled_last++;
+          for (int j = i + 1; j < plan.size(); j++)
+            if (plan[j].stream == plan[i].stream) begin
+              if (plan[j].first && plan[j].iface != plan[i].iface && plan[j].status == 0) taken_after_cancel++;
+              break;
+            end
+        end
       end
       progress($sformatf("%s: %0d requests, status 0: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d; %0d accepted before an earlier cancel beat of their stream",
                          check, plan.size(), count[0], count[7], count[8], count[9], count[10], late));
+      progress($sformatf("%s: %0d cancelled last-of-stream requests, %0d of their streams next taken by another interface; %0d cancelled requests met a leave from run, %0d ended with status 7, %0d with 8, %0d with 9",
+                         check, cancelled_last, taken_after_cancel, cancel_aborts, cancel_abort_status[7],
+                         cancel_abort_status[8], cancel_abort_status[9]));
       if (count[0] + count[7] + count[8] + count[9] + count[10] != plan.size())
         fail($sformatf("%s: %0d of %0d requests completed with a stream-check status", check,
                        count[0] + count[7] + count[8] + count[9] + count[10], plan.size()));
       if (count[7] < 20 || count[8] < 2 || count[9] < 5 || late < 10)
         fail($sformatf("%s: traffic too tame: %0d stream-check rejects, %0d aborts, %0d cancels, %0d requests behind a cancel",
                        check, count[7], count[8], count[9], late));
+      if (cancelled_last < 5 || taken_after_cancel < 2 || cancel_abort_status[8] + cancel_abort_status[9] < 3)
+        fail($sformatf("%s: traffic too tame: %0d cancelled last-of-stream requests, %0d streams taken after one, %0d cancelled requests aborted",
+                       check, cancelled_last, taken_after_cancel, cancel_abort_status[8] + cancel_abort_status[9]));
     endtask
 
     static task automatic test_streams();
