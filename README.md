@@ -167,10 +167,13 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   the new leave-run sweep around a lone request's output (+test=abort) showed only the next request leaving one
   edge earlier, with the same data, order and records. The specification bounds no latency there, so a bench run
   written from it cannot catch this mutant. It stays a listed survivor.
-- The bench's model keeps a stream open and broken after a cancelled last-of-stream request, where the interface
-  specification (Stream checks) closes it, as the RTL does. The random part of the streams run therefore sends
-  no cancelled last-of-stream request, and none of its requests is both cancelled and aborted. The model has not
-  been mended.
+- The bench's model closes a stream after a cancelled or aborted last-of-stream request, as the interface
+  specification (Stream checks) and the RTL do. Directed cases in the streams run hold the block to this. In them
+  another interface opens the stream after the owner's cancelled last-of-stream request, also before its cancel
+  beat arrives, and after an aborted one. The random part of the run now cancels last-of-stream requests too, and
+  some of its requests are both cancelled and aborted. On seed 1 it draws 7 cancelled last-of-stream requests, 4
+  of whose streams another interface opens next, and 4 requests both cancelled and aborted. All 4 end with status
+  8, so the random part has not yet seen status 9 on such a request.
 - The bench's model handles a request that is both cancelled and aborted (status 8 or 9, 28 points in
   +test=abort) and a leave from run between a request's acceptance and its stream checks (65 and 26 points). The
   cancel, empty-pipeline and core-reset-sweep checks were each seen to fail on a deliberately wrong expectation in
