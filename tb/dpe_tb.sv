@@ -558,7 +558,7 @@ module dpe_tb;
     bit admitted = !(status inside {[1:6]});
     int result_bit = admitted ? 1 : (1 << status);
     int mask;
-    bit left, late_leave, both;
+    bit left, late_leave, both, took;
     bit abort_seen = 0;
     longint leave_start, leave_end, leave_response;
     longint last_out = -1;
@@ -683,7 +683,8 @@ module dpe_tb;
     end else begin
       if (check == 7 && !(left && status == 8))
         fail($sformatf("%s: status %0d but the stream checks reject it", who, status));
-      if (check == 7 || (check == 2 && status == 8)) begin
+      took = !(check == 7 || (check == 2 && status == 8));
+      if (!took) begin
         // Aborted before the stream was taken: no output expected
       end else begin
         if (r.first) stream_open(r);
@@ -746,7 +747,11 @@ module dpe_tb;
                          status));
 
         if (abort_seen && credit) fail($sformatf("%s: aborted request returns a credit", who));
-        if (streams[r.stream].open && streams[r.stream].owner == r.iface) streams[r.stream].broken = 1;
+        // A last-of-stream request that passed the stream checks closes its stream however it ends
+        if (streams[r.stream].open && streams[r.stream].owner == r.iface) begin
+          if (r.last && took) streams[r.stream].open = 0;
+          else streams[r.stream].broken = 1;
+        end
       end else begin
         int want = 0;
         if (r.cancel_at >= 0) want = 9;
@@ -770,8 +775,8 @@ module dpe_tb;
         end
         if (exp_data.size() == 0 && (r.last_in_edge < 0 || r.last_in_edge >= cpl_edge))
           fail($sformatf("%s: record before its input was consumed", who));
-        if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
-        else if (r.last) streams[r.stream].open = 0;
+        if (r.last) streams[r.stream].open = 0;
+        else if (status == 9 || (left && status != 0 && status != 10)) streams[r.stream].broken = 1;
       end
     end
 
@@ -3437,10 +3442,12 @@ module dpe_tb;
 
     // Send a batch with all payload held back, and let the payload follow 20 edges after its last descriptor beat
     static task automatic send_payload_late(req_c batch [$]);
+      req_c final_request = batch[batch.size() - 1];
       in_gap_pct = 100;
       foreach (batch[k]) send(batch[k]);
       wait_sent();
-      while (edge_count < batch[batch.size() - 1].iv_edge + 20) @(negedge clk);
+      while (edge_count < ((final_request.iv_edge >= 0) ? final_request.iv_edge : final_request.accept_edge) + 20)
+        @(negedge clk);
       in_gap_pct = 0;
     endtask
 
@@ -3536,21 +3543,108 @@ module dpe_tb;
       end
     endtask
 
+    // A cancelled last-of-stream request closes its stream. A closed stream has no owner, so interface 1 may open
+    // it at once, and the old owner's requests then meet a stream that is not its own.
+    static task automatic cancelled_last();
+      req_c batch [$];
+      string check = "cancelled_last_taken";
+
+      // Interface 1 takes the stream, the old owner is refused
+      send_expect({check, " (a) owner opens"}, make_request(0, 50, 0, 0, 1, 0, 0, 2), 0);
+      send_expect({check, " (b) owner's cancelled last-of-stream"}, make_request(0, 50, 0, 0, 0, 1, 0, 2, 16, 1), 9);
+      send_expect({check, " (c) interface 1 first-of-stream"}, make_request(1, 50, 1, 0, 1, 0, 0, 1), 0);
+      send_expect({check, " (d) owner's next request"}, make_request(0, 50, 0, 0, 0, 0, 0, 1), 7);
+      send_expect({check, " (e) owner's first-of-stream"}, make_request(0, 50, 0, 0, 1, 1, 0, 1), 7);
+      send_expect({check, " (f) interface 1 last-of-stream"}, make_request(1, 50, 1, 0, 0, 1, 0, 2, 9), 0);
+      owner_reopens(check, 0, 50);
+      drain();
+
+      // The owner's next request finds the stream closed and leaves it so
+      check = "cancelled_last_owner_first";
+      send_expect({check, " (a) owner opens"}, make_request(0, 51, 0, 1, 1, 0, 20, 1), 0);
+      send_expect({check, " (b) owner's last-of-stream cancelled on its tag beat"},
+                  make_request(0, 51, 0, 1, 0, 1, 0, 1, 16, 1), 9);
+      send_expect({check, " (c) owner's next request"}, make_request(0, 51, 0, 0, 0, 1, 0, 1), 7);
+      send_expect({check, " (d) interface 1 whole stream"}, make_request(1, 51, 1, 0, 1, 1, 0, 1, 5), 0);
+      owner_reopens(check, 0, 51);
+      drain();
+
+      // Interface 1 opens the stream before the cancel beat arrives, which must not break the new stream. Each pass
+      // closes three streams, so that (b) lands once in every entry of the counter unit's 16-entry list of closing
+      // requests.
+      for (int pass = 0; pass < 16; pass++) begin
+        int stream = 136 + pass;
+        int cancel_at = pass % 3;
+        check = $sformatf("cancelled_last_late, stream %0d, cancel on input beat %0d", stream, cancel_at + 1);
+        batch.delete();
+        batch.push_back(make_request(0, stream, 0, 0, 1, 0, 0, 1));
+        batch.push_back(make_request(0, stream, 0, 0, 0, 1, 0, 3, 6, cancel_at));
+        batch.push_back(make_request(1, stream, 1, 0, 1, 0, 16, 2));
+        batch.push_back(make_request(1, stream, 1, 1, 0, 0, 0, 1));
+        send_payload_late(batch);
+        expect_status({check, " (a) owner opens"}, batch[0], 0);
+        expect_status({check, " (b) owner's cancelled last-of-stream"}, batch[1], 9);
+        if (batch[3].accept_edge < 0 || batch[3].accept_edge >= batch[1].last_in_edge)
+          fail($sformatf("%s: interface 1's requests accepted by edge %0d, not before the cancel beat at %0d", check,
+                         batch[3].accept_edge, batch[1].last_in_edge));
+        expect_status({check, " (c) interface 1 first-of-stream"}, batch[2], 0);
+        expect_status({check, " (d) interface 1 next request"}, batch[3], 0);
+        send_expect({check, " (e) interface 1 last-of-stream"}, make_request(1, stream, 1, 0, 0, 1, 0, 1, 12), 0);
+        send_expect({check, " (f) owner's first-of-stream"}, make_request(0, stream, 0, 0, 1, 1, 0, 1), 0);
+        drain();
+      end
+    endtask
+
+    // The owner's last-of-stream request is aborted with its payload held, cancelled as well in the second pass, and
+    // closes its stream. Interface 1's first-of-stream request accepted behind it, before the leave, opens the stream.
+    static task automatic aborted_last();
+      for (int pass = 0; pass < 2; pass++) begin
+        int stream = 54 + pass;
+        string check = pass ? "cancelled_aborted_last" : "aborted_last";
+        string want = pass ? "8 or 9" : "8";
+        req_c last, taker;
+        send_expect({check, " (a) owner opens"}, make_request(0, stream, 0, 0, 1, 0, 0, 1), 0);
+        last = make_request(0, stream, 0, 0, 0, 1, 0, 2, 16, pass ? 1 : -1);
+        taker = make_request(1, stream, 1, 0, 1, 0, 0, 1);
+        in_gap_pct = 100;
+        send(last);
+        send(taker);
+        wait_sent();
+        cycles(60);
+        wr(8'h40, 32'h0, 0);
+        in_gap_pct = 0;
+        wait_done(last);
+        progress($sformatf("%s (b) owner's last-of-stream: request %0d (if 0 stream %0d) ends with status %0d, expected %s",
+                           check, last.id, stream, last.status, want));
+        if (!(last.status == 8 || (pass && last.status == 9)))
+          fail($sformatf("%s (b) owner's last-of-stream: request %0d (if 0 stream %0d) ends with status %0d, expected %s",
+                         check, last.id, stream, last.status, want));
+        expect_status({check, " (c) interface 1 first-of-stream"}, taker, 0);
+        wr(8'h40, 32'h1, 0);
+        wr(8'h40, 32'h2, 0);
+        send_expect({check, " (d) owner's next request"}, make_request(0, stream, 0, 0, 0, 1, 0, 1), 7);
+        send_expect({check, " (e) owner's first-of-stream"}, make_request(0, stream, 0, 0, 1, 1, 0, 1), 7);
+        send_expect({check, " (f) interface 1 last-of-stream"}, make_request(1, stream, 1, 0, 0, 1, 0, 2), 0);
+        owner_reopens(check, 0, stream);
+        drain();
+      end
+    endtask
+
     // Random requests of interfaces 0, 1 and 2 on streams 80 to 84, checked by the model in request order. Each
     // interface mostly works through a stream of its own choosing, and three requests in ten take a random stream
     // and random flags. Most batches hold their payload back, so that later requests pass the stream checks before
     // an earlier cancel beat arrives. In two batches an interface leaves run with requests held, most of them on a
-    // stream of that batch alone (85 or 86), which the other two interfaces then try to take. Those requests carry
-    // no cancel beat, because a request both cancelled and aborted may end with either status. No last-of-stream
-    // request is cancelled, because the model leaves the stream open and broken after a cancelled last-of-stream
-    // request instead of closing it.
+    // stream of that batch alone (85 or 86), which the other two interfaces then try to take. Any request may carry
+    // a cancel beat, so some are both cancelled and aborted, and some cancelled last-of-stream requests are
+    // followed by another interface's first-of-stream request on the closed stream.
     static task automatic random_streams(int batches, int per_batch);
       req_c plan [$];
       int batch_end [$], leave_iface [$], leave_at [$];
       bit held [$];
       int current [3] = '{-1, -1, -1};
       int count [16];
-      int late = 0, next = 0;
+      int late = 0, next = 0, leaving_openers = 0;
+      int cancelled_last = 0, taken_after_cancel = 0, cancel_aborts = 0, cancel_abort_status [16];
       string check = "random_streams";
 
       // Plan every request before any time passes, so that the traffic depends on the seed alone and not on
@@ -3563,8 +3657,8 @@ module dpe_tb;
         leave_iface.push_back(leaving);
         leave_at.push_back((leaving >= 0) ? plan.size() + 8 : -1);
         for (int k = 0; k < per_batch; k++) begin
-          int iface, stream, aad, blocks, cancel_at = -1;
-          bit first, last;
+          int iface, stream, aad, blocks, beats, cancel_at = -1;
+          bit first, last, decrypt;
           if (leaving >= 0 && (k == 0 || k == 8)) current[leaving] = -1;
           if (leaving >= 0 && k >= 8) iface = (leaving + 1 + $urandom_range(1)) % 3;
           else if (leaving >= 0 && $urandom_range(3) != 0) iface = leaving;
@@ -3585,11 +3679,18 @@ module dpe_tb;
           end
           aad = (first && $urandom_range(3) == 0) ? $urandom_range(1, 40) : 0;
           blocks = $urandom_range(3);
-          if (!last && iface != leaving && (aad + 15) / 16 + blocks > 0 && $urandom_range(99) < 15)
-            cancel_at = $urandom_range((aad + 15) / 16 + blocks - 1);
+          decrypt = ($urandom_range(3) == 0);
+          beats = (aad + 15) / 16 + blocks + ((last && decrypt) ? 1 : 0);
+          if (beats > 0 && $urandom_range(99) < 15) cancel_at = $urandom_range(beats - 1);
+
+          // Every second opener of the leaving interface is cancelled, so that it is both cancelled and aborted
+          if (iface == leaving && k < 8 && first && beats > 0) begin
+            if (leaving_openers % 2 == 0) cancel_at = $urandom_range(beats - 1);
+            leaving_openers++;
+          end
           if (stream == current[iface] && (last || cancel_at >= 0)) current[iface] = -1;
-          plan.push_back(make_request(iface, stream, iface, ($urandom_range(3) == 0), first, last, aad, blocks,
-                                      $urandom_range(1, 16), cancel_at));
+          plan.push_back(make_request(iface, stream, iface, decrypt, first, last, aad, blocks, $urandom_range(1, 16),
+                                      cancel_at));
         end
         batch_end.push_back(plan.size());
       end
@@ -3627,22 +3728,42 @@ module dpe_tb;
         end
       end
 
-      // Statuses and late requests
+      // Statuses, late requests and the cases a cancel meets
       foreach (plan[i]) begin
         if (!plan[i].done) continue;
         count[plan[i].status]++;
         if (plan[i].status == 9 && plan[i].cancel_at >= 0)
           for (int j = i + 1; j < plan.size(); j++)
             if (plan[j].stream == plan[i].stream && plan[j].accept_edge < plan[i].last_in_edge) late++;
+        if (plan[i].cancel_at >= 0 && plan[i].aborted) begin
+          cancel_aborts++;
+          cancel_abort_status[plan[i].status]++;
+        end
+
+        // Next request of the stream after a cancelled last-of-stream request
+        if (plan[i].status == 9 && plan[i].last) begin
+          cancelled_last++;
+          for (int j = i + 1; j < plan.size(); j++)
+            if (plan[j].stream == plan[i].stream) begin
+              if (plan[j].first && plan[j].iface != plan[i].iface && plan[j].status == 0) taken_after_cancel++;
+              break;
+            end
+        end
       end
       progress($sformatf("%s: %0d requests, status 0: %0d, 7: %0d, 8: %0d, 9: %0d, 10: %0d; %0d accepted before an earlier cancel beat of their stream",
                          check, plan.size(), count[0], count[7], count[8], count[9], count[10], late));
+      progress($sformatf("%s: %0d cancelled last-of-stream requests, %0d of their streams next taken by another interface; %0d cancelled requests met a leave from run, %0d ended with status 7, %0d with 8, %0d with 9",
+                         check, cancelled_last, taken_after_cancel, cancel_aborts, cancel_abort_status[7],
+                         cancel_abort_status[8], cancel_abort_status[9]));
       if (count[0] + count[7] + count[8] + count[9] + count[10] != plan.size())
         fail($sformatf("%s: %0d of %0d requests completed with a stream-check status", check,
                        count[0] + count[7] + count[8] + count[9] + count[10], plan.size()));
       if (count[7] < 20 || count[8] < 2 || count[9] < 5 || late < 10)
         fail($sformatf("%s: traffic too tame: %0d stream-check rejects, %0d aborts, %0d cancels, %0d requests behind a cancel",
                        check, count[7], count[8], count[9], late));
+      if (cancelled_last < 5 || taken_after_cancel < 2 || cancel_abort_status[8] + cancel_abort_status[9] < 3)
+        fail($sformatf("%s: traffic too tame: %0d cancelled last-of-stream requests, %0d streams taken after one, %0d cancelled requests aborted",
+                       check, cancelled_last, taken_after_cancel, cancel_abort_status[8] + cancel_abort_status[9]));
     endtask
 
     static task automatic test_streams();
@@ -3664,6 +3785,8 @@ module dpe_tb;
       send_expect("cancel_rejected_last (c) interface 1 first-of-stream", make_request(1, 42, 1, 0, 1, 1, 0, 1), 7);
       drain();
       owner_reopens("cancel_rejected_last", 0, 42);
+      cancelled_last();
+      aborted_last();
 
       // Abort the opening request; the owner's leave from run frees the stream for another interface
       begin
