@@ -23,6 +23,16 @@ source $::env(DPE_ROOT)/flow/clock_protect.tcl
 set clock_cells [dpe_protect_clock]
 # Leave slew margin. The long data wires were buffered before the global route (flow/pre_grt.tcl).
 dpe_gates_released $clock_cells {repair_design -slew_margin 20 -verbose}
+# Route every net again with the stage's own router settings
+proc dpe_route_afresh {reason} {
+  puts "DPE $reason: every net routed again"
+  global_route -congestion_iterations 30 -resistance_aware -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_reroute.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # Setup repair in two bounded rounds. An unbounded repair at 150,000 cells did not end, and run N lost 21.6 ps
 # from the tree's estimate to the global route. On run X one repair of 300 passes went on past 1,500 iterations
 # on the staging unit's output groups and then stopped with GRT-0228 (an edge usage of 65535, a count that went
@@ -40,11 +50,8 @@ proc dpe_setup_round {name args} {
       error $message
     }
     puts "DPE setup round $name stopped by the router: $message"
-    puts "DPE setup round $name: every net routed again"
     catch {global_route -end_incremental}
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_reroute.rpt
-    estimate_parasitics -global_routing
-    report_worst_slack -max -digits 1
+    dpe_route_afresh "setup round $name"
     global_route -start_incremental
     return 0
   }
@@ -62,7 +69,16 @@ dpe_release_clock $clock_cells
 source $::env(DPE_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+# Close the incremental route. On run Y's second start it left six GCells with an overflow of one near the
+# round-key memories' read pins after the repairs, and stopped with GRT-0116, so on that error every net is routed
+# again by the full router, whose own overflow still stops the stage.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt} message]} {
+  if {![string match "*GRT-0116*" $message]} {
+    error $message
+  }
+  puts "DPE incremental route closed with congestion: $message"
+  dpe_route_afresh "after the repairs"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
