@@ -559,3 +559,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - no layout
      - 162,825
      - 22,777.6 cells, 11,759.9 memories
+   * - :doc:`route-y` Y
+     - 05fb53b (run X's tree; setup repair at global route in two rounds, full route when the incremental one ends congested)
+     - global route; detailed route stopped in its first pass (timing too far off to route on)
+     - -14.5 after the setup rounds, -48.6 at the end of global route (after the full route)
+     - not read
+     - -14.9 at the end of global route (809 hold buffers)
+     - 0 after the full route (six GCells over by one after the incremental one)
+     - no layout
+     - not counted
+     - not measured

@@ -25,8 +25,13 @@ section) in place of a flat 10%, so every timing figure that involves a memory i
 
 No layout of the current RTL has been routed yet. Run X (c72a423, `runs/route-x.rst`) reached global route
 without overflow (-52.5 ps setup after the tree), but its setup repair there stood at -39.4 ps when the
-incremental global router stopped the stage with an edge-usage underflow (GRT-0228), so it wrote no global-route
-database and is to be run again from its tree database.
+incremental global router stopped the stage with an edge-usage underflow (GRT-0228). Run Y (`runs/route-y.rst`)
+took run X's tree through the global-route stage of 05fb53b, whose setup repair runs in two bounded rounds: they
+reached -14.5 ps without a router error, and 809 hold buffers followed, but the incremental route then closed
+with six GCells over by one (GRT-0116). The stage now routes every net again in that case, which left no
+overflow but -48.6 ps setup and -14.9 ps hold, with clock-gate enables in the staging unit worst. That is too
+far off to route on, so its detailed route was stopped in the first pass. The next step is a repair that ends on
+routes that the detailed router keeps.
 Run W laid out aee9789, the RTL before the last mend, to global route without overflow at -13.4 ps setup and
 +2.2 ps hold; its detailed route was stopped in its first pass (`runs/route-w.rst`). Run T below is the layout of
 the RTL of d593cbf, timed with the old 10% memory derate, and its figures are of that RTL and those constraints.
