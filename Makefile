@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci bench bench-stages32 derate-check cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
+.PHONY: all ci grt-close-selftest bench bench-stages32 derate-check cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
 
 all: ci
 
@@ -75,6 +75,10 @@ own-checks-selftest:
 	$(MAKE) ir-peak-selftest
 	openroad -no_init -no_splash -exit scripts/eco_footprint_selftest.tcl
 
+# The close of the incremental global route must leave only a small overflow to the detailed router
+grt-close-selftest:
+	scripts/grt_close_selftest.sh
+
 # The own checks do not stop the sign-off run; either failing fails the target
 signoff: flow-final
 	$(MAKE) own-checks; own=$$?; \
@@ -86,7 +90,7 @@ signoff: flow-final
 # coverage and mutants, with 8 flow threads and 6 simulation jobs on the 15 cores.
 ci:
 	$(MAKE) early FLOW_THREADS=8 > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) model-test derate-check formal signoff-ci bench-stages32 SIGNOFF_THREADS=6; status=$$?; \
+	$(MAKE) model-test derate-check formal signoff-ci bench-stages32 grt-close-selftest SIGNOFF_THREADS=6; status=$$?; \
 	wait $$flow; flow_status=$$?; cat build/ci-flow.log; \
 	echo "ci: flow and early checks exit $$flow_status, model, proofs and bench exit $$status"; \
 	test $$status -eq 0 -a $$flow_status -eq 0

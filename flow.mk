@@ -127,7 +127,7 @@ FLOW_GRT_SETTINGS = ENABLE_RESISTANCE_AWARE=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flo
 
 flow-grt: flow-cts
 	$(FLOW_STAGE) --name grt --output $(FLOW_RESULTS)/5_1_grt.odb --value "$(subst $(CURDIR),.,$(FLOW_GRT_SETTINGS))" \
-		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl --input flow/clock_protect.tcl --input flow/clock_trim.tcl \
+		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl --input flow/grt_close.tcl --input flow/clock_protect.tcl --input flow/clock_trim.tcl \
 		--input flow/port_buffers.tcl --input flow/port_names.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 

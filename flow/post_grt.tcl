@@ -69,14 +69,11 @@ dpe_release_clock $clock_cells
 source $::env(DPE_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
-# Close the incremental route. On run Y's second start it left six GCells with an overflow of one near the
-# round-key memories' read pins after the repairs, and stopped with GRT-0116, so on that error every net is routed
-# again by the full router, whose own overflow still stops the stage.
-if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt} message]} {
-  if {![string match "*GRT-0116*" $message]} {
-    error $message
-  }
-  puts "DPE incremental route closed with congestion: $message"
+# Close the incremental route. An overflow of one track on a few edges is left to the detailed router; a larger
+# one, or a close that the router stops, routes every net again with the full router, whose own overflow still
+# stops the stage (flow/grt_close.tcl)
+source $::env(DPE_ROOT)/flow/grt_close.tcl
+if {[dpe_close_incremental $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt 1 16] eq "over"} {
   dpe_route_afresh "after the repairs"
 }
 estimate_parasitics -global_routing
