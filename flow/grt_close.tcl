@@ -25,26 +25,24 @@ proc dpe_overflow_of {log} {
 }
 
 # Close the incremental route. Returns "clean" with no overflow, "left" for an overflow within the bounds,
-# which the detailed router is to clear, and "over" for a larger one or for a close that the router stopped
-# as too congested to route (GRT-0232, seen in the trial); any other error stops the stage.
+# which the detailed router is to clear, and "over" for a larger one. The route is closed with congestion
+# allowed and the table read after it: a close that ends in GRT-0116 leaves the router with no routes, and the
+# stage of e5c642f then stopped on the next parasitic estimate (EST-0005, run Z's first start). Any error stops
+# the stage.
 proc dpe_close_incremental {report max_edge max_total} {
   utl::teeStringBegin
-  set failed [catch {global_route -end_incremental -verbose -congestion_report_file $report} message]
+  set failed [catch {global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report} message]
   set log [utl::teeStringEnd]
-  if {!$failed} {
-    return clean
-  }
-  if {[string match "*GRT-0232*" $message]} {
-    puts "DPE incremental route stopped with congestion: $message"
-    return over
-  }
-  if {![string match "*GRT-0116*" $message]} {
+  if {$failed} {
     error $message
   }
   lassign [dpe_overflow_of $log] max_h max_v total
+  if {$total == 0} {
+    return clean
+  }
   puts "DPE incremental route closed with congestion: $total tracks over in all, at most $max_h on a horizontal\
     and $max_v on a vertical edge"
-  if {$total > 0 && $max_h <= $max_edge && $max_v <= $max_edge && $total <= $max_total} {
+  if {$max_h <= $max_edge && $max_v <= $max_edge && $total <= $max_total} {
     puts "DPE overflow left to the detailed router (bounds: $max_edge on an edge, $max_total in all)"
     return left
   }
