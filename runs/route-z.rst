@@ -97,3 +97,78 @@ So the hold repair, the port buffers, the legalization and the incremental route
 share (19.2% and 4.6% used, against 17.5% and 3.2% after run Y's full route). -27.8 ps is 2.9% of the period,
 within what the ECO stage's Vt swaps took back on run S (-30.4 to +5.4 ps), so the detailed route was started
 from this database on 10 threads.
+
+Detailed route
+--------------
+
+The detailed route of the global-route database above, on 10 threads with the schedule of
+``flow/route_steps.tcl``, left no violation after 7 of its 49 planned passes:
+
+.. code-block:: text
+
+   route_steps: pass 0 (14 0 3 8 0 8 0.95 1 1) violations 45315, 35 min, memory 25.3 GB, peak 29.0 GB
+   route_steps: pass 1 (14 -5 3 8 8 8 0.95 1 1) violations 9477, 67 min, memory 26.2 GB, peak 31.7 GB
+   route_steps: pass 2 (7 0 8 8 32 16 0.95 0 0) violations 323, 85 min, memory 35.1 GB, peak 39.7 GB
+   route_steps: pass 3 (7 -1 8 8 32 16 0.95 0 0) violations 28, 88 min, memory 35.1 GB, peak 39.7 GB
+   route_steps: pass 6 (7 -4 8 8 32 16 0.95 0 0) violations 0, 91 min, memory 35.1 GB, peak 39.7 GB
+   route_steps: 49 passes planned, 7 run, 0 violations left, peak memory 39.7 GB
+
+The stage took 6,019 s; ``/usr/bin/time`` gives a peak of 41,670,404 KB (39.7 GiB), 8.3 GiB under the
+machine's 48 GiB, against run S's 36.4. The first pass met 45,315 violations against run S's 38,770; where the
+two overflowed M3 edges lay among them was not looked up. The passes that rip up every net cleared them like
+the rest.
+
+ECO and final stages
+--------------------
+
+The Vt-swap ECO stage (``FLOW_ECO=swap``, ``flow/eco_swap.tcl``) read the routed block at SS with its own
+extraction and made 1,827 flavor swaps, which change no footprint and need no route:
+
+.. code-block:: text
+
+   eco: worst setup path -43.4 ps, worst hold path 0.5 ps
+   eco_swap: clock trim moved 78 buffers
+   eco_swap: slew round 1, 3 pins over the limit at SS
+   eco_swap: 0 pins over the slew limit at SS after the driver swaps
+   eco_swap: setup round 1, 263 endpoints under 5 ps at SS, 1730 cells to SL, worst path now -9.7 ps
+   eco_swap: setup round 3, 1 endpoints under 5 ps at SS, 3 cells to SL, worst path now 4.5 ps
+   eco_swap: setup round 6, 0 endpoints under 5 ps at SS, 0 cells to SL, worst path now 5.1 ps
+   eco_swap: hold slowing round 1, 4 endpoints under 2 ps, 4 cells one flavor slower, worst hold path now 2.0 ps, setup 5.1 ps
+   eco_swap: swaps kept: {R to SL} 1354 {L to SL} 447 {L to R} 26
+
+So the detailed route cost 15.6 ps of setup from the global route's -27.8 ps, and the swaps took it to +5.1 ps
+at SS in the stage's own reading (SS alone); the sign-off run below is the judge at every corner. The final
+stage then wrote the GDS. ``runs/route-z.png`` is drawn by ``flow/save_image.py`` from ``6_final.def``.
+
+Sign-off run (not finished in this record)
+------------------------------------------
+
+``signoff run signoff/dpe.toml --record -j 10`` was started on the finished block at 04ef135's worktree, with
+``make own-checks`` beside it. When this record was written, 47 minutes in, it had not ended and so has no row in
+``runs/signoff.csv``. Its log, read so far:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, bench (16 of 16), placement, coverage, crossings, grid,
+         gatesim (24 of 24), lvs, drc, mutants, power, parasitics, corners, ir, macros, exceptions,
+         constrained, clocks (16 of 16), sdc
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row dpe:electrical: remove the row
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.00302 ns (at least 0), desc_data[31] to u_admission/p_stage[56]$_DFFE_PP_/D;
+         2 of 49056 endpoints miss, by 0.003889 ns in all
+
+So the slew misses of run T are gone: every electrical item passes, and the ``dpe:electrical`` row has left
+``signoff/pending``. The setup miss is an input-port path through the admission unit's carry chain (the input
+budget counts from the port registers' clock, 450.5 ps, plus 425.0 ps of external delay). The ECO stage times
+the block with ``constraints/dpe_flow.sdc`` and read +5.1 ps, so it never saw this path; it is listed in
+``signoff/pending`` as ``dpe:slack``. The project's clock report on the finished block gives clk skew 62.0 ps
+at SS, 61.8 at TT and 62.2 at FF against the plan's 50 ps (166.2 ps at SS on the tree before the global-route
+stage's leaf trim); it stays in ``signoff/pending`` as ``clock_report``. The other own checks had not ended.
+
+Next
+----
+
+Read the two sign-off results that were not finished; let the ECO stage time the port paths under each mode's
+sign-off constraints, run it again on this routed database with the final stage, and make a whole recorded
+sign-off run on that block.

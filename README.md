@@ -6,56 +6,57 @@ key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline 
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-![Routed block, run S (run T changes only cell flavors)](runs/route-s.png)
+![Finished block, run Z (RTL of c72a423)](runs/route-z.png)
 
-The block is not signed off. The RTL was frozen at fe2e6da and has changed since only for failing bench runs
-(4f8f4d8, d7c86d8, 06544ba to aee9789, and 7c4a1c8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or
+The block is not signed off.
+
+**RTL and bench.** The RTL was frozen at fe2e6da and has changed since only for failing bench runs (4f8f4d8,
+d7c86d8, 06544ba to aee9789, and 7c4a1c8), for the paths that failed placed timing (47a776f, b241529, 35cef41) or
 timing after the clock tree (c87d1a8, 33e681b), and for the payload rate that the workload run measured below its
 goal (7204285, d593cbf); each change names its report or test in its commit and in `runs/place-repair.rst`,
-`runs/tree-third.rst`, `runs/workload-rate.rst` or `runs/stream-repairs.rst`. The flow is scripted from synthesis
-to GDS, with an ECO stage on the routed database.
+`runs/tree-third.rst`, `runs/workload-rate.rst` or `runs/stream-repairs.rst`. The RTL as it stands (last changed
+in 7c4a1c8, laid out as c72a423) passes every bench run on both builds (16 and 32 stages), and `signoff run
+--only lock,design,bench,coverage,mutants` passed on a clean clone of a85db97 (mutant survivors 10, 15 and 101).
 
-The latest RTL changes (06544ba, f804538, aee9789, 7c4a1c8) repair seven faults that new bench checks found: wrong
-tags and half the stream rate at 32 stages, a stream broken by a cancel and then taken by another interface,
-streams that outlived 256 key loads or leaves, draining that outlasted the requests held at a leave, break reports
-that met a stream after later requests had moved it on, and fence targets too narrow for the 33 requests that the
-block can hold. Every bench run passes on both builds (`runs/stream-repairs.rst`). The constraints scale the
-memories to each corner from the kit's own spread (1.744 late at SS, 0.605 early at FF; the plan's Timing
-section) in place of a flat 10%, so every timing figure that involves a memory is an estimate.
+**Constraints.** Both modes scale the memories' delays and their setup and hold checks by the derates derived
+from the kit's own corner spread (1.744 late at SS, 0.605 early at FF; the plan's Timing section). The memory
+views are characterized at TT only, so every timing figure that involves a memory is an estimate.
 
-No layout of the current RTL has been routed yet. Run X (c72a423, `runs/route-x.rst`) reached global route
-without overflow (-52.5 ps setup after the tree), but its setup repair there stood at -39.4 ps when the
-incremental global router stopped the stage with an edge-usage underflow (GRT-0228). Run Y (`runs/route-y.rst`)
-took run X's tree through the global-route stage of 05fb53b, whose setup repair runs in two bounded rounds: they
-reached -14.5 ps without a router error, and 809 hold buffers followed, but the incremental route then closed
-with six GCells over by one (GRT-0116). The stage now routes every net again in that case, which left no
-overflow but -48.6 ps setup and -14.9 ps hold, with clock-gate enables in the staging unit worst. That is too
-far off to route on, so its detailed route was stopped in the first pass. The next step is a repair that ends on
-routes that the detailed router keeps.
-Run W laid out aee9789, the RTL before the last mend, to global route without overflow at -13.4 ps setup and
-+2.2 ps hold; its detailed route was stopped in its first pass (`runs/route-w.rst`). Run T below is the layout of
-the RTL of d593cbf, timed with the old 10% memory derate, and its figures are of that RTL and those constraints.
+**Layout of the current RTL.** Run Z (`runs/route-z.rst`) has laid out the current RTL from synthesis to GDS
+with the flow of 04ef135 and the derived memory derates: global route left two tracks of overflow on M3, at most
+one on an edge, to the detailed router (-27.8 ps setup, +3.3 ps hold), the detailed route ended with no violation
+in 100 min on 10 threads at a peak of 39.7 GiB, and the Vt-swap ECO stage took setup at SS from -43.4 to +5.1 ps in
+its own reading. Its whole `signoff run --record` was started on the finished block and had not ended when this
+was written, so no recorded run of it is in `runs/signoff.csv` yet; of the checks it had finished, `slack` fails
+on one item (setup at SS in mode func, -3.0 ps on 2 of 49,056 endpoints, an input-port path that the ECO stage
+does not time under the sign-off constraints), `electrical` passes its items and flags its pending row as no
+longer needed, and lock, design, size, structure, equiv, bench, placement, coverage, crossings, grid, gatesim,
+lvs, drc, mutants, power, parasitics, corners, ir, macros, exceptions, constrained, clocks and sdc pass. The
+project's own clock report on it gives 62.0 ps of clk skew at SS against the 50 ps budget. Both misses are in
+`signoff/pending`. The figures in the table below are still of run T until a recorded run of run Z replaces them.
 
-Run T is the last routed block. It is run S's routed database (flow of 07aad14, RTL of d593cbf: no overflow at
-global route, 0.0 ps setup and +6.3 ps hold at its end; detailed route with no router violation in 3 h 41 min on
-10 threads at a peak of 36.4 GiB, without swap; `runs/route-s.rst`) taken through the ECO stage of eae6b4c and the
-final stage. The ECO stage (`flow/eco_swap.tcl`) swaps cells between the kit's L, R and SL flavors, which share
-outline and pin shapes and so need no new wire: 642 cells to SL took setup at SS from -30.4 ps to +5.4 ps
-(`runs/eco-swap.rst`). Its whole `signoff run --record` (`runs/signoff.csv`)
-ends `SIGNOFF OPEN`: 27 checks pass, `slack` (setup +5.4 ps at SS, hold +2.8 ps at FF), `rtl`, `lvs`, `drc`, `ir`,
-`clocks`, `gatesim`, `equiv` and `routing` among them, and one item stays open, `electrical`: 25 pins over the
-320 ps slew limit at SS (12 at TT, 8 at FF), on long wires along the south memory row that need buffers, which
-no routed ECO on this block has yet placed. The project's own checks on run T pass (scan shift, four-state
-reset, memory BIST with its planted fault, the views and their checks, and the drop at 1.25 times peak load,
-1.88% and 1.81% against 3%), except the clock report's skew budget: 122.7 ps at SS against the plan's 50 ps.
-Earlier runs, and what each decided, are in `runs/runs.rst`.
+**Last finished layout: run T, of older RTL.** Run T is the layout of the RTL of d593cbf, timed with a flat 10%
+memory derate on the memories' delays only. That RTL has three faults that are mended in the current RTL: a
+rejected last-of-stream request closed a stream that a cancel had broken, so that another interface could take
+it; a stream outlived 256 key loads of its slot or 256 leaves from run of its owner; and draining, and a key
+load, waited for requests accepted after the leave when another leave or load was pending. Run T's figures in
+the table below are therefore not of the current RTL or constraints. Run T is run S's routed database (flow of
+07aad14; `runs/route-s.rst`) taken through the Vt-swap ECO stage of eae6b4c (`runs/eco-swap.rst`) and the final
+stage. Its whole `signoff run --record` (`runs/signoff.csv`) ends `SIGNOFF OPEN`: 27 checks pass, `slack` (setup
++5.4 ps at SS, hold +2.8 ps at FF), `rtl`, `lvs`, `drc`, `ir`, `clocks`, `gatesim`, `equiv` and `routing` among
+them, and `electrical` stays open with 25 pins over the 320 ps slew limit at SS (12 at TT, 8 at FF) on long wires
+along the south memory row. The project's own checks on run T pass except the clock report's skew budget:
+122.7 ps at SS against the plan's 50 ps.
+
+The flow is scripted from synthesis to GDS, with an ECO stage on the routed database. Earlier runs, and what
+each decided, are in `runs/runs.rst` and the run records beside it.
 The design is flat, so the timing of this level is the flat timing of the whole block.
 
 ## Targets and results
 
 The layout figures below are of run T, the RTL of d593cbf with a 10% memory derate, and those that involve a
-memory rest on its typical-only view: estimates. Run W's figures, with the current RTL and memory derates, are in
-`runs/route-w.rst`.
+memory rest on its typical-only view: estimates. Figures of the current RTL's layout, with the derived memory
+derates, are in `runs/route-z.rst`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -222,7 +223,7 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
 | `rtl/` | SystemVerilog, one module per file; `dpe.sv` is the top |
 | `tb/` | the self-checking testbench, the simulation models of the four macro kinds, and the netlist benches (`tb/scan/`, with the clock gate's model in `tb/cells/`) |
 | `model/` | Python reference model, case generator and its tests; Murphi models in `model/murphi/` |
-| `tests/cases/` | known-answer cases written by `model/gen_cases.py`, and bad inputs for the floorplan check |
+| `tests/cases/` | known-answer cases written by `model/gen_cases.py`, bad inputs for the floorplan check, and the global-route close's trial |
 | `constraints/` | SDC by mode (`func`, `shift`), and the flow's SDC (`dpe_flow.sdc`) |
 | `flow/`, `flow.mk` | the physical-design flow over OpenROAD-flow-scripts; `flow/late.mk` holds the settings from the clock tree on |
 | `scripts/` | the project's own checks and helpers |
@@ -246,12 +247,13 @@ The SDC limits no clock-path slew, so no clock slew check of its own is needed.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the bench on the 32-stage build, and beside them the flow through global placement with its checks and `signoff run --early` on the placed database; 53 min 15 s for ec21fc9 on a clean clone (CI=true, empty HOME), beside the own IR-peak check and a global route (54 min 31 s for 2972ca7, 41 min 33 s for 68a7c4a beside a detailed route), over the 20 minutes it aims at: the flow's synthesis (813 s) and global placement (1,516 s) in that run set its length |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): the model tests, the two mutant proofs, `signoff run` of lock, design, bench, coverage and mutants, the bench on the 32-stage build, the global-route close's self-test, and beside them the flow through global placement with its checks and `signoff run --early` on the placed database; 53 min 15 s for ec21fc9 on a clean clone (CI=true, empty HOME), beside the own IR-peak check and a global route (54 min 31 s for 2972ca7, 41 min 33 s for 68a7c4a beside a detailed route), over the 20 minutes it aims at: the flow's synthesis (813 s) and global placement (1,516 s) in that run set its length |
 | `make formal` | the mutant proofs by k-induction: survivor 10 against the ring slave, which must pass with the minimum core reset and fail without it and on a faulty edit, and survivor 15 against the record FIFO, which must pass in functional mode and fail in scan mode, with the head compared while empty and on a faulty edit |
 | `make formal-staging` | a bounded search that tells survivor 101 (99 in run T's draw) apart in the staging unit, and shows the unchanged unit never popping an empty keystream FIFO (outside CI, 8 to 30 minutes) |
 | `make signoff` | the whole level from a clean checkout: the flow to GDS, then the project's own checks (clock report, scan shift, four-state reset, memory BIST on the netlist, hand-off views and their checks) and `signoff run` of every check; an own check that fails does not stop the sign-off run, and either failing fails the target (several hours on 8 threads) |
 | `make views` | the hand-off views of the final database in `build/views/`: GDS, LEF abstract, netlists with and without physical cells, SPEF, the SDC of each mode, and a Liberty model per corner and mode; `make views-check` holds the LEF's pins to `flow/pins.tcl` and each corner's model of each mode to the block's own port timing at that corner and mode |
 | `make bist-netlist` | memory BIST of all ten macros over the ring on the final netlist, then the same run with one stuck cell, which must fail on that macro alone |
+| `make grt-close-selftest` | the close of the incremental global route (`flow/grt_close.tcl`) on the kit's gcd design with cut routing capacity: an overflow of one track on an edge and at most 16 in all must go on to the detailed router, a larger one to a full route, and each close must leave routes to estimate parasitics from (in CI, under a minute) |
 | `make own-checks-selftest` | the netlist checks on the faults they plant, each of which must fail, and the ECO's footprint comparison, which must refuse other sizes and functions |
 | `make bench` | lock, design and bench through `signoff` |
 | `make bench-stages32` | every bench run on a 32-stage build of the block (a copy of `rtl/dpe.sv` with `STAGES` = 32 in `build/`), with `+stages=32` |
