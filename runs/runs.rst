@@ -571,11 +571,11 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - not measured
    * - :doc:`route-z` Z
      - 68d6c6e to the tree, 04ef135 from global route (RTL of c72a423; incremental route closed with congestion allowed, small overflow left to the detailed router)
-     - detailed route
-     - -52.5 after the tree, -14.5 after the setup rounds, -27.8 at the end of global route
+     - final (GDS); sign-off run started, not ended in the record
+     - -52.5 after the tree, -27.8 at the end of global route, -43.4 routed, +5.1 after the ECO stage (its own reading); sign-off log: -3.0 at SS on one input-port path
      - not read
      - +7.8 after the tree, +3.3 at the end of global route (809 hold buffers)
      - 2 tracks on M3, at most 1 on an edge, left to the detailed router
-     - no layout yet
+     - 0 router violations after 7 passes; drc passes in the sign-off log
      - 162,626 after synthesis, 162,825 placed
      - not measured
