@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all ci grt-close-selftest bench bench-stages32 derate-check cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff clean
+.PHONY: all ci grt-close-selftest bench bench-stages32 derate-check cases model-test formal formal-staging early signoff-ci own-checks own-checks-selftest signoff eco-port-check eco-port-check-selftest clean
 
 all: ci
 
@@ -79,18 +79,31 @@ own-checks-selftest:
 grt-close-selftest:
 	scripts/grt_close_selftest.sh
 
-# The own checks do not stop the sign-off run; either failing fails the target
+# The ECO stage's reading of the input-port paths at SS against sign-off's, on the finished block; reads the
+# output of a sign-off run of that block (scripts/eco_port_check.py)
+ECO_PORT_SIGNOFF ?= build/signoff
+eco-port-check:
+	$(FLOW_ENV) $(FLOW_OPENROAD) flow/eco_port_reading.tcl > $(FLOW_REPORTS)/eco_port_reading.log 2>&1
+	python3 scripts/eco_port_check.py --stage-log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.log \
+		--reading-log $(FLOW_REPORTS)/eco_port_reading.log --signoff $(ECO_PORT_SIGNOFF)
+
+# The comparison must fail on the cases kept with the tests where the two readings lie apart or one is missing
+eco-port-check-selftest:
+	scripts/eco_port_check_selftest.sh
+
+# The own checks do not stop the sign-off run; any of the three failing fails the target
 signoff: flow-final
 	$(MAKE) own-checks; own=$$?; \
 	signoff run signoff/dpe.toml -j $(SIGNOFF_THREADS) --out build/signoff; run=$$?; \
-	echo "signoff: own checks exit $$own, sign-off run exit $$run"; \
-	test $$own -eq 0 -a $$run -eq 0
+	$(MAKE) eco-port-check; ports=$$?; \
+	echo "signoff: own checks exit $$own, sign-off run exit $$run, ECO port reading exit $$ports"; \
+	test $$own -eq 0 -a $$run -eq 0 -a $$ports -eq 0
 
 # Everything CI runs on a landing. The flow through global placement runs beside the bench (both builds),
 # coverage and mutants, with 8 flow threads and 6 simulation jobs on the 15 cores.
 ci:
 	$(MAKE) early FLOW_THREADS=8 > build/ci-flow.log 2>&1 & flow=$$!; \
-	$(MAKE) model-test derate-check formal signoff-ci bench-stages32 grt-close-selftest SIGNOFF_THREADS=6; status=$$?; \
+	$(MAKE) model-test derate-check formal signoff-ci bench-stages32 grt-close-selftest eco-port-check-selftest SIGNOFF_THREADS=6; status=$$?; \
 	wait $$flow; flow_status=$$?; cat build/ci-flow.log; \
 	echo "ci: flow and early checks exit $$flow_status, model, proofs and bench exit $$status"; \
 	test $$status -eq 0 -a $$flow_status -eq 0

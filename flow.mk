@@ -117,7 +117,7 @@ flow-cts: flow-place-timing
 	$(FLOW_STAGE) --name cts --output $(FLOW_RESULTS)/4_cts.odb \
 		--after $(FLOW_RESULTS)/3_7_place_timing.odb.inputs $(FLOW_LATE) \
 		--input flow/pre_cts.tcl --input flow/post_cts.tcl --input flow/ring_clock.tcl --input flow/port_buffers.tcl --input flow/port_names.tcl \
-		--input flow/clock_balance.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl \
+		--input flow/clock_balance.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input flow/port_budgets.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- $(FLOW_ORFS) do-4_1_cts do-4_cts
 
@@ -128,7 +128,7 @@ FLOW_GRT_SETTINGS = ENABLE_RESISTANCE_AWARE=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flo
 flow-grt: flow-cts
 	$(FLOW_STAGE) --name grt --output $(FLOW_RESULTS)/5_1_grt.odb --value "$(subst $(CURDIR),.,$(FLOW_GRT_SETTINGS))" \
 		--after $(FLOW_RESULTS)/4_cts.odb.inputs $(FLOW_LATE) --input flow/pre_grt.tcl --input flow/post_grt.tcl --input flow/grt_close.tcl --input flow/clock_protect.tcl --input flow/clock_trim.tcl \
-		--input flow/port_buffers.tcl --input flow/port_names.tcl \
+		--input flow/port_buffers.tcl --input flow/port_names.tcl --input flow/port_budgets.tcl \
 		-- $(FLOW_ORFS) $(FLOW_GRT_SETTINGS) do-5_1_grt
 
 # The detailed router's memory on this block grew in steps to 47.8 GB in run F's first pass (10 threads) and to
@@ -149,7 +149,7 @@ flow-route: flow-grt
 # corners and an incremental global route of the touched nets, then their detailed route in a session of its own
 flow-eco-repair: flow-route
 	$(FLOW_STAGE) --name eco_repair --output $(FLOW_RESULTS)/5_4_eco_grt.odb \
-		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl --input flow/clock_protect.tcl \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco.tcl --input flow/eco_common.tcl --input flow/port_budgets.tcl --input flow/clock_protect.tcl \
 		--input flow/port_buffers.tcl --input flow/port_names.tcl --input flow/memory_clock.tcl --input flow/clock_slew.tcl --input constraints/dpe_flow.sdc \
 		-- $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco.log flow/eco.tcl
 
@@ -165,14 +165,14 @@ FLOW_ECO ?= swap
 ifeq ($(FLOW_ECO),1)
 flow-eco: flow-eco-repair
 	$(FLOW_STAGE) --name eco_route --output $(FLOW_RESULTS)/5_route.odb --value route_threads=$(FLOW_ROUTE_THREADS) \
-		--after $(FLOW_RESULTS)/5_4_eco_grt.odb.inputs --input flow/eco_route.tcl --input flow/eco_common.tcl \
+		--after $(FLOW_RESULTS)/5_4_eco_grt.odb.inputs --input flow/eco_route.tcl --input flow/eco_common.tcl --input flow/port_budgets.tcl \
 		--input flow/route_steps.tcl \
 		-- $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_5_eco_route.log flow/eco_route.tcl
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 else ifeq ($(FLOW_ECO),swap)
 flow-eco: flow-route
 	$(FLOW_STAGE) --name eco_swap --output $(FLOW_RESULTS)/5_route.odb \
-		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco_swap.tcl --input flow/eco_common.tcl \
+		--after $(FLOW_RESULTS)/5_3_fillcell.odb.inputs --input flow/eco_swap.tcl --input flow/eco_common.tcl --input flow/port_budgets.tcl \
 		--input flow/clock_protect.tcl --input flow/clock_vt_trim.tcl --input flow/eco_footprint.tcl --input flow/eco_swap_apply.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- sh -c '$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.log flow/eco_swap.tcl \

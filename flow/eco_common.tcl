@@ -25,14 +25,18 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
-# Time the built tree with the flow's constraints
+# Time the built tree with the flow's constraints. The port budgets read here count from a register picked
+# without parasitics; extract_both reads the constraints again (flow/port_budgets.tcl).
+source $::env(DPE_ROOT)/flow/port_budgets.tcl
 set ::clock_tree_built 1
 read_sdc $::env(DPE_ROOT)/constraints/dpe_flow.sdc
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Extract once and give the parasitics to each corner; one read would leave the fast corner on the
-# slow corner's values
+# slow corner's values. The constraints are then read again, so that the port budgets count from the register
+# nearest the mean arrival of this extraction and of the tree as it now stands, and the parasitics once more
+# after them, in sign-off's order.
 proc extract_both {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
@@ -40,6 +44,8 @@ proc extract_both {name} {
   write_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
+  dpe_read_port_budgets $::env(DPE_ROOT)/constraints/dpe_flow.sdc $name \
+    "read_spef -corner slow $spef; read_spef -corner fast $spef"
   file delete $spef
 }
 # The worst slack from a path search: after flavor swaps the timer's cached worst slack read -896.2 ps of

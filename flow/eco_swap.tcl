@@ -5,6 +5,9 @@
 # on this routed block needs a detailed route that has not fitted the machine (runs/eco-p.rst). This stage:
 #
 #   1. reads the routed, filled database (5_3_fillcell.odb) at SS and FF with extracted parasitics;
+#      Each extraction reads the constraints again, so that the port budgets count from the register nearest
+#      the mean clock arrival of the tree and parasitics as they then stand, as sign-off's do on the finished
+#      block (flow/port_budgets.tcl);
 #   2. trims the clk tree's skew by flavor swaps of its leaf buffers and the buffers above them
 #      (flow/clock_vt_trim.tcl), extracting again after each round;
 #   3. keeps the clock tree's buffers and gates out of every later swap (flow/clock_protect.tcl);
@@ -37,6 +40,11 @@ set setup_margin [expr {[info exists ::env(DPE_ECO_SETUP_MARGIN)] ? $::env(DPE_E
 
 extract_both eco_before
 report_both "before the swaps"
+proc report_input_ports {label} {
+  lassign [dpe_worst_input_port_setup slow] slack start end
+  puts [format "eco: worst input-port setup path at SS %s: %.1f ps, %s to %s" $label $slack $start $end]
+}
+report_input_ports "before the swaps"
 set hold_before [expr {[worst_path_slack min] * 1e-12}]
 
 source $::env(DPE_ROOT)/flow/eco_footprint.tcl
@@ -272,8 +280,9 @@ for {set round 1} {$round <= 8} {incr round} {
   puts "eco_swap: hold slowing round $round, [llength $paths] endpoints under $hold_margin ps, $slowed cells one flavor slower, worst hold path now [format %.1f [worst_path_slack min]] ps, setup [format %.1f [worst_path_slack max]] ps"
   if {$slowed == 0} break
 }
-# A full timing update before the stage's last reports
-sta::find_timing_cmd 1
+# The hold step may have put back trimmed clock buffers. Extract and read the constraints once more, so that the
+# last reports time the ports from the register nearest the mean of the tree as it is written.
+extract_both eco_after
 
 # Every cell in its place; count the swaps by flavor
 set swaps [dict create]
@@ -290,6 +299,7 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [array size place_before]} { error "eco_swap: cells were removed" }
 puts "eco_swap: swaps kept: $swaps"
 report_both "after the stage"
+report_input_ports "after the stage"
 dpe_clock_vt_spread "after the stage"
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay min -digits 1

@@ -1,5 +1,5 @@
 # After the clock tree: hang the memories on the register tree, time the ports against the built
-# tree, then repair setup and hold at both corners and legalize.
+# tree as it stands after its slew and balance steps, then repair setup and hold at both corners and legalize.
 
 source $::env(DPE_ROOT)/flow/memory_clock.tcl
 
@@ -88,6 +88,12 @@ estimate_parasitics -placement
 source $::env(DPE_ROOT)/flow/clock_slew.tcl
 estimate_parasitics -placement
 source $::env(DPE_ROOT)/flow/clock_balance.tcl
+# The slew and balance steps edited the tree after the constraints were read: read them again, so that the port
+# budgets count from the register nearest the mean arrival of the tree that the repairs time against
+# (flow/port_budgets.tcl)
+source $::env(DPE_ROOT)/flow/port_budgets.tcl
+estimate_parasitics -placement
+dpe_read_port_budgets $::env(DPE_FLOW_SDC) "after the tree" {estimate_parasitics -placement}
 report_clock_skew -setup
 report_tns
 report_wns

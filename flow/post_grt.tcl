@@ -15,6 +15,10 @@ dpe_clock_trim {estimate_parasitics -global_routing}
 global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
+# The constraints came from the tree stage, which picked the port budgets' reference register on its own tree
+# and estimates. Read them again on the trimmed tree with global-route parasitics (flow/port_budgets.tcl).
+source $::env(DPE_ROOT)/flow/port_budgets.tcl
+dpe_read_port_budgets $::env(DPE_FLOW_SDC) "after the trim" {estimate_parasitics -global_routing}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
