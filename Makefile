@@ -84,7 +84,7 @@ grt-close-selftest:
 ECO_PORT_SIGNOFF ?= build/signoff
 eco-port-check:
 	$(FLOW_ENV) $(FLOW_OPENROAD) flow/eco_port_reading.tcl > $(FLOW_REPORTS)/eco_port_reading.log 2>&1
-	python3 scripts/eco_port_check.py --stage-log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.log \
+	python3 scripts/eco_port_check.py --stage-log $(FLOW_ECO_OUT) \
 		--reading-log $(FLOW_REPORTS)/eco_port_reading.log --signoff $(ECO_PORT_SIGNOFF)
 
 # The comparison must fail on the cases kept with the tests where the two readings lie apart or one is missing

@@ -161,6 +161,9 @@ flow-eco-repair: flow-route
 # (runs/eco-p.rst). FLOW_ECO=0 passes the routed database on unchanged, for a run that leaves the ECO out and
 # says so in its record.
 FLOW_ECO ?= swap
+# The swap stage's own report lines (Tcl puts) reach standard output only, not the -log file; they are kept here
+# for the flow test that reads them (make eco-port-check)
+FLOW_ECO_OUT = $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.out
 
 ifeq ($(FLOW_ECO),1)
 flow-eco: flow-eco-repair
@@ -176,6 +179,7 @@ flow-eco: flow-route
 		--input flow/clock_protect.tcl --input flow/clock_vt_trim.tcl --input flow/eco_footprint.tcl --input flow/eco_swap_apply.tcl \
 		--input constraints/dpe_flow.sdc \
 		-- sh -c '$(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_4_eco_swap.log flow/eco_swap.tcl \
+		> $(FLOW_ECO_OUT) 2>&1; status=$$?; cat $(FLOW_ECO_OUT); test $$status -eq 0 \
 		&& $(FLOW_ENV) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/asap7/dpe/base/5_5_eco_swap_apply.log flow/eco_swap_apply.tcl'
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
 else ifeq ($(FLOW_ECO),0)

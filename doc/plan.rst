@@ -470,6 +470,14 @@ macros are never taken below their typical value plus 10%, and at SS they scale 
 with both repair corners loaded, as in the flow, takes 1.744 late and 0.605 early. ``scripts/macro_derate.py``
 derives the factors from the kit's Liberty and checks them against the constraints. Every timing figure that
 involves a macro is therefore an estimate. Every wide input
-is registered at the port and every wide output leaves from a register. Port drivers are ``BUFx4_ASAP7_75t_R`` and
+is registered at the port and every wide output leaves from a register.
+
+The port budgets count from the register clock pin nearest the mean clock arrival, which the constraints pick
+when they are read; sign-off reads them on the finished, extracted block. Each session that repairs timing after
+the tree therefore reads the constraints again once its tree and parasitics are those that it repairs against:
+the tree step after its slew and balance steps, the global-route stage after its leaf trim, and the ECO stage
+after each extraction (``flow/port_budgets.tcl``). With both repair corners loaded, the picked pin is the one
+nearest the mean at both; the stage logs its offset from each corner's mean. ``make eco-port-check`` holds the
+ECO stage's reading of the worst input-port path at SS to sign-off's within the stage's 5 ps setup margin. Port drivers are ``BUFx4_ASAP7_75t_R`` and
 loads are 4 fF. LVT is the first threshold (flops and clock tree). SLVT is used only where repair needs it and stays
 at most 35% of cells, and RVT recovers leakage later.

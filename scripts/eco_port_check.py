@@ -65,7 +65,7 @@ def signoff_reading(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--stage-log", help="the ECO stage's log (5_4_eco_swap.log)")
+    parser.add_argument("--stage-log", help="the ECO stage's standard output (5_4_eco_swap.out)")
     parser.add_argument("--reading-log", help="the log of flow/eco_port_reading.tcl on the finished block")
     parser.add_argument("--signoff", required=True, help="sign-off's output folder of a run on the same block")
     parser.add_argument("--margin", type=float, default=float(os.environ.get("DPE_ECO_SETUP_MARGIN", 5)))
