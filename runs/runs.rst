@@ -579,3 +579,13 @@ corner with the ``func`` constraints. The commit is the one the run was made fro
      - 0 router violations after 7 passes; drc passes in the sign-off log
      - 162,626 after synthesis, 162,825 placed
      - not measured
+   * - :doc:`route-aa` AA
+     - 4837973 to the placement repair, 76a04c7 from the tree (RTL of c72a423; port budgets read again in each repair session after the tree); sign-off at ed4da5a
+     - final (GDS); recorded sign-off run: 27 checks pass, rtl ended in an error that the session caused (its Yosys process stopped)
+     - -48.5 after the tree, -69.3 after the trim at global route, -21.9 at its end, -42.6 routed, +3.9 in sign-off at SS
+     - not read
+     - +7.8 after the tree, -8.3 at the end of global route, -0.8 routed, +3.7 in sign-off (FF)
+     - none
+     - 0 router violations after 7 passes; drc passes
+     - 162,616 after synthesis, 162,825 placed, 176,002 at global route
+     - 24,270 cells (sign-off figure)

@@ -6,7 +6,7 @@ key binding, token bucket and tag quota, runs a 16-stage SM4 keystream pipeline 
 returns each request's credits once its tag has left the block. The block is flat, in ASAP7, at 943 ps
 (1.06 GHz) at SS, with 10 SRAM macros.
 
-![Finished block, run Z (RTL of c72a423)](runs/route-z.png)
+![Finished block, run AA (RTL of c72a423, flow of 76a04c7)](runs/route-aa.png)
 
 The block is not signed off.
 
@@ -22,31 +22,19 @@ in 7c4a1c8, laid out as c72a423) passes every bench run on both builds (16 and 3
 from the kit's own corner spread (1.744 late at SS, 0.605 early at FF; the plan's Timing section). The memory
 views are characterized at TT only, so every timing figure that involves a memory is an estimate.
 
-**Layout of the current RTL.** Run Z (`runs/route-z.rst`) has laid out the current RTL from synthesis to GDS
-with the flow of 04ef135 and the derived memory derates: global route left two tracks of overflow on M3, at most
-one on an edge, to the detailed router (-27.8 ps setup, +3.3 ps hold), the detailed route ended with no violation
-in 100 min on 10 threads at a peak of 39.7 GiB, and the Vt-swap ECO stage took setup at SS from -43.4 to +5.1 ps in
-its own reading. Its whole `signoff run --record` was started on the finished block and had not ended when this
-was written, so no recorded run of it is in `runs/signoff.csv` yet; of the checks it had finished, `slack` fails
-on one item (setup at SS in mode func, -3.0 ps on 2 of 49,056 endpoints, an input-port path that the ECO stage
-does not time under the sign-off constraints), `electrical` passes its items and flags its pending row as no
-longer needed, and lock, design, size, structure, equiv, bench, placement, coverage, crossings, grid, gatesim,
-lvs, drc, mutants, power, parasitics, corners, ir, macros, exceptions, constrained, clocks and sdc pass. The
-project's own clock report on it gives 62.0 ps of clk skew at SS against the 50 ps budget. Both misses are in
-`signoff/pending`. The figures in the table below are still of run T until a recorded run of run Z replaces them.
-
-**Last finished layout: run T, of older RTL.** Run T is the layout of the RTL of d593cbf, timed with a flat 10%
-memory derate on the memories' delays only. That RTL has three faults that are mended in the current RTL: a
-rejected last-of-stream request closed a stream that a cancel had broken, so that another interface could take
-it; a stream outlived 256 key loads of its slot or 256 leaves from run of its owner; and draining, and a key
-load, waited for requests accepted after the leave when another leave or load was pending. Run T's figures in
-the table below are therefore not of the current RTL or constraints. Run T is run S's routed database (flow of
-07aad14; `runs/route-s.rst`) taken through the Vt-swap ECO stage of eae6b4c (`runs/eco-swap.rst`) and the final
-stage. Its whole `signoff run --record` (`runs/signoff.csv`) ends `SIGNOFF OPEN`: 27 checks pass, `slack` (setup
-+5.4 ps at SS, hold +2.8 ps at FF), `rtl`, `lvs`, `drc`, `ir`, `clocks`, `gatesim`, `equiv` and `routing` among
-them, and `electrical` stays open with 25 pins over the 320 ps slew limit at SS (12 at TT, 8 at FF) on long wires
-along the south memory row. The project's own checks on run T pass except the clock report's skew budget:
-122.7 ps at SS against the plan's 50 ps.
+**Layout of the current RTL.** Run AA (`runs/route-aa.rst`) is the finished layout of the current RTL: synthesis
+to GDS with the flow of 76a04c7, in which every session that repairs timing after the tree reads the constraints
+again on its own tree and parasitics, so that the port budgets count from the register nearest the mean clock
+arrival as sign-off's do (`flow/port_budgets.tcl`). The detailed route ended with no violation (94 min on 10
+threads, peak 41.0 GB), and the Vt-swap ECO stage took setup at SS from -42.6 to +3.9 ps and hold to +3.7 ps.
+Its whole `signoff run --record` (sign-off at ed4da5a, `runs/signoff.csv`) ends `SIGNOFF FAIL`: 27 checks pass,
+`slack` (setup +3.9 ps at SS, hold +3.7 ps at FF), `electrical`, `clocks`, `lvs`, `drc`, `ir`, `equiv`, `gatesim`
+and `routing` among them, and `rtl` ended in an error that this project's session caused by stopping the check's
+Yosys process (`runs/route-aa.rst`, Sign-off run); it says nothing about the design. A run of `rtl` alone on the
+same block had not ended when this was written. The project's own checks on the final netlist (clock report,
+scan shift, four-state reset, memory BIST, hand-off views, IR at peak load) were started on the block and had
+not ended either; the table gives their figures from run T where no newer one exists, and says so. The clk skew
+stays over the plan's 50 ps budget (`signoff/pending`).
 
 The flow is scripted from synthesis to GDS, with an ECO stage on the routed database. Earlier runs, and what
 each decided, are in `runs/runs.rst` and the run records beside it.
@@ -54,42 +42,40 @@ The design is flat, so the timing of this level is the flat timing of the whole 
 
 ## Targets and results
 
-The layout figures below are of run T, the RTL of d593cbf with a 10% memory derate, and those that involve a
-memory rest on its typical-only view: estimates. Figures of the current RTL's layout, with the derived memory
-derates, are in `runs/route-z.rst`.
+The layout figures below are of run AA (RTL of c72a423, flow of 76a04c7, sign-off at ed4da5a) unless a row names
+another run. Figures that involve a memory rest on its typical-only view: estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| payload rate, workload run | at least 50 Gb/s | 50.47 Gb/s on seed 1 over 120,000 cycles: met (seeds 1 to 8: 50.02 to 50.55, mean 50.33); 50.47 in run T's sign-off run | bench `workload` at 3236133 (RTL of d593cbf), runs/workload-rate.rst; `signoff` goals, run T |
+| payload rate, workload run | at least 50 Gb/s | 50.47 Gb/s on seed 1 over 120,000 cycles: met (seeds 1 to 8: 50.02 to 50.55, mean 50.33); 50.47 in run AA's sign-off run | bench `workload` at 3236133 (RTL of d593cbf), runs/workload-rate.rst; `signoff` goals, run AA |
 | payload path pace | the Throughput table of `doc/interface.rst` | 219, 275, 355, 270, 350 cycles against 223 to 359 | bench `pace` at 64b21b3 and d593cbf |
-| bench | at most 12 runs, under 40 s | pass | `signoff` run T (eae6b4c), runs/signoff.csv |
+| bench | at most 12 runs, under 40 s | pass, 16 of 16 items | `signoff` run AA (ed4da5a), runs/signoff.csv |
 | bench on both builds, with the stream, drain and 32-stage checks | every run passes at 16 and 32 stages | pass: 12 runs each; 32 stages 29.5 s of runs | `signoff run --only design,bench` and `make bench-stages32` at aee9789, runs/stream-repairs.rst |
 | stream rate by build | one block every 32/`STAGES` cycles | 1,600 cycles for 800 data beats at 16 stages, 800 at 32: met | bench `pace`, stream rate check, aee9789 |
-| mutants | 26 of 30, 14 of 20 in control | pass: 28 of 30, 19 of 20 in control; survivors 10 and 15 proved invisible at the ports (`make formal`), 99 listed | `signoff` run T (eae6b4c), runs/signoff.csv |
-| coverage | 90% of lines and branches | pass: 98.9% of lines, 98.5% of branches | `signoff` run T (eae6b4c), runs/signoff.csv |
-| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 132,085 logic cells, buffers and ties aside (145,934 in all) | `signoff` size, run T |
+| mutants | 26 of 30, 14 of 20 in control | pass: 28 of 30, 19 of 20 in control; survivors 10, 15 and 101 (see the open items) | `signoff` run AA (ed4da5a), runs/signoff.csv |
+| coverage | 90% of lines and branches | pass: 99.2% of lines, 98.8% of branches | `signoff` run AA (ed4da5a) |
+| synthesized cells | at most 150,000 (1.5 times the locked 100,000) | 145,715 logic cells, buffers and ties aside (162,616 in all) | `signoff` size, run AA |
 | setup slack at SS, placed | no worse than -47 ps before the tree | +0.0 ps after placement repair: met | runs/place-repair.rst, run N (419f992, RTL of d593cbf) |
-| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die (62,007.8 um2), 335.99 x 167.94 um core, 59.3% utilization at the end | `doc/plan.rst`, Floorplan; `signoff` goals, run T |
-| setup and hold after the clock tree | flow's estimate, before routing | run P: setup -41.6 ps, hold +6.44 ps (5,344 hold buffers, against 13,082 in run N); at global route -7.0 ps after its repair; run Q: -34.7 after the tree, -10.0 ps and +6.7 ps at the end of global route, no overflow; run R: -18.0 ps and +8.76 ps after the tree (5,323 hold buffers) | runs/route-p.rst; run Q's stage logs (48d5321); runs/route-r.rst (2972ca7) |
-| routed setup slack, func | not negative at SS, TT, FF | +5.4, +148.7, +211.3 ps: met (run S before the ECO stage: -30.4 ps at SS on 42 endpoints) | `signoff` run T (eae6b4c), runs/signoff.csv; runs/eco-swap.rst |
-| routed hold slack, both modes | not negative at SS, TT, FF | +17.9, +12.0, +2.8 ps in both modes: met | `signoff` run T (eae6b4c), runs/signoff.csv |
-| slew | Liberty's 320 ps | 25 pins over at SS (worst 365 ps), 12 at TT, 8 at FF, on long wires along the south memory row: not met (35, 15 and 8 on run S before the driver swaps) | `signoff` electrical, run T; runs/eco-swap.rst |
-| clocks at the port registers | within 47 ps of the mean arrival | worst 21.8 ps at SS, 16.7 at TT, 14.1 at FF: met | `signoff` clocks, run T |
-| clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | routed: insertion 329.4 to 452.1 ps at SS, skew 122.7 ps (97.0 at TT, 83.7 at FF): not met; at global route the ends were four split leaf buffers and the tag memory clock (runs/route-s.rst) | `flow/clock_report.tcl`, run T at 6_final |
-| clock-pin slew at TT | 60 ps | worst 28.8 ps: met | `signoff` clocks, run T |
-| setup and hold at global route, run S | before the detailed route, within 2% of the period | setup 0.0 ps, hold +6.3 ps at the end of the stage, no overflow (run R: -35.4 ps with the tree's buffers swapped) | runs/route-s.rst (07aad14) |
-| global route overflow | none | none | runs P, Q, R and S (run T reuses S) |
-| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 6 passes in 3 h 41 min, peak 36.4 GiB (run S, 07aad14, reused by run T); the ECO stage needs no route (Vt swaps); routes of ECO buffers did not fit (runs/eco-p.rst, runs/eco-swap.rst) | router, run S, runs/route-s.rst |
-| DRC | no marker beyond a stock block's | pass, with the bump pads drawn as 2 um fingers; every database wire in the GDS | `signoff` drc, run T |
-| LVS, equivalence, RTL match | pass | pass (RTL match with the key-expansion constant's four constant bits listed as recoded by synthesis) | `signoff` lvs, equiv and rtl, run T |
-| power, workload run | reported | 95.4 mW at TT (35.8 mW in the macros, 13.4 mW in the clock) | `signoff` power, run T |
-| IR drop, fed at the bump pads | at most 2.4% | VDD 1.92%, VSS 1.76% (grid of cbfb978): met | `signoff` ir, run T |
-| IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | VDD 1.88%, VSS 1.81% at 113.4 mW (peak load 90.7 mW; the workload reaches 71.5% of it): met (run P with the older grid: 3.24%, 3.08%) | `make ir-peak`, run T, runs/ir-peak.rst (macros at 2 mW and typical-only views: estimates) |
-| memory BIST on the netlist | every macro passes; a planted fault is reported | all ten pass on run T's routed netlist; a stuck cell in macro 7 fails that macro alone | `make bist-netlist`, run T (own checks of eae6b4c) |
-| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | pass: 605 LEF pins in order; the SS model within 0.0 ps (setup, hold) and 1.7 ps (clock to output), the TT and FF models within 0.0 and 1.5 ps (`runs/views-corners.rst`) | `make views views-check`, run T at 6_final |
-| gate-level runs | pass from random starts | pass, synthesized and final netlists, 10 runs each | `signoff` gatesim, run T |
-| scan chains | 8 chains shift | pass: 7 of 3,022 or 3,023 flops on clk, 1 of 65 on ring_clk | `scripts/scan_shift.sh`, run T's routed netlist |
-| four-state reset | no unknown control output | pass | `scripts/reset_xcheck.sh`, run T's routed netlist |
+| outline | about 2:1 at 53% starting utilization | 346.8 x 178.8 um die (62,007.8 um2), 335.99 x 167.94 um core; 61.2% of the core after the placement repair; 24,270 um2 of cells in the sign-off count | `doc/plan.rst`, Floorplan; run AA's placement report; `signoff` goals, run AA |
+| setup and hold after the clock tree | flow's estimate, before routing | setup -48.5 ps, hold +7.8 ps (6,167 hold buffers); at the end of global route -21.9 ps and -8.3 ps (1,179 hold buffers), routed and extracted -42.6 ps and -0.8 ps before the ECO stage | runs/route-aa.rst (76a04c7) |
+| routed setup slack, func | not negative at SS, TT, FF | +3.9, +122.6, +186.3 ps: met (-42.6 ps at SS before the ECO stage); worst input-port path +8.2 ps, read +8.4 ps by the ECO stage | `signoff` slack, run AA (ed4da5a), runs/signoff.csv; `make eco-port-check` |
+| routed hold slack, both modes | not negative at SS, TT, FF | +13.6, +8.5, +3.7 ps in both modes: met | `signoff` slack, run AA (ed4da5a), runs/signoff.csv |
+| slew | Liberty's 320 ps | no pin over at any corner; worst 316.2 ps at SS, 279.2 at TT, 276.5 at FF: met | `signoff` electrical, run AA |
+| clocks at the port registers | within 47 ps of the mean arrival | worst 19.1 ps at SS, 16.5 at TT, 15.4 at FF: met | `signoff` clocks, run AA |
+| clock skew and insertion, func | 50 ps skew at SS (plan, Clocking) | routed: sinks 430.3 to 485.3 ps at SS (spread 55.0 ps) in the ECO stage's reading; sign-off's clock_skew figure 68.0 ps: not met. After the tree 166.2 ps at SS. The project's clock report on the finished block had not ended | ECO stage log and `signoff` clocks, run AA; `flow/clock_report.tcl` at 4_cts, run AA |
+| clock-pin slew at TT | 60 ps | worst 39.0 ps: met | `signoff` clocks, run AA |
+| global route overflow | none | none | run AA |
+| detailed route | no router violation, at least 8 GB under the machine's 48 | 0 after 7 passes in 94 min on 10 threads, peak 41.0 GB; the ECO stage needs no route (Vt swaps) | router, run AA, runs/route-aa.rst |
+| DRC | no marker beyond a stock block's | pass (98,810 markers in 15 rules that stock blocks break too, not judged) | `signoff` drc, run AA |
+| LVS, equivalence, RTL match | pass | LVS and equivalence pass; RTL match not read: the check's Yosys process was stopped by this project's session (error, not a finding), and its rerun had not ended | `signoff` lvs, equiv and rtl, run AA; runs/route-aa.rst |
+| power, workload run | reported | 102.4 mW at TT (35.7 mW in the macros, 15.5 mW in the clock) | `signoff` power, run AA |
+| IR drop, fed at the bump pads | at most 2.4% | VDD 1.90%, VSS 1.77%: met | `signoff` ir, run AA |
+| IR drop at 1.25 times peak load, fed at the bump pads | at most 3% per rail | run T (RTL of d593cbf): VDD 1.88%, VSS 1.81% at 113.4 mW; not yet read on run AA | `make ir-peak`, run T, runs/ir-peak.rst (macros at 2 mW and typical-only views: estimates) |
+| memory BIST on the netlist | every macro passes; a planted fault is reported | run T (RTL of d593cbf): all ten pass, a stuck cell in macro 7 fails that macro alone; not yet read on run AA | `make bist-netlist`, run T |
+| hand-off views | LEF pins as placed; timing model within 3 ps of the block's port timing | run T (RTL of d593cbf): pass, 605 LEF pins in order, models within 1.7 ps (`runs/views-corners.rst`); not yet made of run AA | `make views views-check`, run T |
+| gate-level runs | pass from random starts | pass, synthesized and final netlists, 12 runs each from four starts | `signoff` gatesim, run AA |
+| scan chains | 8 chains shift | run T (RTL of d593cbf): pass; not yet read on run AA | `scripts/scan_shift.sh`, run T |
+| four-state reset | no unknown control output | run T (RTL of d593cbf): pass; not yet read on run AA | `scripts/reset_xcheck.sh`, run T |
 | SLVT share | at most 35% of cells | 1.1% after placement repair | runs/place-repair.rst, run N |
 | quota check and update in one cycle | back-to-back admission | asserted in the bench | bench `quota` |
 | credit usable within 4 cycles | 4 cycles | 1 cycle after the tag leaves (3 for a request without output) | bench `quota`, `doc/plan.rst` |
@@ -113,11 +99,8 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   tracks to every net and loads the whole routed wiring into its first pass: on run P it was stopped at 35.5 GiB
   after 37 minutes, a trial with 7-GCell workers reached 20 GiB in 4 minutes, and a trial with 33 buffers on the
   long nets reached 28.1 GB in its first pass before the kernel stopped it while the sign-off run shared the
-  machine (`runs/eco-p.rst`, `runs/eco-swap.rst`). The 25 slew misses of run T need such buffers. Since 7135089 the global-route stage buffers
-  wires longer than 100 um before the router (`flow/pre_grt.tcl`): run U2 put 1,572 buffers on 1,480 wires, and
-  its worst slew at global route, 255.0 ps at SS, stands 61 ps under run S's, and run U5 (with the clock trim
-  below) reads the same (`runs/route-u.rst`). No run with
-  it has been routed in detail, so whether `electrical` passes is not known.
+  machine (`runs/eco-p.rst`, `runs/eco-swap.rst`). Since 7135089 the global-route stage buffers
+  wires longer than 100 um before the router (`flow/pre_grt.tcl`), and run AA, routed with it, passes `electrical` at every corner (worst 316.2 ps at SS against 320).
 - The ECO session's extraction rewrites every net's wire; a database written after it lost the router's patch
   shapes in the DEF and GDS (run T's first GDS, caught by `signoff` lvs). The Vt-swap stage therefore makes its
   swaps on the routed database in a session of its own (eae6b4c). The repair session of `FLOW_ECO=1` still
@@ -149,8 +132,16 @@ The figures name the commit and the run that made them; `runs/runs.rst` has the 
   leaves towards the median arrival with global-route parasitics (`flow/clock_trim.tcl`): on run T's global route
   the sinks' spread fell from 132.1 to 57.5 ps in a trial, and in the stage of runs U3 and U5 from 132.4 to 57.9 ps;
   on run U5's finished global-route database it reads 69.8 ps, since the tag memory's clock pin went from 469.5 to
-  487.1 ps in the stage's later steps (`runs/route-u.rst`). No trimmed tree has been routed, and the spread at
-  global route is still over the 50 ps budget.
+  487.1 ps in the stage's later steps (`runs/route-u.rst`). Run AA's routed tree, trimmed there and by the ECO stage, reads a sinks' spread of 55.0 ps at SS in the ECO
+  stage and 68.0 ps as sign-off's clock_skew figure, still over the 50 ps budget.
+- The ECO stage's port reading was checked against sign-off on one block only (run AA): +8.4 against +8.2 ps.
+  The same reading with the session set-up of 04ef135, before the mend, gave +5.7 ps on that finished block,
+  2.5 ps off and within the 5 ps margin, so `make eco-port-check` did not fail before the mend on a real block;
+  it fails on run Z's figures kept as a test case (`make eco-port-check-selftest`). With both repair corners in
+  one session, the picked reference register sat within 0.22 ps of each corner's mean in run AA.
+- At the end of run AA's global-route stage hold read -8.3 ps, after +10.0 ps at the end of its hold repair; the
+  paths were not read there. Routed and extracted, the worst was -0.8 ps on one endpoint, which the ECO stage
+  took to +3.7 ps.
 - `flow/port_buffers.tcl` of f51e7af added a buffer at a port each stage where the last one had been legalized
   more than 15 um from a crowded pin group, and run P reached detailed routing with chains of up to four on 55
   ports (setup -25.2 ps at the end of global routing, from -7.0 after the repair). Since 1749ab0 the script
