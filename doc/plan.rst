@@ -248,10 +248,10 @@ synthesis then gives 145,944 cells (``synth_stat``), 147 more.
 
 Layout adds cells after synthesis. Run O (flow of 399c8ab) placed 147,047 cells, and its clock tree step added
 3,114 clock-tree cells and 7,034 hold buffers, about 157,200 cells in all after the tree. The block as built (run
-T: run S's routed database, flow of 07aad14, with the Vt-swap ECO stage of eae6b4c) holds 154,481 placed cells
-besides fill, taps and macros in the sign-off count, 21,297 flip-flops, 18,753 repair buffers, 3,133 clock buffers and
-inverters and 105 clock gates, on 21,514 um2 of cells and 11,760 um2 of macros in the 56,426 um2 core (59.3%). The ECO
-stage moved 642 cells (0.4% of the placed cells) to SL and changed no cell count.
+AA: RTL of c72a423, flow of 76a04c7) has 162,825 placed cells after the placement repair, 176,002 at the end of
+the global-route stage with the tree's and the repairs' buffers, and 24,270 um2 of cells in the sign-off count,
+with 11,760 um2 of macros in the 56,426 um2 core. The ECO stage moved 1,394 cells between flavors (1,378 to SL,
+16 to R) and changed no cell count (``runs/route-aa.rst``).
 
 Clocking and resets
 -------------------
@@ -334,11 +334,10 @@ its branch about 90 ps early and set the block's worst paths (``runs/route-s.rst
 inverters and clock gates are therefore held (dont_touch) during the repairs at global route and in the ECO stage
 (``flow/clock_protect.tcl``).
 
-As built (run T, routed) the tree gives 122.7 ps of skew at SS (insertion 329.4 to 452.1 ps), 97.0 ps at TT and
-83.7 ps at FF, against the 50 ps budget below; every port register is within 21.8 ps of the mean and no register
-clock pin sees more than 28.8 ps of slew at TT. At global route the skew's early end was four leaf buffers split
-after the tree for slew, and its late end the tag memory's clock; without them it read 67.6 ps
-(``runs/route-s.rst``). Delay-matching those buffers and feeds needs the tree to be built again.
+As built (run AA, routed) the clk sinks arrive from 430.3 to 485.3 ps at SS in the ECO stage's reading, a spread
+of 55.0 ps, and sign-off's clock_skew figure is 68.0 ps, against the 50 ps budget below; every port register is
+within 19.1 ps of the mean and no register clock pin sees more than 39.0 ps of slew at TT (sign-off's clocks
+check). After the tree, before the trims, the spread was 166.2 ps at SS.
 
 The budgets follow from the period and the clock uncertainty.
 
